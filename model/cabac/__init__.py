@@ -1,0 +1,1 @@
+"""Reference model of the Maribo-CABAC residual encoder."""
