@@ -1,0 +1,56 @@
+// Two-entry beat queue with the head in a fixed register and a registered ready.
+module cabac_beat_queue #(
+  parameter int WIDTH = 281
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             ready,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             pop
+);
+
+  logic             valid0;
+  logic             valid1;
+  logic [WIDTH-1:0] entry0;
+  logic [WIDTH-1:0] entry1;
+  logic             accept;
+  logic             take;
+  logic [1:0]       count;
+  logic [1:0]       count_next;
+
+  // A push is taken only with a free entry
+  assign accept = push && ready;
+  assign take = pop && valid0;
+  assign count = {1'b0, valid0} + {1'b0, valid1};
+  assign count_next = count + {1'b0, accept} - {1'b0, take};
+
+  // Occupancy and ready
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid0 <= 1'b0;
+      valid1 <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      valid0 <= count_next != 2'd0;
+      valid1 <= count_next == 2'd2;
+      ready <= count_next != 2'd2;
+    end
+  end
+
+  // Entries
+  always_ff @(posedge clk) begin
+    if (take && valid1)
+      entry0 <= entry1;
+    else if (accept && (take || !valid0))
+      entry0 <= push_data;
+    if (accept && count_next == 2'd2)
+      entry1 <= push_data;
+  end
+
+  assign head_valid = valid0;
+  assign head_data = entry0;
+
+endmodule
