@@ -1,0 +1,16 @@
+// Integrated clock gate, transparent while scan_en is high
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+// Two-stage synchronizer for levels entering the clk or pclk domain
+module sync_bit #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // No reset on purpose: a handshake receiver keeps following the far
+  // side's level through its own reset, so a one-sided reset creates no edge.
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
