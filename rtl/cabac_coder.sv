@@ -1,0 +1,478 @@
+// Context banks, probability states, range and low register of one engine.
+// An op is read from both banks in cycle 8. The state stage (cycle 9) picks
+// each bin's context, with forwarding from the two ops ahead, updates both
+// bins' states and registers their LPS ranges for all eight intervals, so the
+// range stage (cycle 10) is only two select, subtract and renormalize steps.
+// The low stage (cycle 11) emits bits to the packer, and the updated words are
+// written back in cycle 10 from the state stage's register.
+module cabac_coder (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+
+  // Op from the binarizer
+  input  logic        op_valid,
+  input  logic [1:0]  op_kind,
+  input  logic [7:0]  op_ctx0,
+  input  logic        op_bin0,
+  input  logic        op_pair,
+  input  logic [7:0]  op_ctx1,
+  input  logic        op_bin1,
+  input  logic [3:0]  op_count,
+  input  logic [7:0]  op_bits,
+  output logic        op_hold,
+
+  // Substream start and context access
+  input  logic        start,
+  input  logic        ext_we,
+  input  logic [5:0]  ext_addr,
+  input  logic [63:0] ext_data0,
+  input  logic [63:0] ext_data1,
+  input  logic        save_re,
+  output logic [63:0] save_data0,
+  output logic [63:0] save_data1,
+  input  logic        ctx_word_valid,
+  input  logic [63:0] ctx_word_data,
+  input  logic        ctx_word_last,
+  output logic        ctx_word_ready,
+
+  // Status
+  output logic        busy,
+  output logic [3:0]  bins_coded,
+
+  // Words to the merger
+  output logic        word_valid,
+  output logic [63:0] word_data,
+  output logic        word_ctx,
+  output logic        word_last,
+  output logic [3:0]  word_bytes,
+  input  logic        word_ready,
+
+  // Memory BIST
+  input  logic        bist_en,
+  input  logic        bist_we,
+  input  logic        bist_re,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_cmp,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail0,
+  output logic        bist_fail1
+);
+
+  localparam logic [1:0] KIND_CONTEXT = 2'd0;
+  localparam logic [1:0] KIND_BYPASS = 2'd1;
+  localparam logic [1:0] KIND_TERMINATE = 2'd2;
+
+  // Registers of the state stage, loaded in cycle 8
+  logic        state_valid;
+  logic [1:0]  state_kind;
+  logic        state_bank0;
+  logic        state_slot0;
+  logic        state_bank1;
+  logic        state_slot1;
+  logic        state_bin0;
+  logic        state_bin1;
+  logic        state_pair;
+  logic        state_same;
+  logic        state_write0;
+  logic        state_write1;
+  logic [5:0]  state_addr0;
+  logic [5:0]  state_addr1;
+  logic        state_near0;
+  logic        state_near1;
+  logic        state_far0;
+  logic        state_far1;
+  logic [7:0]  state_bits;
+  logic [3:0]  state_count;
+
+  // Write-back register, loaded in cycle 9, and its copy a cycle later
+  logic        update_write0;
+  logic        update_write1;
+  logic [5:0]  update_addr0;
+  logic [5:0]  update_addr1;
+  logic [63:0] update_word0;
+  logic [63:0] update_word1;
+  logic [63:0] written_word0;
+  logic [63:0] written_word1;
+
+  // Cycle 8: read addresses, one word of each bank
+  logic        op_context;
+  logic        read0;
+  logic        read1;
+  logic [5:0]  addr0;
+  logic [5:0]  addr1;
+  logic [7:0]  bits_aligned;
+
+  assign op_context = op_valid && op_kind == KIND_CONTEXT;
+  assign read0 = op_context && (!op_ctx0[0] || (op_pair && !op_ctx1[0]));
+  assign read1 = op_context && (op_ctx0[0] || (op_pair && op_ctx1[0]));
+  assign addr0 = !op_ctx0[0] ? op_ctx0[7:2] : op_ctx1[7:2];
+  assign addr1 = op_ctx0[0] ? op_ctx0[7:2] : op_ctx1[7:2];
+  assign bits_aligned = op_bits << (4'd8 - op_count);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      state_valid <= 1'b0;
+    else
+      state_valid <= op_valid;
+  end
+
+  // A word that one of the two ops ahead writes is taken from its register,
+  // because the bank returns the old word until that write is done.
+  always_ff @(posedge clk) begin
+    state_kind <= op_kind;
+    state_bank0 <= op_ctx0[0];
+    state_slot0 <= op_ctx0[1];
+    state_bank1 <= op_ctx1[0];
+    state_slot1 <= op_ctx1[1];
+    state_bin0 <= op_bin0;
+    state_bin1 <= op_bin1;
+    state_pair <= op_pair;
+    state_same <= op_pair && op_ctx0 == op_ctx1;
+    state_write0 <= read0;
+    state_write1 <= read1;
+    state_addr0 <= addr0;
+    state_addr1 <= addr1;
+    state_near0 <= state_valid && state_write0 && state_addr0 == addr0;
+    state_near1 <= state_valid && state_write1 && state_addr1 == addr1;
+    state_far0 <= update_write0 && update_addr0 == addr0;
+    state_far1 <= update_write1 && update_addr1 == addr1;
+    state_bits <= bits_aligned;
+    state_count <= op_count;
+  end
+
+  // Context banks
+  logic [63:0] bank_data0;
+  logic [63:0] bank_data1;
+
+  sram_regfile bank0 (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .rd_en(read0 || save_re),
+    .rd_addr(save_re ? ext_addr : addr0),
+    .rd_data(bank_data0),
+    .wr_en(ext_we || update_write0),
+    .wr_addr(ext_we ? ext_addr : update_addr0),
+    .wr_data(ext_we ? ext_data0 : update_word0),
+    .bist_en(bist_en),
+    .bist_we(bist_we),
+    .bist_re(bist_re),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_cmp(bist_cmp),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail0)
+  );
+
+  sram_regfile bank1 (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .rd_en(read1 || save_re),
+    .rd_addr(save_re ? ext_addr : addr1),
+    .rd_data(bank_data1),
+    .wr_en(ext_we || update_write1),
+    .wr_addr(ext_we ? ext_addr : update_addr1),
+    .wr_data(ext_we ? ext_data1 : update_word1),
+    .bist_en(bist_en),
+    .bist_we(bist_we),
+    .bist_re(bist_re),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_cmp(bist_cmp),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail1)
+  );
+
+  assign save_data0 = {8'd0, bank_data0[55:0]};
+  assign save_data1 = {8'd0, bank_data1[55:0]};
+
+  // Cycle 9: words after forwarding, then each bin's context
+  logic [63:0] word0;
+  logic [63:0] word1;
+  logic [55:0] word_bin0;
+  logic [55:0] word_bin1;
+  logic [27:0] context0;
+  logic [27:0] context1;
+
+  assign word0 = state_near0 ? update_word0 : state_far0 ? written_word0 : bank_data0;
+  assign word1 = state_near1 ? update_word1 : state_far1 ? written_word1 : bank_data1;
+  assign word_bin0 = state_bank0 ? word1[55:0] : word0[55:0];
+  assign word_bin1 = state_bank1 ? word1[55:0] : word0[55:0];
+  assign context0 = state_slot0 ? word_bin0[55:28] : word_bin0[27:0];
+  assign context1 = state_slot1 ? word_bin1[55:28] : word_bin1[27:0];
+
+  // State updates; a second bin of the same context sees the first update
+  logic [27:0] next0;
+  logic [27:0] next1;
+  logic [14:0] chained_probability;
+  logic [27:0] context1_chained;
+  logic [14:0] unused_probability;
+  logic [14:0] probability0;
+  logic [14:0] probability1;
+
+  cabac_ctx_update update0 (
+    .state(context0),
+    .bin(state_bin0),
+    .state_next(next0),
+    .probability_next(chained_probability)
+  );
+
+  assign context1_chained = state_same ? next0 : context1;
+
+  cabac_ctx_update update1 (
+    .state(context1_chained),
+    .bin(state_bin1),
+    .state_next(next1),
+    .probability_next(unused_probability)
+  );
+
+  assign probability0 = {1'b0, context0[23:10]} + {context0[9:0], 4'd0};
+  assign probability1 = state_same ? chained_probability : {1'b0, context1[23:10]} + {context1[9:0], 4'd0};
+
+  // LPS ranges for the range stage
+  logic        mps0;
+  logic        mps1;
+  logic [63:0] lps0;
+  logic [63:0] lps1;
+
+  cabac_lps_table table0 (
+    .state(probability0),
+    .mps(mps0),
+    .lps(lps0)
+  );
+
+  cabac_lps_table table1 (
+    .state(probability1),
+    .mps(mps1),
+    .lps(lps1)
+  );
+
+  // Updated words, the second bin last so that it wins on one context
+  logic [63:0] merged0;
+  logic [63:0] merged1;
+
+  always_comb begin
+    merged0 = word0;
+    merged1 = word1;
+    if (!state_bank0 && !state_slot0)
+      merged0[27:0] = next0;
+    if (!state_bank0 && state_slot0)
+      merged0[55:28] = next0;
+    if (state_bank0 && !state_slot0)
+      merged1[27:0] = next0;
+    if (state_bank0 && state_slot0)
+      merged1[55:28] = next0;
+    if (state_pair && !state_bank1 && !state_slot1)
+      merged0[27:0] = next1;
+    if (state_pair && !state_bank1 && state_slot1)
+      merged0[55:28] = next1;
+    if (state_pair && state_bank1 && !state_slot1)
+      merged1[27:0] = next1;
+    if (state_pair && state_bank1 && state_slot1)
+      merged1[55:28] = next1;
+    merged0[63:56] = 8'd0;
+    merged1[63:56] = 8'd0;
+  end
+
+  // Registers of the range stage, loaded in cycle 9
+  logic        range_valid;
+  logic [1:0]  range_kind;
+  logic        range_pair;
+  logic [63:0] range_lps0;
+  logic [63:0] range_lps1;
+  logic        range_mps0;
+  logic        range_mps1;
+  logic [7:0]  range_bits;
+  logic [3:0]  range_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      range_valid <= 1'b0;
+      update_write0 <= 1'b0;
+      update_write1 <= 1'b0;
+    end else begin
+      range_valid <= state_valid;
+      update_write0 <= state_valid && state_write0;
+      update_write1 <= state_valid && state_write1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_kind <= state_kind;
+    range_pair <= state_pair;
+    range_lps0 <= lps0;
+    range_lps1 <= lps1;
+    range_mps0 <= state_bin0 == mps0;
+    range_mps1 <= state_bin1 == mps1;
+    range_bits <= state_bits;
+    range_count <= state_count;
+    update_addr0 <= state_addr0;
+    update_addr1 <= state_addr1;
+    update_word0 <= merged0;
+    update_word1 <= merged1;
+    written_word0 <= update_word0;
+    written_word1 <= update_word1;
+  end
+
+  // Cycle 10: range of both bins in series
+  logic [8:0]  range;
+  logic [8:0]  range0;
+  logic [8:0]  range1;
+  logic [2:0]  shift0;
+  logic [2:0]  shift1;
+  logic [8:0]  addend0;
+  logic [8:0]  addend1;
+
+  cabac_range_step step0 (
+    .range_in(range),
+    .lps(range_lps0),
+    .is_mps(range_mps0),
+    .range_out(range0),
+    .shift(shift0),
+    .addend(addend0)
+  );
+
+  cabac_range_step step1 (
+    .range_in(range0),
+    .lps(range_lps1),
+    .is_mps(range_mps1),
+    .range_out(range1),
+    .shift(shift1),
+    .addend(addend1)
+  );
+
+  logic range_context;
+
+  assign range_context = range_valid && range_kind == KIND_CONTEXT;
+
+  always_ff @(posedge clk) begin
+    if (start)
+      range <= 9'd510;
+    else if (range_context)
+      range <= range_pair ? range1 : range0;
+  end
+
+  // Registers of the low stage, loaded in cycle 10
+  logic        low_valid;
+  logic        low_bypass;
+  logic        low_final;
+  logic [8:0]  low_addend0;
+  logic [8:0]  low_addend1;
+  logic [3:0]  low_shift0;
+  logic [2:0]  low_shift1;
+  logic [16:0] low_product;
+  logic [3:0]  low_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid <= 1'b0;
+      bins_coded <= 4'd0;
+    end else begin
+      low_valid <= range_valid;
+      if (!range_valid)
+        bins_coded <= 4'd0;
+      else if (range_kind == KIND_CONTEXT)
+        bins_coded <= range_pair ? 4'd2 : 4'd1;
+      else if (range_kind == KIND_BYPASS)
+        bins_coded <= range_count;
+      else
+        bins_coded <= 4'd1;
+    end
+  end
+
+  // The terminating bin adds range - 2 and its flush shifts out ten bits
+  always_ff @(posedge clk) begin
+    low_bypass <= range_kind == KIND_BYPASS;
+    low_final <= range_kind == KIND_TERMINATE;
+    low_product <= range * range_bits;
+    low_count <= range_count;
+    if (range_kind == KIND_TERMINATE) begin
+      low_addend0 <= range - 9'd2;
+      low_addend1 <= 9'd0;
+      low_shift0 <= 4'd10;
+      low_shift1 <= 3'd0;
+    end else begin
+      low_addend0 <= addend0;
+      low_addend1 <= range_pair ? addend1 : 9'd0;
+      low_shift0 <= {1'b0, shift0};
+      low_shift1 <= range_pair ? shift1 : 3'd0;
+    end
+  end
+
+  // Cycle 11: low register and bit emission
+  logic        token_valid;
+  logic        token_final;
+  logic        group_valid;
+  logic        group_bit;
+  logic        group_skip;
+  logic [15:0] group_count;
+  logic [11:0] literal;
+  logic [3:0]  literal_count;
+  logic        packer_busy;
+
+  cabac_low low_stage (
+    .clk(clk),
+    .rst(rst),
+    .start(start),
+    .valid(low_valid),
+    .bypass(low_bypass),
+    .final_bin(low_final),
+    .addend0(low_addend0),
+    .addend1(low_addend1),
+    .shift0(low_shift0),
+    .shift1(low_shift1),
+    .product(low_product),
+    .count(low_count),
+    .token_valid(token_valid),
+    .token_final(token_final),
+    .group_valid(group_valid),
+    .group_bit(group_bit),
+    .group_skip(group_skip),
+    .group_count(group_count),
+    .literal(literal),
+    .literal_count(literal_count)
+  );
+
+  cabac_packer packer (
+    .clk(clk),
+    .rst(rst),
+    .start(start),
+    .token_valid(token_valid),
+    .token_final(token_final),
+    .group_valid(group_valid),
+    .group_bit(group_bit),
+    .group_skip(group_skip),
+    .group_count(group_count),
+    .literal(literal),
+    .literal_count(literal_count),
+    .op_hold(op_hold),
+    .busy(packer_busy),
+    .ctx_word_valid(ctx_word_valid),
+    .ctx_word_data(ctx_word_data),
+    .ctx_word_last(ctx_word_last),
+    .ctx_word_ready(ctx_word_ready),
+    .word_valid(word_valid),
+    .word_data(word_data),
+    .word_ctx(word_ctx),
+    .word_last(word_last),
+    .word_bytes(word_bytes),
+    .word_ready(word_ready)
+  );
+
+  assign busy = op_valid || state_valid || range_valid || low_valid || packer_busy;
+
+  // Context access never meets an op in the banks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(save_re && (read0 || read1)));
+      assert (!(ext_we && (update_write0 || update_write1)));
+    end
+  end
+
+endmodule
