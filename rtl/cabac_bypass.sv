@@ -1,0 +1,332 @@
+// Bypass generator: turns the remainders of pass 2, the absolute levels of pass 3
+// and the packed signs of the group in the bin-list register into one bit stream.
+// Positions are taken from the highest down, one a cycle, and go through three
+// stages (selection, value, codeword) into a 64-bit ring from which the scheduler
+// takes up to eight bins an op. Bits are counted per group so that the generator can
+// work one group ahead of the scheduler.
+module cabac_bypass (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         s6_valid,
+  input  logic         s6_load,
+  input  logic         s6_tag,
+  input  logic [239:0] s6_abs,
+  input  logic [31:0]  s6_rice,
+  input  logic [15:0]  s6_zhigh,
+  input  logic [15:0]  s6_pass1,
+  input  logic [15:0]  s6_codeword,
+  input  logic [15:0]  s6_signs,
+  input  logic [4:0]   s6_nsign,
+  output logic         gen_finished,
+  input  logic         cur_tag,
+  input  logic         pop,
+  input  logic [3:0]   pop_count,
+  input  logic         group_finish,
+  output logic [6:0]   count,
+  output logic         done,
+  output logic [7:0]   window
+);
+
+  localparam int RING = 64;
+  localparam int LONGEST = 35;
+
+  // selection from the bin-list register
+  logic [15:0]  taken;
+  logic         signs_taken;
+  logic [15:0]  remaining;
+  logic [15:0]  select;
+  logic         select_any;
+  logic         select_signs;
+  logic         g1_free;
+  logic         g1_take;
+
+  assign remaining = s6_codeword & ~taken;
+  assign select_any = (remaining != 16'd0);
+  assign select_signs = !select_any && !signs_taken && (s6_nsign != 5'd0);
+  assign gen_finished = !select_any && (signs_taken || s6_nsign == 5'd0);
+  assign g1_take = s6_valid && g1_free && (select_any || select_signs);
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      select[n] = remaining[n] && ((remaining >> (n + 1)) == 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || s6_load) begin
+      taken <= 16'd0;
+      signs_taken <= 1'b0;
+    end else if (g1_take) begin
+      taken <= taken | select;
+      signs_taken <= signs_taken || select_signs;
+    end
+  end
+
+  logic [14:0]  select_abs;
+  logic [1:0]   select_rice;
+  logic         select_zhigh;
+  logic         select_pass2;
+
+  always_comb begin
+    select_abs = 15'd0;
+    select_rice = 2'd0;
+    select_zhigh = 1'b0;
+    select_pass2 = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      select_abs = select_abs | (select[n] ? s6_abs[15*n +: 15] : 15'd0);
+      select_rice = select_rice | (select[n] ? s6_rice[2*n +: 2] : 2'd0);
+      select_zhigh = select_zhigh | (select[n] && s6_zhigh[n]);
+      select_pass2 = select_pass2 | (select[n] && s6_pass1[n]);
+    end
+  end
+
+  // stage 1: value to binarize
+  logic         g1_valid;
+  logic         g1_tag;
+  logic         g1_signs;
+  logic         g1_pass2;
+  logic         g1_zhigh;
+  logic [1:0]   g1_rice;
+  logic [14:0]  g1_abs;
+  logic [15:0]  g1_chunk;
+  logic [4:0]   g1_nsign;
+  logic         g2_free;
+  logic         g2_take;
+
+  assign g1_free = !g1_valid || g2_take;
+  assign g2_take = g1_valid && g2_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g1_valid <= 1'b0;
+    end else if (g1_take) begin
+      g1_valid <= 1'b1;
+    end else if (g2_take) begin
+      g1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (g1_take) begin
+      g1_tag <= s6_tag;
+      g1_signs <= select_signs;
+      g1_pass2 <= select_pass2;
+      g1_zhigh <= select_zhigh;
+      g1_rice <= select_rice;
+      g1_abs <= select_abs;
+      g1_chunk <= s6_signs;
+      g1_nsign <= s6_nsign;
+    end
+  end
+
+  logic [14:0]  g1_value;
+  logic         g1_escape;
+
+  always_comb begin
+    logic [14:0] half;
+    logic [14:0] unit;
+    logic [14:0] limit;
+    logic [14:0] zero_value;
+    half = {1'b0, g1_abs[14:1]};
+    unit = 15'd1 << g1_rice;
+    limit = 15'd5 << g1_rice;
+    zero_value = g1_zhigh ? (unit << 1) : unit;
+    if (g1_pass2) begin
+      g1_escape = (half >= limit + 15'd2);
+      if (g1_escape)
+        g1_value = half - 15'd2 - (unit + (unit << 1));
+      else
+        g1_value = half - 15'd2;
+    end else begin
+      g1_escape = (g1_abs >= limit);
+      if (g1_escape)
+        g1_value = g1_abs - (unit + (unit << 1));
+      else if (g1_abs == 15'd0)
+        g1_value = zero_value;
+      else if (g1_abs <= zero_value)
+        g1_value = g1_abs - 15'd1;
+      else
+        g1_value = g1_abs;
+    end
+  end
+
+  // stage 2: codeword, right-aligned with the first bin in bit length - 1
+  logic         g2_valid;
+  logic         g2_tag;
+  logic         g2_signs;
+  logic         g2_escape;
+  logic [1:0]   g2_rice;
+  logic [14:0]  g2_value;
+  logic [15:0]  g2_chunk;
+  logic [4:0]   g2_nsign;
+  logic         g3_free;
+  logic         g3_take;
+
+  assign g2_free = !g2_valid || g3_take;
+  assign g3_take = g2_valid && g3_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g2_valid <= 1'b0;
+    end else if (g2_take) begin
+      g2_valid <= 1'b1;
+    end else if (g3_take) begin
+      g2_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (g2_take) begin
+      g2_tag <= g1_tag;
+      g2_signs <= g1_signs;
+      g2_escape <= g1_escape;
+      g2_rice <= g1_rice;
+      g2_value <= g1_value;
+      g2_chunk <= g1_chunk;
+      g2_nsign <= g1_nsign;
+    end
+  end
+
+  logic [LONGEST-1:0] g2_code;
+  logic [5:0]         g2_length;
+
+  // Above the escape the codeword is five ones, u more ones, a zero and the m low
+  // bits of t = v - 3 * 2^k, where m is the top bit of t and u = m - k - 1.
+  always_comb begin
+    logic [3:0]          top;
+    logic [5:0]          length;
+    logic [LONGEST-1:0]  ones;
+    logic [LONGEST-1:0]  low;
+    logic [LONGEST-1:0]  below_top;
+    top = {2'b00, g2_rice};
+    if (g2_escape) begin
+      for (int b = 0; b < 15; b++) begin
+        if (g2_value[b])
+          top = 4'(b);
+      end
+      length = {1'b0, top, 1'b0} + 6'd5 - {4'd0, g2_rice};
+    end else begin
+      length = {3'b000, 3'(g2_value >> g2_rice)} + {4'd0, g2_rice} + 6'd1;
+    end
+    ones = ~({LONGEST{1'b1}} << length);
+    below_top = ~({LONGEST{1'b1}} << top);
+    low = {{(LONGEST-15){1'b0}}, g2_value} & below_top;
+    g2_code = (ones & ~{below_top[LONGEST-2:0], 1'b1}) | low;
+    g2_length = length;
+    if (g2_signs) begin
+      g2_code = {{(LONGEST-16){1'b0}}, g2_chunk};
+      g2_length = {1'b0, g2_nsign};
+    end
+  end
+
+  // stage 3: append to the ring
+  logic         g3_valid;
+  logic         g3_tag;
+  logic         g3_last;
+  logic [LONGEST-1:0] g3_code;
+  logic [5:0]   g3_length;
+  logic         append;
+
+  logic [RING-1:0] ring;
+  logic [5:0]   write_start;
+  logic [5:0]   read_base;
+  logic [6:0]   total;
+  logic [6:0]   group_count [2];
+  logic [1:0]   group_done;
+
+  // Every append writes the 35 positions below the write pointer, so it waits
+  // until that many are free.
+  assign g3_free = !g3_valid || append;
+  assign append = g3_valid && (total <= 7'(RING - LONGEST));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g3_valid <= 1'b0;
+    end else if (g3_take) begin
+      g3_valid <= 1'b1;
+    end else if (append) begin
+      g3_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (g3_take) begin
+      g3_tag <= g2_tag;
+      g3_last <= g2_signs;
+      g3_code <= g2_code;
+      g3_length <= g2_length;
+    end
+  end
+
+  logic [5:0]      code_start;
+  logic [RING-1:0] rotated;
+  logic [RING-1:0] write_window;
+
+  assign code_start = write_start - g3_length;
+
+  always_comb begin
+    logic [RING-1:0] code;
+    code = {{(RING-LONGEST){1'b0}}, g3_code};
+    for (int i = 0; i < RING; i++) begin
+      rotated[i] = code[6'(i) - code_start];
+      write_window[i] = ((write_start - 6'd1 - 6'(i)) < 6'(LONGEST));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      for (int i = 0; i < RING; i++) begin
+        if (write_window[i])
+          ring[i] <= rotated[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_start <= 6'd0;
+      read_base <= 6'd56;
+      total <= 7'd0;
+    end else begin
+      if (append) begin
+        write_start <= code_start;
+      end
+      if (pop) begin
+        read_base <= read_base - {2'b00, pop_count};
+      end
+      total <= total + (append ? {1'b0, g3_length} : 7'd0) - (pop ? {3'b000, pop_count} : 7'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_count[0] <= 7'd0;
+      group_count[1] <= 7'd0;
+      group_done <= 2'b00;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        logic added;
+        logic removed;
+        added = append && (g3_tag == 1'(t));
+        removed = pop && (cur_tag == 1'(t));
+        group_count[t] <= group_count[t] + (added ? {1'b0, g3_length} : 7'd0)
+                        - (removed ? {3'b000, pop_count} : 7'd0);
+        if (group_finish && cur_tag == 1'(t))
+          group_done[t] <= 1'b0;
+        else if (added && g3_last)
+          group_done[t] <= 1'b1;
+      end
+    end
+  end
+
+  assign count = group_count[cur_tag];
+  assign done = group_done[cur_tag];
+
+  // eight bins from the read pointer, the first in bit 7
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      window[i] = ring[read_base + 6'(i)];
+    end
+  end
+
+endmodule
