@@ -1,0 +1,22 @@
+# Memory BIST at the core clock
+set clk_period 833.3
+source constraints/clocks.tcl
+source constraints/derates.tcl
+
+# The BIST runs with scan test mode off, so it reads the macros and not the bypass registers
+set_case_analysis 0 [get_ports test_mode]
+# Scan flops take their functional input and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/bist_select.tcl
+# The BIST owns the macros, so every wrapper mux is timed on its BIST side at speed
+set_case_analysis $bist_on $bist_select
+
+source constraints/ports.tcl
+
+# The scan ports idle outside shift but are timed all the same, with half a core period each side
+set scan_budget 400
+source constraints/scan.tcl
+
+source constraints/resets.tcl
+source constraints/crossings.tcl
