@@ -1,0 +1,116 @@
+DESIGN      = maribo_cabac
+BUILD_DIR   = build/$(DESIGN)
+REPORT_DIR  = $(BUILD_DIR)/reports
+LOG_DIR     = $(BUILD_DIR)/logs
+NUM_CORES  ?= 8
+
+include tools/tools.mk
+
+# Sources and constraints
+RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC   ?= constraints/$(DESIGN).flow.sdc
+ENGINES    ?=
+
+# Kit
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS    = LVT RVT SLVT
+CELL_GROUPS   = AO INVBUF OA SEQ SIMPLE
+corner_libs   = $(foreach group,$(CELL_GROUPS),$(foreach vt,$(VT_FLAVORS),\
+                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
+LIB_SLOW      = $(call corner_libs,SS)
+LIB_FAST      = $(call corner_libs,FF)
+MACROS        = fakeregfile_64x64 fakeram_256x64
+LIB_MACRO     = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF      = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF     = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# SLVT is held to its share of the cells by barring it from these cells
+SYNTH_DONT_USE ?=
+
+export DESIGN BUILD_DIR REPORT_DIR NUM_CORES RTL_FILES FLOW_SDC ENGINES PLATFORM_DIR \
+       LIB_SLOW LIB_FAST LIB_MACRO TECH_LEF CELL_LEF MACRO_LEF SYNTH_DONT_USE LAYOUT_HOOKS
+export SYNTH_DIR = $(BUILD_DIR)
+
+KIT_FILES  = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACRO) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+FLOW_SETUP = flow/setup.tcl flow/config.tcl $(LAYOUT_HOOKS)
+
+.PHONY: all synth floorplan place check-floorplan clean FORCE
+all: place
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_3_pdn.odb $(REPORT_DIR)/2_4_ir.rpt
+place:     $(BUILD_DIR)/3_place.def runs/$(DESIGN)_place.png
+
+# A stage is redone only when the content of its inputs changes. Each stamp
+# holds the hashes of a stage's inputs and is rewritten only when they differ,
+# so make sees a new stamp only after a real change.
+define stamp
+	@mkdir -p $(@D) $(REPORT_DIR) $(LOG_DIR)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each layout step logs to its own file, and a failure shows the end of it
+define run_step
+	@echo "$(2): $(1)"
+	@start=$$(date +%s); \
+	if $(1) > $(LOG_DIR)/$(2).log 2>&1; then \
+	  echo "$(2): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 40 $(LOG_DIR)/$(2).log; echo "$(2): failed, see $(LOG_DIR)/$(2).log"; exit 1; \
+	fi
+endef
+
+# Synthesis
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES) $(LIB_SLOW) $(LIB_MACRO) $(TECH_LEF) $(CELL_LEF),\
+	  $(ENGINES) $(SYNTH_DONT_USE) $(NUM_CORES))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	$(call run_step,$(SYNTH),1_synth)
+
+# Floorplan, scan flop swap, power grid and drop estimate
+$(BUILD_DIR)/2_1_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/floorplan.tcl $(KIT_FILES))
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.stamp
+	$(call run_step,$(LAYOUT) flow/floorplan.tcl,2_1_floorplan)
+
+$(BUILD_DIR)/2_2_scan.stamp: $(BUILD_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/scan_swap.tcl)
+
+$(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_2_scan.stamp
+	$(call run_step,$(LAYOUT) flow/scan_swap.tcl,2_2_scan)
+
+$(BUILD_DIR)/2_3_pdn.stamp: $(BUILD_DIR)/2_2_scan.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/pdn.tcl)
+
+$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_3_pdn.stamp
+	$(call run_step,$(LAYOUT) flow/pdn.tcl,2_3_pdn)
+
+$(BUILD_DIR)/2_4_ir.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/ir.tcl)
+
+$(REPORT_DIR)/2_4_ir.rpt: $(BUILD_DIR)/2_4_ir.stamp
+	$(call run_step,$(LAYOUT) flow/ir.tcl,2_4_ir)
+
+# Placement
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/place.tcl)
+
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.stamp
+	$(call run_step,$(LAYOUT) flow/place.tcl,3_place)
+
+# Picture of the placed block, drawn from the DEF
+runs/$(DESIGN)_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
+	$(call run_step,$(OPENROAD) flow/picture.tcl,3_picture)
+
+# Floorplan and scan rules on the placed block
+check-floorplan: $(BUILD_DIR)/3_place.def
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)

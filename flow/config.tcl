@@ -1,0 +1,66 @@
+# Layout settings of maribo_cabac, by stage
+
+# Kit
+set site          asap7sc7p5t
+set tap_cell      TAPCELL_ASAP7_75t_R
+set corners       {slow fast}
+set supply        {slow 0.63 fast 0.77 typical 0.70}
+
+# Floorplan: outline
+set target_utilization 0.63
+set aspect_ratio       1.5
+set core_margin        1.08
+
+# Floorplan: macros. The halo is the keep-out around each macro, the pin
+# channel the free width in front of a macro's pin edge, and the middle gap
+# the least room between the west and east engines of a row.
+set macro_halo         1.08
+set pin_channel        10.0
+set middle_gap         20.0
+set tap_distance       25.0
+
+# Floorplan: pin edges by port prefix
+set pin_edges {
+  s_axis_ left
+  m_axis_ right
+  apb_    bottom
+  tap_    bottom
+  scan_   top
+  test_   top
+  clk     bottom
+  pclk    bottom
+  tck     bottom
+  rst_n   bottom
+  presetn bottom
+  trst_n  bottom
+}
+set pin_layers {left M4 right M4 bottom M5 top M5}
+
+# Routing layers: signals and clocks stay on M1 to M7, M8 and M9 carry power alone
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
+set power_only_layers {M8 M9}
+
+# Power grid: straps per layer as {width pitch offset}, in um
+set rail_layers {M1 M2}
+set straps {
+  M5 {0.12  5.4   0.300}
+  M6 {0.288 5.4   0.513}
+  M7 {0.544 10.8  2.0}
+  M8 {1.6   10.0}
+  M9 {1.6   10.0}
+}
+
+# Power grid: M8 and M9 have no resistance in the technology LEF
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Drop estimate: bumps on a 50 um grid per rail, from the die's lower left corner
+set bump_pitch   50.0
+set bump_origin  {VDD {25.0 25.0} VSS {50.0 25.0}}
+set bump_size    16.0
+set macro_power  {fakeregfile_64x64 1.2e-3 fakeram_256x64 3.5e-3}
+set power_density 3.5
+set drop_limit_pct 2.4
+
+# Placement
+set place_density 0.70

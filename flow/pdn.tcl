@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 2_2_scan
+
+set block [ord::get_db_block]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Offset of a pair of straps whose power strap should run through a bump
+# column of pitch bump_pitch, counted from the core's edge
+set core [$block getCoreArea]
+proc strap_offset {layer} {
+  lassign [dict get $::straps $layer] width pitch
+  lassign [dict get $::bump_origin VDD] bump_x bump_y
+  if {$layer eq "M9"} {
+    set origin [microns [$::core xMin]]
+    set target $bump_x
+  } else {
+    set origin [microns [$::core yMin]]
+    set target $bump_y
+  }
+  set offset [expr {fmod($target - $origin - $width / 2.0, $pitch)}]
+  return [expr {$offset < 0 ? $offset + $pitch : $offset}]
+}
+
+# Core grid: rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps
+# that carry power alone. The M8 and M9 pairs are half a bump pitch's
+# divisor apart, so that each VDD and each VSS bump column has a strap of
+# its own net under it.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+foreach layer {M5 M6 M7} {
+  lassign [dict get $straps $layer] width pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+    -spacing [expr {$pitch / 2.0 - $width}]
+}
+foreach layer {M8 M9} {
+  lassign [dict get $straps $layer] width pitch
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+    -offset [strap_offset $layer] -spacing [expr {$pitch / 2.0 - $width}] -extend_to_boundary
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Cut pitches that keep the via arrays of the upper straps within the
+# spacing rules of V6 and V8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macros: M5 straps across their M4 supply pins, joined to the core's M6
+define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram_256x64} \
+  -orient {R0 MY} -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 0.54 -spacing 0.96
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+set report [open $report_dir/2_3_pdn.rpt w]
+foreach net {VDD VSS} {
+  set result [check_power_grid -net $net]
+  puts $report "$net connected: $result"
+}
+close $report
+
+save_stage 2_3_pdn
