@@ -1,0 +1,15 @@
+#!/bin/sh
+# Build and run the binarizer unit bench: run.sh [seed] [build folder]
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+seed=${1:-1}
+build=${2:-$root/build/binarizer/unit}
+mkdir -p "$build"
+python3 "$here/generate.py" --out "$build/vectors" --seed "$seed"
+verilator --binary --timing -j 2 -Wno-fatal --top-module binarizer_tb -Mdir "$build/obj" \
+  -o binarizer_tb \
+  "$here/binarizer_tb.sv" "$here/sram_regfile.sv" \
+  "$root/rtl/cabac_binarizer.sv" "$root/rtl/cabac_group_read.sv" "$root/rtl/cabac_template.sv" \
+  "$root/rtl/cabac_bin_list.sv" "$root/rtl/cabac_scheduler.sv" "$root/rtl/cabac_bypass.sv" > "$build/build.log"
+"$build/obj/binarizer_tb" +vectors="$build/vectors" +verilator+seed+"$seed"
