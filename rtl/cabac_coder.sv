@@ -1,8 +1,9 @@
 // Context banks, probability states, range and low register of one engine.
 // An op is read from both banks in cycle 8. The state stage (cycle 9) picks
 // each bin's context, with forwarding from the two ops ahead, updates both
-// bins' states and registers their LPS ranges for all eight intervals, so the
-// range stage (cycle 10) is only two select, subtract and renormalize steps.
+// bins' states and registers the first bin's LPS ranges for all eight
+// intervals, so the range stage (cycle 10) is only two select, subtract and
+// renormalize steps.
 // The low stage (cycle 11) emits bits to the packer, and the updated words are
 // written back in cycle 10 from the state stage's register.
 module cabac_coder (
@@ -207,50 +208,55 @@ module cabac_coder (
   assign context0 = state_slot0 ? word_bin0[55:28] : word_bin0[27:0];
   assign context1 = state_slot1 ? word_bin1[55:28] : word_bin1[27:0];
 
-  // State updates; a second bin of the same context sees the first update
+  // State updates. A second bin of the same context sees the first update:
+  // its new state comes from the two-bin form, and its LPS table from the
+  // top bits of the first update, which the range stage expands.
   logic [27:0] next0;
   logic [27:0] next1;
-  logic [14:0] chained_probability;
-  logic [27:0] context1_chained;
-  logic [14:0] unused_probability;
-  logic [14:0] probability0;
-  logic [14:0] probability1;
+  logic [27:0] next_single1;
+  logic [27:0] next_pair;
+  logic [5:0]  unused_high;
+  logic [5:0]  chained_high;
+  logic [5:0]  high0;
+  logic [5:0]  high1;
 
   cabac_ctx_update update0 (
     .state(context0),
     .bin(state_bin0),
     .state_next(next0),
-    .probability_next(chained_probability)
+    .state_high_next(chained_high)
   );
-
-  assign context1_chained = state_same ? next0 : context1;
 
   cabac_ctx_update update1 (
-    .state(context1_chained),
+    .state(context1),
     .bin(state_bin1),
-    .state_next(next1),
-    .probability_next(unused_probability)
+    .state_next(next_single1),
+    .state_high_next(unused_high)
   );
 
-  assign probability0 = {1'b0, context0[23:10]} + {context0[9:0], 4'd0};
-  assign probability1 = state_same ? chained_probability : {1'b0, context1[23:10]} + {context1[9:0], 4'd0};
+  cabac_ctx_update_pair update_pair (
+    .state(context0),
+    .bin0(state_bin0),
+    .bin1(state_bin1),
+    .state_next(next_pair)
+  );
 
-  // LPS ranges for the range stage
+  assign next1 = state_same ? next_pair : next_single1;
+  assign high0 = 6'(({1'b0, context0[23:10]} + {context0[9:0], 4'd0}) >> 9);
+  assign high1 = state_same ? chained_high : 6'(({1'b0, context1[23:10]} + {context1[9:0], 4'd0}) >> 9);
+
+  // LPS ranges of the first bin for the range stage
   logic        mps0;
-  logic        mps1;
   logic [63:0] lps0;
-  logic [63:0] lps1;
+  logic [63:0] unused_norm;
+  logic [23:0] unused_shift;
 
   cabac_lps_table table0 (
-    .state(probability0),
+    .state_high(high0),
     .mps(mps0),
-    .lps(lps0)
-  );
-
-  cabac_lps_table table1 (
-    .state(probability1),
-    .mps(mps1),
-    .lps(lps1)
+    .lps(lps0),
+    .lps_norm(unused_norm),
+    .lps_shift(unused_shift)
   );
 
   // Updated words, the second bin last so that it wins on one context
@@ -285,9 +291,10 @@ module cabac_coder (
   logic [1:0]  range_kind;
   logic        range_pair;
   logic [63:0] range_lps0;
-  logic [63:0] range_lps1;
   logic        range_mps0;
-  logic        range_mps1;
+  logic [5:0]  range_high0;
+  logic        range_bin1;
+  logic [5:0]  range_high1;
   logic [7:0]  range_bits;
   logic [3:0]  range_count;
 
@@ -307,9 +314,10 @@ module cabac_coder (
     range_kind <= state_kind;
     range_pair <= state_pair;
     range_lps0 <= lps0;
-    range_lps1 <= lps1;
     range_mps0 <= state_bin0 == mps0;
-    range_mps1 <= state_bin1 == mps1;
+    range_high0 <= high0;
+    range_bin1 <= state_bin1;
+    range_high1 <= high1;
     range_bits <= state_bits;
     range_count <= state_count;
     update_addr0 <= state_addr0;
@@ -320,7 +328,34 @@ module cabac_coder (
     written_word1 <= update_word1;
   end
 
-  // Cycle 10: range of both bins in series
+  // Cycle 10: the renormalized LPS ranges of the first bin, and all of the
+  // second bin's table, are ready before the first bin's select needs them
+  logic        unused_mps;
+  logic [63:0] unused_lps;
+  logic [63:0] norm0;
+  logic [23:0] renorm0;
+  logic        mps1;
+  logic [63:0] lps1;
+  logic [63:0] norm1;
+  logic [23:0] renorm1;
+
+  cabac_lps_table table0_norm (
+    .state_high(range_high0),
+    .mps(unused_mps),
+    .lps(unused_lps),
+    .lps_norm(norm0),
+    .lps_shift(renorm0)
+  );
+
+  cabac_lps_table table1 (
+    .state_high(range_high1),
+    .mps(mps1),
+    .lps(lps1),
+    .lps_norm(norm1),
+    .lps_shift(renorm1)
+  );
+
+  // Range of both bins in series
   logic [8:0]  range;
   logic [8:0]  range0;
   logic [8:0]  range1;
@@ -332,6 +367,8 @@ module cabac_coder (
   cabac_range_step step0 (
     .range_in(range),
     .lps(range_lps0),
+    .lps_norm(norm0),
+    .lps_shift(renorm0),
     .is_mps(range_mps0),
     .range_out(range0),
     .shift(shift0),
@@ -340,8 +377,10 @@ module cabac_coder (
 
   cabac_range_step step1 (
     .range_in(range0),
-    .lps(range_lps1),
-    .is_mps(range_mps1),
+    .lps(lps1),
+    .lps_norm(norm1),
+    .lps_shift(renorm1),
+    .is_mps(range_bin1 == mps1),
     .range_out(range1),
     .shift(shift1),
     .addend(addend1)
@@ -366,7 +405,8 @@ module cabac_coder (
   logic [8:0]  low_addend1;
   logic [3:0]  low_shift0;
   logic [2:0]  low_shift1;
-  logic [16:0] low_product;
+  logic [12:0] low_product_high;
+  logic [12:0] low_product_low;
   logic [3:0]  low_count;
 
   always_ff @(posedge clk) begin
@@ -386,11 +426,13 @@ module cabac_coder (
     end
   end
 
-  // The terminating bin adds range - 2 and its flush shifts out ten bits
+  // The bypass product is left as two halves for the low stage to add. The
+  // terminating bin adds range - 2 and its flush shifts out ten bits.
   always_ff @(posedge clk) begin
     low_bypass <= range_kind == KIND_BYPASS;
     low_final <= range_kind == KIND_TERMINATE;
-    low_product <= range * range_bits;
+    low_product_high <= range * range_bits[7:4];
+    low_product_low <= range * range_bits[3:0];
     low_count <= range_count;
     if (range_kind == KIND_TERMINATE) begin
       low_addend0 <= range - 9'd2;
@@ -427,7 +469,8 @@ module cabac_coder (
     .addend1(low_addend1),
     .shift0(low_shift0),
     .shift1(low_shift1),
-    .product(low_product),
+    .product_high(low_product_high),
+    .product_low(low_product_low),
     .count(low_count),
     .token_valid(token_valid),
     .token_final(token_final),

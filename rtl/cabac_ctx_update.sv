@@ -3,7 +3,7 @@ module cabac_ctx_update (
   input  logic [27:0] state,
   input  logic        bin,
   output logic [27:0] state_next,
-  output logic [14:0] probability_next
+  output logic [5:0]  state_high_next
 );
 
   logic [9:0]  p0;
@@ -30,10 +30,10 @@ module cabac_ctx_update (
   assign state_next[23:10] = p1 + step1 + {13'd0, !bin};
   assign state_next[27:24] = window;
 
-  // p1 + 16 p0 of the new state as one sum, for a second bin of the same
-  // context in the same cycle. The two carry-ins come from one bin, so the
-  // wrap-arounds of p0 and p1 add up to a multiple of 2^15 and drop out.
-  assign probability_next = {1'b0, p1} + {1'b0, step1} + {14'd0, !bin}
-                          + {p0, 4'd0} + {step0, 4'd0} + {10'd0, !bin, 4'd0};
+  // (p1 + 16 p0) >> 9 of the new state from one sum, for a second bin of the
+  // same context in the same cycle. The two carry-ins come from one bin, so
+  // the wrap-arounds of p0 and p1 add up to a multiple of 2^15 and drop out.
+  assign state_high_next = 6'(({1'b0, p1} + {1'b0, step1} + {14'd0, !bin}
+                                + {p0, 4'd0} + {step0, 4'd0} + {10'd0, !bin, 4'd0}) >> 9);
 
 endmodule

@@ -17,7 +17,8 @@ module cabac_low (
   input  logic [8:0]  addend1,
   input  logic [3:0]  shift0,
   input  logic [2:0]  shift1,
-  input  logic [16:0] product,
+  input  logic [12:0] product_high,
+  input  logic [12:0] product_low,
   input  logic [3:0]  count,
 
   // Emitted bits: the group, then the literal bits
@@ -48,10 +49,10 @@ module cabac_low (
   assign sum = {1'b0, low} + {2'b0, addend0} + {2'b0, late[20:12]};
   assign word_context = {sum[9:1], sum[0] | final_bin, late[11:0]};
 
-  // Bypass ops: the range times the left-aligned bins
+  // Bypass ops: the range times the left-aligned bins, in two halves
   logic [18:0] total_bypass;
 
-  assign total_bypass = {1'b0, low, 8'd0} + {2'b0, product};
+  assign total_bypass = {1'b0, low, 8'd0} + {2'b0, product_high, 4'd0} + {6'd0, product_low};
 
   // Shifted word: chunk at the top, then the new low register
   logic        carry;
