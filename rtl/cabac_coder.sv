@@ -93,10 +93,10 @@ module cabac_coder (
   logic        update_write1;
   logic [5:0]  update_addr0;
   logic [5:0]  update_addr1;
-  logic [63:0] update_word0;
-  logic [63:0] update_word1;
-  logic [63:0] written_word0;
-  logic [63:0] written_word1;
+  logic [55:0] update_word0;
+  logic [55:0] update_word1;
+  logic [55:0] written_word0;
+  logic [55:0] written_word1;
 
   // Cycle 8: read addresses, one word of each bank
   logic        op_context;
@@ -157,7 +157,7 @@ module cabac_coder (
     .rd_data(bank_data0),
     .wr_en(ext_we || update_write0),
     .wr_addr(ext_we ? ext_addr : update_addr0),
-    .wr_data(ext_we ? ext_data0 : update_word0),
+    .wr_data(ext_we ? ext_data0 : {8'd0, update_word0}),
     .bist_en(bist_en),
     .bist_we(bist_we),
     .bist_re(bist_re),
@@ -178,7 +178,7 @@ module cabac_coder (
     .rd_data(bank_data1),
     .wr_en(ext_we || update_write1),
     .wr_addr(ext_we ? ext_addr : update_addr1),
-    .wr_data(ext_we ? ext_data1 : update_word1),
+    .wr_data(ext_we ? ext_data1 : {8'd0, update_word1}),
     .bist_en(bist_en),
     .bist_we(bist_we),
     .bist_re(bist_re),
@@ -190,21 +190,25 @@ module cabac_coder (
     .bist_fail(bist_fail1)
   );
 
+  // Bits 63:56 of a word are never read, so a loaded word may carry anything there
+  logic [15:0] unused_top;
+
+  assign unused_top = {bank_data0[63:56], bank_data1[63:56]};
   assign save_data0 = {8'd0, bank_data0[55:0]};
   assign save_data1 = {8'd0, bank_data1[55:0]};
 
   // Cycle 9: words after forwarding, then each bin's context
-  logic [63:0] word0;
-  logic [63:0] word1;
+  logic [55:0] word0;
+  logic [55:0] word1;
   logic [55:0] word_bin0;
   logic [55:0] word_bin1;
   logic [27:0] context0;
   logic [27:0] context1;
 
-  assign word0 = state_near0 ? update_word0 : state_far0 ? written_word0 : bank_data0;
-  assign word1 = state_near1 ? update_word1 : state_far1 ? written_word1 : bank_data1;
-  assign word_bin0 = state_bank0 ? word1[55:0] : word0[55:0];
-  assign word_bin1 = state_bank1 ? word1[55:0] : word0[55:0];
+  assign word0 = state_near0 ? update_word0 : state_far0 ? written_word0 : bank_data0[55:0];
+  assign word1 = state_near1 ? update_word1 : state_far1 ? written_word1 : bank_data1[55:0];
+  assign word_bin0 = state_bank0 ? word1 : word0;
+  assign word_bin1 = state_bank1 ? word1 : word0;
   assign context0 = state_slot0 ? word_bin0[55:28] : word_bin0[27:0];
   assign context1 = state_slot1 ? word_bin1[55:28] : word_bin1[27:0];
 
@@ -260,8 +264,8 @@ module cabac_coder (
   );
 
   // Updated words, the second bin last so that it wins on one context
-  logic [63:0] merged0;
-  logic [63:0] merged1;
+  logic [55:0] merged0;
+  logic [55:0] merged1;
 
   always_comb begin
     merged0 = word0;
@@ -282,8 +286,6 @@ module cabac_coder (
       merged1[27:0] = next1;
     if (state_pair && state_bank1 && state_slot1)
       merged1[55:28] = next1;
-    merged0[63:56] = 8'd0;
-    merged1[63:56] = 8'd0;
   end
 
   // Registers of the range stage, loaded in cycle 9

@@ -122,7 +122,9 @@ module coder_tb;
   int          ctx_words_seen = 0;
   logic [63:0] ctx_expected [$];
   int          hold_cycles = 0;
-  int          first_word_cycle = -1;
+  int unsigned terminate_cycles [$];
+  logic        head_seen = 1'b0;
+  int          close_latency = 1 << 30;
 
   task automatic error(input string message);
     errors++;
@@ -143,6 +145,15 @@ module coder_tb;
       if (op_hold)
         hold_cycles++;
 
+      // Cycles from a terminating op to the first showing of its last word
+      if (word_valid && !word_ctx && word_last && !head_seen && terminate_cycles.size() != 0) begin
+        int latency;
+        latency = int'(cycle - terminate_cycles.pop_front());
+        if (latency < close_latency)
+          close_latency = latency;
+      end
+      head_seen = word_valid && !(word_valid && word_ready);
+
       if (word_valid && word_ready) begin
         if (word_ctx) begin
           if (ctx_expected.size() == 0) begin
@@ -157,8 +168,6 @@ module coder_tb;
           end
           ctx_words_seen++;
         end else begin
-          if (first_word_cycle < 0)
-            first_word_cycle = int'(cycle);
           if (data_words >= int'(meta[3])) begin
             error("data word beyond the expected ones");
           end else begin
@@ -276,7 +285,10 @@ module coder_tb;
     case (entry[49:48])
       2'd0: issued_bins[cycle] = entry[32] ? 4'd2 : 4'd1;
       2'd1: issued_bins[cycle] = entry[19:16];
-      default: issued_bins[cycle] = 4'd1;
+      default: begin
+        issued_bins[cycle] = 4'd1;
+        terminate_cycles.push_back(cycle);
+      end
     endcase
     hold_seen = op_hold;
     next_cycle();
@@ -384,6 +396,8 @@ module coder_tb;
       if (covered[i] == 0)
         error($sformatf("never covered: %s", cover_name[i]));
     end
+    $display("bins counted %0d cycles after the op, last word shown %0d cycles after the terminating op",
+             LATENCY, close_latency);
     $display("commands %0d data words %0d context words %0d bins %0d long runs %0d hold cycles %0d cycles %0d",
              position, data_words, ctx_words_seen, bins_total, meta[5], hold_cycles, cycle);
     if (errors == 0)
