@@ -48,3 +48,28 @@ report_estimate > $reports/1_synth_estimate.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/1_synth_checks.rpt
 report_checks -path_count 20 -format end > $reports/1_synth_ends.rpt
 report_checks > $reports/1_synth_path.rpt
+
+# Summary: cells of each module, as one instance, and the share of each threshold
+set stream [open $reports/1_synth_cells.rpt]
+set lines [split [read $stream] \n]
+close $stream
+set summary [open $reports/1_synth_summary.rpt w]
+set module ""
+set flavors [dict create L 0 R 0 SL 0]
+foreach line $lines {
+  if {[regexp {^=== (.+) ===$} $line -> module]} {
+    continue
+  }
+  if {[regexp {^\s+([0-9]+)\s+([0-9.]+) cells$} $line -> count area] && $module ne ""} {
+    set label [expr {$module eq "design hierarchy" ? "total" : $module}]
+    puts $summary [format "%-24s %8d cells %10.1f um2" $label $count $area]
+  }
+  if {$module eq "design hierarchy" && [regexp {^\s+([0-9]+)\s+[0-9.]+\s+\S+_ASAP7_75t_(L|R|SL)$} $line -> count flavor]} {
+    dict incr flavors $flavor $count
+  }
+}
+set logic [expr {[dict get $flavors L] + [dict get $flavors R] + [dict get $flavors SL]}]
+dict for {flavor count} $flavors {
+  puts $summary [format "%-24s %8d cells %9.1f%%" ${flavor}VT $count [expr {100.0 * $count / $logic}]]
+}
+close $summary
