@@ -62,5 +62,8 @@ set macro_power  {fakeregfile_64x64 1.2e-3 fakeram_256x64 3.5e-3}
 set power_density 3.5
 set drop_limit_pct 2.4
 
-# Placement
-set place_density 0.70
+# Placement, and the share of each routing layer's tracks that global
+# routing leaves to detailed routing
+set place_density      0.70
+set routing_adjustment 0.25
+set slvt_share         0.32

@@ -12,6 +12,39 @@ repair_design
 repair_timing -setup
 flow_hook after_repair
 
+# SLVT share: where repairs leave more SLVT cells than the specification
+# allows, those with the most slack become their LVT twins
+set db [ord::get_db]
+set logic 0
+set slvt {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr logic
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    lappend slvt $inst
+  }
+}
+set excess [expr {[llength $slvt] - int($slvt_share * $logic)}]
+if {$excess > 0} {
+  set ranked {}
+  foreach inst $slvt {
+    set slack 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    lappend ranked [list $slack $inst]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+    set inst [lindex $entry 1]
+    regsub {_SL$} [[$inst getMaster] getName] _L twin
+    $inst swapMaster [$db findMaster $twin]
+  }
+  puts "SLVT share: $excess of [llength $slvt] SLVT cells became LVT"
+}
+
 # Legal placement
 detailed_placement
 check_placement -verbose
@@ -38,6 +71,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
   incr cells
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
     dict incr flavors $flavor
@@ -46,19 +82,31 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
-note "cells            $cells, [format %.1f $cell_area] um2 with taps"
+note "cells            $cells without taps, [format %.1f $cell_area] um2 with them"
 note "macros           [format %.1f $macro_area] um2"
 note "utilization      [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]% of [format %.1f $core_area] um2"
-dict for {flavor count} $flavors {
+foreach flavor {L R SL} {
+  set count [expr {[dict exists $flavors $flavor] ? [dict get $flavors $flavor] : 0}]
   note [format "%-16s %d cells, %.1f%%" ${flavor}VT $count [expr {100.0 * $count / $cells}]]
 }
+note "SLVT limit       [expr {100 * $slvt_share}]% of the cells"
 note "setup WNS slow   [format %.1f [worst_slack -max -corner slow]] ps"
 note "setup TNS slow   [format %.1f [total_negative_slack -max -corner slow]] ps"
 note "hold WNS fast    [format %.1f [worst_slack -min -corner fast]] ps"
-close $report
 
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $report_dir/3_place_setup.rpt
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} >> $report_dir/3_place_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $report_dir/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_checks.rpt
 flow_hook place_reports
+
+# Congestion estimate: a global route of the saved placement
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+tee -variable routes [list global_route -allow_congestion -verbose]
+if {![regexp {.*Overflow[a-z ]*: ([0-9]+) tracks on ([0-9]+) gcell edges} $routes -> tracks edges]
+    || ![regexp {Total +[0-9]+ +[0-9]+ +([0-9.]+)%} $routes -> usage]
+    || ![regexp {Total wirelength: ([0-9]+) um} $routes -> wirelength]} {
+  error "global route printed no overflow, usage or wire length"
+}
+note "global route     $tracks tracks short on $edges gcell edges, $usage% of the tracks, $wirelength um"
+close $report
