@@ -249,18 +249,18 @@ module cabac_coder (
   assign high0 = 6'(({1'b0, context0[23:10]} + {context0[9:0], 4'd0}) >> 9);
   assign high1 = state_same ? chained_high : 6'(({1'b0, context1[23:10]} + {context1[9:0], 4'd0}) >> 9);
 
-  // LPS ranges of the first bin for the range stage
+  // LPS ranges of the first bin for the range stage, also renormalized
   logic        mps0;
   logic [63:0] lps0;
-  logic [63:0] unused_norm;
-  logic [23:0] unused_shift;
+  logic [63:0] norm0;
+  logic [23:0] renorm0;
 
   cabac_lps_table table0 (
     .state_high(high0),
     .mps(mps0),
     .lps(lps0),
-    .lps_norm(unused_norm),
-    .lps_shift(unused_shift)
+    .lps_norm(norm0),
+    .lps_shift(renorm0)
   );
 
   // Updated words, the second bin last so that it wins on one context
@@ -293,8 +293,9 @@ module cabac_coder (
   logic [1:0]  range_kind;
   logic        range_pair;
   logic [63:0] range_lps0;
+  logic [63:0] range_norm0;
+  logic [23:0] range_renorm0;
   logic        range_mps0;
-  logic [5:0]  range_high0;
   logic        range_bin1;
   logic [5:0]  range_high1;
   logic [7:0]  range_bits;
@@ -316,8 +317,9 @@ module cabac_coder (
     range_kind <= state_kind;
     range_pair <= state_pair;
     range_lps0 <= lps0;
+    range_norm0 <= norm0;
+    range_renorm0 <= renorm0;
     range_mps0 <= state_bin0 == mps0;
-    range_high0 <= high0;
     range_bin1 <= state_bin1;
     range_high1 <= high1;
     range_bits <= state_bits;
@@ -330,24 +332,11 @@ module cabac_coder (
     written_word1 <= update_word1;
   end
 
-  // Cycle 10: the renormalized LPS ranges of the first bin, and all of the
-  // second bin's table, are ready before the first bin's select needs them
-  logic        unused_mps;
-  logic [63:0] unused_lps;
-  logic [63:0] norm0;
-  logic [23:0] renorm0;
+  // Cycle 10: the second bin's table is ready before the first bin's step ends
   logic        mps1;
   logic [63:0] lps1;
   logic [63:0] norm1;
   logic [23:0] renorm1;
-
-  cabac_lps_table table0_norm (
-    .state_high(range_high0),
-    .mps(unused_mps),
-    .lps(unused_lps),
-    .lps_norm(norm0),
-    .lps_shift(renorm0)
-  );
 
   cabac_lps_table table1 (
     .state_high(range_high1),
@@ -369,8 +358,8 @@ module cabac_coder (
   cabac_range_step step0 (
     .range_in(range),
     .lps(range_lps0),
-    .lps_norm(norm0),
-    .lps_shift(renorm0),
+    .lps_norm(range_norm0),
+    .lps_shift(range_renorm0),
     .is_mps(range_mps0),
     .range_out(range0),
     .shift(shift0),
