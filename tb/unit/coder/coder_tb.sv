@@ -227,9 +227,13 @@ module coder_tb;
 
   // Backpressure from the merger, in phases of random length
   int ready_percent = 100;
+  logic full_ready = 1'b0;
+
+  initial
+    full_ready = $test$plusargs("full_ready");
 
   always @(negedge clk) begin
-    if ($urandom_range(0, 299) == 0) begin
+    if (!full_ready && $urandom_range(0, 299) == 0) begin
       case ($urandom_range(0, 4))
         0: ready_percent = 100;
         1: ready_percent = 60;
@@ -392,7 +396,7 @@ module coder_tb;
     if (bins_total != longint'(meta[4]))
       error($sformatf("%0d bins, expected %0d", bins_total, meta[4]));
     for (int i = 0; i < COVER; i++) begin
-      $display("cover %-32s %0d", cover_name[i], covered[i]);
+      $display("cover %s: %0d", cover_name[i], covered[i]);
       if (covered[i] == 0)
         error($sformatf("never covered: %s", cover_name[i]));
     end
