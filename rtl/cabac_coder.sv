@@ -501,11 +501,12 @@ module cabac_coder (
 
   assign busy = op_valid || state_valid || range_valid || low_valid || packer_busy;
 
-  // Context access never meets an op in the banks
+  // Context access never meets an op in the banks, and a start finds the coder empty
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(save_re && (read0 || read1)));
       assert (!(ext_we && (update_write0 || update_write1)));
+      assert (!(start && (state_valid || range_valid || low_valid || packer_busy)));
     end
   end
 
