@@ -2,7 +2,7 @@
 // Tokens from the low stage wait in an eight-entry queue. The current token
 // places its group (a leading bit, then a run of its complement) and its
 // literal bits into a 96-bit window at the fill position, up to 20 group bits a
-// cycle, and a full first 64 bits leave as a word for the four-entry word
+// cycle, and a full first 64 bits leave as a word for the two-entry word
 // queue, which saved context words share. After the final token a one and
 // zeros up to the byte boundary close the substream's last word.
 module cabac_packer (
@@ -38,7 +38,7 @@ module cabac_packer (
 );
 
   localparam int TOKENS = 8;
-  localparam int WORDS = 4;
+  localparam int WORDS = 2;
   localparam int RUN = 20;
 
   // Token queue
@@ -110,10 +110,10 @@ module cabac_packer (
   logic        align;
 
   // Word queue room
-  logic [2:0]  word_level;
+  logic [1:0]  word_level;
   logic        room;
 
-  assign room = word_level != 3'(WORDS);
+  assign room = word_level != 2'(WORDS);
 
   // Placement of the current token
   logic        step;
@@ -224,8 +224,8 @@ module cabac_packer (
   } word_t;
 
   word_t      word_store [WORDS];
-  logic [1:0] word_write;
-  logic [1:0] word_read;
+  logic       word_write;
+  logic       word_read;
   logic       word_push;
   logic       word_pop;
   word_t      word_in;
@@ -254,19 +254,19 @@ module cabac_packer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_write <= 2'd0;
-      word_read <= 2'd0;
-      word_level <= 3'd0;
+      word_write <= 1'b0;
+      word_read <= 1'b0;
+      word_level <= 2'd0;
     end else begin
       if (word_push)
-        word_write <= word_write + 2'd1;
+        word_write <= !word_write;
       if (word_pop)
-        word_read <= word_read + 2'd1;
-      word_level <= word_level + {2'd0, word_push} - {2'd0, word_pop};
+        word_read <= !word_read;
+      word_level <= word_level + {1'b0, word_push} - {1'b0, word_pop};
     end
   end
 
-  assign word_valid = word_level != 3'd0;
+  assign word_valid = word_level != 2'd0;
   assign word_data = word_store[word_read].data;
   assign word_ctx = word_store[word_read].ctx;
   assign word_last = word_store[word_read].last;

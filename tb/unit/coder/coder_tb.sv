@@ -218,7 +218,7 @@ module coder_tb;
         covered[6]++;
       if (dut.packer.step && !dut.packer.done)
         covered[7]++;
-      if (dut.packer.word_level == 3'd4)
+      if (!dut.packer.room)
         covered[8]++;
       if (ctx_word_valid && ctx_word_ready && dut.packer.fill != 6'd0)
         covered[9]++;
