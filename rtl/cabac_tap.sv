@@ -1,8 +1,8 @@
 // IEEE 1149.1 test access port that starts the memory BIST and reads its result.
 // The BIST instruction holds a request level into the core from Update-IR until
-// the next instruction, Test-Logic-Reset or trst_n. The result is copied into
-// the tck domain when the synchronized done rises, so it stays readable under
-// RESULT after the request has fallen. Every flop is cleared by trst_n.
+// the next instruction, Test-Logic-Reset or trst_n. Grant and result are kept
+// in the tck domain until the next BIST instruction, so they stay readable
+// under RESULT after the request has fallen. Every flop is cleared by trst_n.
 module cabac_tap #(
   parameter int ENGINES    = 8,
   parameter int NUM_MACROS = 3 * ENGINES + 1
@@ -127,16 +127,30 @@ module cabac_tap #(
 
   // Result held in tck, cleared when a new request is loaded. Pass and the
   // fail map are stable in the core while done is high.
+  logic                  new_request;
+  logic                  result_granted;
   logic                  result_done;
   logic                  result_pass;
   logic [NUM_MACROS-1:0] result_fail;
+
+  assign new_request = state == UPDATE_IR && instruction_shift == INSTR_BIST;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      result_granted <= 1'b0;
+    end else if (new_request) begin
+      result_granted <= 1'b0;
+    end else if (request && granted_sync) begin
+      result_granted <= 1'b1;
+    end
+  end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       result_done <= 1'b0;
       result_pass <= 1'b0;
       result_fail <= '0;
-    end else if (state == UPDATE_IR && instruction_shift == INSTR_BIST) begin
+    end else if (new_request) begin
       result_done <= 1'b0;
       result_pass <= 1'b0;
       result_fail <= '0;
@@ -147,9 +161,11 @@ module cabac_tap #(
     end
   end
 
+  logic [27:0] result_field;
   logic [31:0] result_word;
 
-  assign result_word = {{(28 - NUM_MACROS){1'b0}}, result_fail, 1'b0, granted_sync, result_pass, result_done};
+  assign result_field = 28'(result_fail);
+  assign result_word  = {result_field, 1'b0, result_granted, result_pass, result_done};
 
   // Data registers
   logic        wide_selected;
