@@ -69,12 +69,16 @@ module cabac_csr #(
   logic       write_sent;
   logic       transfer_start;
   logic       core_register;
+  logic       core_write;
+  logic       write_pending;
   logic       write_status;
 
   assign word_address   = apb_paddr[11:2];
   assign transfer_start = apb_psel & ~ready_q & ~write_waiting;
   assign core_register  = word_address == ADDR_CONTROL || word_address == ADDR_BIN_BUDGET ||
                           word_address == ADDR_BIN_COUNT;
+  assign core_write     = transfer_start & apb_pwrite & core_register & ~core_reset_seen;
+  assign write_pending  = write_waiting | core_write;
   assign write_status   = transfer_start & apb_pwrite & (word_address == ADDR_STATUS);
 
   // Configuration handshake, pclk side
@@ -89,7 +93,7 @@ module cabac_csr #(
   logic [31:0] send_budget;
   logic        send_clear;
 
-  assign config_start  = ~config_req & ~config_ack_sync & ~core_reset_seen & (write_waiting | resend);
+  assign config_start  = ~config_req & ~config_ack_sync & ~core_reset_seen & (write_pending | resend);
   assign config_done   = config_req & config_ack_sync;
   assign write_refused = write_waiting & ~write_sent & core_reset_seen;
   assign count_cleared = config_done & write_sent & send_clear;
@@ -98,9 +102,9 @@ module cabac_csr #(
   // stay stable for the core even when an APB reset drops the request.
   always_ff @(posedge pclk) begin
     if (config_start) begin
-      send_allow  <= write_waiting && word_address == ADDR_CONTROL ? apb_pwdata[0] : control[0];
-      send_budget <= write_waiting && word_address == ADDR_BIN_BUDGET ? apb_pwdata : budget;
-      send_clear  <= write_waiting && word_address == ADDR_BIN_COUNT;
+      send_allow  <= write_pending && word_address == ADDR_CONTROL ? apb_pwdata[0] : control[0];
+      send_budget <= write_pending && word_address == ADDR_BIN_BUDGET ? apb_pwdata : budget;
+      send_clear  <= write_pending && word_address == ADDR_BIN_COUNT;
     end
   end
 
@@ -108,7 +112,7 @@ module cabac_csr #(
     if (prst) begin
       control <= 3'b000;
       budget  <= 32'hFFFF_FFFF;
-    end else if (config_start && write_waiting) begin
+    end else if (config_start && write_pending) begin
       if (word_address == ADDR_CONTROL) begin
         control <= apb_pwdata[2:0];
       end
@@ -134,7 +138,7 @@ module cabac_csr #(
       write_sent <= 1'b0;
     end else if (config_start) begin
       config_req <= 1'b1;
-      write_sent <= write_waiting;
+      write_sent <= write_pending;
     end else if (config_done) begin
       config_req <= 1'b0;
       write_sent <= 1'b0;
@@ -234,7 +238,7 @@ module cabac_csr #(
           ready_q <= 1'b1;
           rdata_q <= read_value;
           error_q <= word_address == ADDR_BIN_COUNT && core_reset_seen;
-        end else if (core_register && !core_reset_seen) begin
+        end else if (core_write) begin
           write_waiting <= 1'b1;
         end else begin
           ready_q <= 1'b1;
