@@ -187,13 +187,13 @@ module csr_tb;
     end
   endtask
 
-  // Longest handshake: 4 pclk and 4 clk, so five pclk wait states
+  // Longest handshake: 4 pclk and 4 clk cycles, so four pclk wait states
   task automatic check_core_write(input logic [11:0] address, input logic [31:0] data);
     apb_write(address, data);
     if (last_error !== 1'b0) begin
       fail($sformatf("write 0x%03h refused", address));
     end
-    if (last_waits < 1 || last_waits > 5) begin
+    if (last_waits < 1 || last_waits > 4) begin
       fail($sformatf("write 0x%03h took %0d wait states", address, last_waits));
     end
   endtask
@@ -611,6 +611,7 @@ module csr_tb;
     if (last_error) begin
       fail("first write after APB reset refused");
     end
+    $display("first CONTROL write after the APB reset took %0d wait states", last_waits);
     check_copies("first write after APB reset");
   endtask
 
