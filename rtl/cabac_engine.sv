@@ -74,12 +74,18 @@ module cabac_engine (
     END_TERM
   } control_state_t;
 
-  // Clock gate
-  logic gclk;
-  logic asleep;
-  logic gate_enable;
+  // Clock gate. It stays open for two cycles after reset, so that flops whose
+  // idle value differs from their reset value (the queue's ready) settle.
+  logic       gclk;
+  logic       asleep;
+  logic       gate_enable;
+  logic [1:0] reset_tail;
 
-  assign gate_enable = !asleep || beat_valid || rst || bist_en;
+  always_ff @(posedge clk) begin
+    reset_tail <= {reset_tail[0], rst};
+  end
+
+  assign gate_enable = !asleep || beat_valid || rst || reset_tail != 2'b00 || bist_en;
 
   clock_gate u_gate (
     .clk     (clk),
