@@ -42,7 +42,7 @@ all: place
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_3_pdn.odb $(REPORT_DIR)/2_4_ir.rpt
-place:     $(BUILD_DIR)/3_place.def runs/$(DESIGN)_place.png
+place:     $(BUILD_DIR)/3_place.def $(REPORT_DIR)/2_4_ir.rpt runs/$(DESIGN)_place.png
 
 # A stage is redone only when the content of its inputs changes. Each stamp
 # holds the hashes of a stage's inputs and is rewritten only when they differ,

@@ -50,7 +50,7 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
 
   dict for {layer resistance} $::top_layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance 1.5e-01
+    set_layer_rc -layer $layer -resistance $resistance
   }
 }
 
