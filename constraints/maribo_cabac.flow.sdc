@@ -10,10 +10,14 @@ source constraints/ports.tcl
 set scan_budget 400
 source constraints/scan.tcl
 
-# The test controls change only between test steps, so a full core cycle is ample for their trees
-set inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 0 $inputs
-set_input_delay {*}$core -min 0 $inputs
+# Test controls
+set controls [get_ports {scan_en test_mode}]
+set_input_delay -clock clk 0 $controls
+# scan_en and test_mode stay still while the core clock runs and change only between test steps, so
+# their trees are bounded to one 10 ns shift cycle rather than timed into the core's logic at speed
+set_max_delay -ignore_clock_latency 10000 -from $controls
+# Static controls have no hold check of their own; paths through the muxes that they select keep theirs
+set_false_path -hold -from $controls
 
 source constraints/resets.tcl
 source constraints/crossings.tcl
