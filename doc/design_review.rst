@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below comes with the case that
+showed it, the fix that went into the specification, and the test or run
+that covers it now. A case whose test has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR1
+     - Row 1 of a wavefront slice started from the table while a decoder
+       starts from the states saved after row 0's first CTU. Initializing
+       on the first group put its first bin near cycle 68.
+     - high
+     - ``START`` beat ahead of the first group, table initialization by the
+       distributor or a ``CONTEXT`` set from the input, ``SAVE`` sends the
+       set on the output stream. The 12-cycle limit holds for groups accepted
+       while the engine is idle.
+     - bench run ``test=wavefront`` (case ``wavefront``, four rows, decoded
+       by the model's decoder in ``tests/test_model.py``); first-bin
+       assertion in ``cabac_engine``
+   * - DR2
+     - One transform block was one packet with no destination, so one engine
+       stalled the stream. About 3.5 bins a cycle for 16x16 blocks.
+     - high
+     - ``s_axis_tdest`` names the substream, substreams interleave group by
+       group, and the distributor stalls only while the named queue is full.
+     - bench run ``test=workload`` prints ``FIGURE bins_per_cycle``, goal
+       ``bench_bins_per_cycle`` of at least 16
+   * - DR3
+     - Pairing only across banks left the common pairs single. A run of
+       zeros in state 0 took 15 cycles for 15 flags.
+     - high
+     - States updated ahead of the range loop, two bins of one context
+       chained, two contexts of one word read once, significance contexts of
+       the quantization states in alternate banks.
+     - pairing count of the model on the ``workload`` trace
+       (``tests/cases/README.rst``), and the workload figure
+   * - DR4
+     - 4-bit magnitudes broke the Rice parameter. Neighbours (30, 5, 3, 2, 1)
+       sum to 21 but to 6 when clipped at 15. Position (3, 3) also needs
+       (4, 4) of the group below and to the right.
+     - high
+     - Magnitudes clipped to 50 or 51 keeping parity, in 6 bits, in two
+       border words per group. The row word carries the right group's
+       (0, 0), so two reads give all five neighbours.
+     - case ``dr4`` in ``tests/cases`` (bench run ``test=extreme``), random
+       blocks up to 32767 in the model's tests and the ``extreme`` case
+   * - DR5
+     - The two-bin range loop was counted at half its depth, about 890 ps in
+       LVT at SS against 833 ps.
+     - medium
+     - LPS ranges precomputed for all eight intervals in the state stage and
+       registered, the loop kept to two select, subtract and renormalize
+       steps, budgeted in SLVT.
+     - placed timing of the range registers at SS in the trial run
+       (``runs/``), and the early sign-off check in CI
+   * - DR6
+     - Toggle handshakes broke when one side reset alone. A core reset after
+       an odd number of BIST starts started the March in function.
+     - high
+     - Four-phase level handshakes whose receiver follows the synchronized
+       level during its own reset, the BIST as a level held by a TAP
+       instruction, granted only when allowed and the datapath is empty.
+     - bench run ``test=dr6``
+   * - DR7
+     - TAP flops with synchronous reset held unknown values while ``trst_n``
+       was low and ``tck`` still, which reached the BIST select and the scan
+       signature.
+     - high
+     - TAP flops cleared asynchronously by ``trst_n``, TAP outputs into the
+       core forced to constants in ``test_mode``, BIST compare after the
+       bypass mux.
+     - bench run ``test=dr7``; gate simulation from all ones and the scan
+       capture simulation are not built yet
+   * - DR8
+     - ``tap_tdo`` launched on the falling edge had 0 ns against a 10 ns
+       output delay to the next rising edge.
+     - medium
+     - The 10 ns budget is set against the falling edge of ``tck``, at which
+       the test controller samples.
+     - ``tap`` mode output check of ``tap_tdo`` in the constraints, bench
+       TAP tasks sampling on the falling edge
+   * - DR9
+     - A checkerboard of bumps at 50 um gave 4% to 6% drop at 3 W/mm2
+       against 2.4%.
+     - medium
+     - Each rail's bumps on a 50 um grid of its own, VSS offset by 25 um, M8
+       and M9 straps sized for 3.5 W/mm2, drop estimated at the floorplan.
+     - IR estimate at the floorplan (``make floorplan``, recorded in
+       ``runs/``)
+   * - DR10
+     - The size ceiling of 164,000 cells lets synthesis reach 246,000 before
+       the size check fails.
+     - medium
+     - No change. The ceiling is set on purpose. ``ENGINES`` is set from the
+       cell count at the first synthesis, and the runs table tracks the
+       count.
+     - cell count at the first synthesis with the ``ENGINES`` decision in
+       ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A CTU or row without coefficients sends no group, so a save tied to
+       "the group that ends a row's first CTU" never happens and a flush
+       tied to the last group is never coded.
+     - high
+     - ``SAVE`` and ``END`` are beat kinds of their own, valid without any
+       group, also at once after ``START`` or a context set.
+     - case ``wavefront`` (row 1's first CTU empty, row 2's last CTUs empty,
+       row 3 empty), bench run ``test=wavefront``
+   * - R2
+     - Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed in no mode, and
+       clk and pclk flops can race when both pulse in one capture.
+     - high
+     - The test controller must pulse ``clk`` and ``pclk`` in separate
+       capture cycles (integration notes). A capture timing mode is not
+       built yet.
+     - open, listed in ``signoff/pending``
+   * - R3
+     - The reset synchronizer's output falls at any phase of ``clk`` and
+       reaches thousands of synchronous resets, so assertion can break setup
+       and hold.
+     - high
+     - Two ordinary flops after each synchronizer drive every synchronous
+       reset, so assertion is synchronous too and timed.
+     - ``reset_sync``; bench runs ``test=resets`` and ``test=reset_min``
+   * - R4
+     - The crossing table gave toggles where the text required levels, so a
+       second BIST start looked like an abort.
+     - medium
+     - Configuration is a four-phase level handshake, and the BIST request
+       is a held level.
+     - bench run ``test=dr6`` (two BIST starts without a reset)
+   * - R5
+     - The BIST could be granted while an engine still had a group's bins in
+       its pipeline.
+     - high
+     - On a request the input closes, and the grant waits until every
+       engine, the merger and the output register are empty. A substream
+       open at the grant is reported as lost.
+     - bench run ``test=dr6`` (BIST request during the workload)

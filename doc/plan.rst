@@ -1,0 +1,411 @@
+Maribo-CABAC design plan
+========================
+
+Maribo-CABAC is the residual CABAC encoder of a VVC broadcast encoder chip.
+The chip carries two copies, one for each encoding pipeline. One copy codes
+eight wavefront substreams at once, each in its own engine, and sustains 16
+bins per core clock cycle at 1.2 GHz. It is a flat ASAP7 block of about
+82,000 cells and 25 SRAM macros. What the block does at its ports is
+specified in the interface document. This plan covers how it is built.
+
+Data flow
+---------
+
+A beat from the quantizer is registered by the distributor and sent to the
+engine that ``s_axis_tdest`` names. Each engine has a two-entry queue. The
+stream stalls only while the named engine's queue is full, so the quantizer
+keeps the stream moving by interleaving substreams group by group.
+
+An engine turns a coefficient group into bins and codes them. Its words go
+through a small word FIFO to the merger, which stores them in the shared
+substream buffer (a 32-word queue for each substream) and sends them on the
+output stream. The merger also adds up the bins that the engines code, for
+the per-slice budget.
+
+Engine pipeline
+~~~~~~~~~~~~~~~
+
+Cycles count from the acceptance of a beat on an idle engine.
+
+=====  ==================  ==================================================
+cycle  stage               work
+=====  ==================  ==================================================
+1      distributor         input register slice, engine select
+2      queue               two-entry beat queue in the engine
+3      template read       below group's row word from the magnitude memory
+4      template read       right group's column word
+5      template            template sums, Rice parameters, quantization states
+6      bin list            pass 1 bins within the budget, bypass codewords
+7      schedule            two context-coded bins or up to eight bypass bins
+8      context read        one word from each context bank
+9      state               forwarding, both bins' updates, LPS ranges
+10     range               range update for both bins in series
+11     low                 low register, outstanding bits, bit emission
+=====  ==================  ==================================================
+
+The first bin of a group leaves the coder in cycle 11, one cycle inside the
+limit of 12. The engine codes two context-coded bins or up to eight bypass
+bins a cycle, never both in one cycle.
+
+Two reads per group are enough. Position (3, 3) of a group needs (0, 0) of
+the group below and to the right. That group was coded before the group
+below, and the group below read it as part of its own template, so the
+group below appends it to the row word that it writes. A group then reads
+the right group's column word and the below group's row word only.
+
+In an encoder every bin value is known before it is coded, so probability
+states do not depend on the range. The state stage therefore updates both
+bins' contexts ahead of the range loop, chains two bins of one context
+through two updates, and registers each bin's LPS range for all eight values
+of the range's top bits. The range stage keeps only two serial steps of an
+8:1 select, a 9-bit subtraction, the MPS or LPS choice and the
+renormalization shift. The low register and the outstanding bit count are
+updated one stage later from registered tuples of range, LPS range, bin and
+shift. Bypass bins update the low register by a shift and one product of the
+range.
+
+A state written in one cycle reaches the next cycles' bins through
+forwarding, never through the SRAM. Write-back is issued one cycle after the
+state stage from its output register, and a read on the same edge as a write
+returns the old word, so the state stage compares its word addresses with
+the two pairs ahead of it and takes the newest match.
+
+Units
+-----
+
+Every unit is one SystemVerilog module in ``rtl/``, in a file of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - count
+     - job
+   * - ``maribo_cabac``
+     - 1
+     - top level, clock and reset distribution, test-mode muxes
+   * - ``cabac_distributor``
+     - 1
+     - input register and skid buffer, engine select, initializer
+   * - ``cabac_init_table``
+     - 1
+     - initial contexts of one word pair from QP and type
+   * - ``cabac_engine``
+     - ENGINES
+     - queue, control, binarizer, coder and packer of one substream
+   * - ``cabac_beat_queue``
+     - ENGINES
+     - two-entry beat queue
+   * - ``cabac_binarizer``
+     - ENGINES
+     - template read, template, bin list and schedule (cycles 3 to 7)
+   * - ``cabac_coder``
+     - ENGINES
+     - context banks, state, range and low stages (cycles 8 to 11)
+   * - ``cabac_packer``
+     - ENGINES
+     - bits into 64-bit words, byte alignment, word FIFO
+   * - ``cabac_merger``
+     - 1
+     - word collection, substream buffer, output register, bin count
+   * - ``cabac_csr``
+     - 1
+     - APB registers and the handshakes to and from ``clk``
+   * - ``cabac_mbist``
+     - 1
+     - BIST grant and March C- sequencer
+   * - ``cabac_tap``
+     - 1
+     - IEEE 1149.1 controller, instruction and data registers
+   * - ``sram_regfile``
+     - 3 ENGINES
+     - ``fakeregfile_64x64`` wrapper with test bypass and BIST compare
+   * - ``sram_buffer``
+     - 1
+     - ``fakeram_256x64`` wrapper with test bypass and BIST compare
+   * - ``clock_gate``
+     - per gated group
+     - ``ICGx1_ASAP7_75t_R`` wrapper, test enable on ``scan_en``
+   * - ``sync_bit``
+     - per crossing bit
+     - two-stage synchronizer
+   * - ``reset_sync``
+     - 3
+     - reset synchronizer with synchronous assertion and test bypass
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All core signals are in the ``clk`` domain and active high unless named
+``_n``. ``rst`` is the core's synchronous reset from ``reset_sync``.
+
+Distributor to engine ``e`` (the beat bus is shared and registered):
+
+=====================  ===  =================================================
+signal                 dir  meaning
+=====================  ===  =================================================
+``beat_valid[e]``      out  a beat for engine ``e`` on the bus this cycle
+``beat_data[255:0]``   out  ``s_axis_tdata`` of the beat
+``beat_user[23:0]``    out  ``s_axis_tuser``
+``beat_last``          out  ``s_axis_tlast``
+``queue_ready[e]``     in   engine ``e``'s queue can take a beat this cycle
+``init_req[e]``        in   engine asks for its initial contexts, held to done
+``init_qp[e][5:0]``    in   slice QP, valid with ``init_req``
+``init_type[e][1:0]``  in   initialization type
+``init_we[e]``         out  write one word pair into engine ``e``'s banks
+``init_addr[5:0]``     out  word address, shared
+``init_data0[63:0]``   out  bank 0 word, shared
+``init_data1[63:0]``   out  bank 1 word, shared
+``init_done[e]``       out  one-cycle pulse after the 64th pair
+=====================  ===  =================================================
+
+``queue_ready[e]`` is a registered signal that is 1 when the queue has a free
+entry and no beat for it is on the bus. The distributor sends at most one
+beat a cycle. It serves one initialization at a time, in engine order.
+
+Binarizer to coder (the op, registered at the end of cycle 7):
+
+======================  ===================================================
+signal                  meaning
+======================  ===================================================
+``op_valid``            an op for the coder this cycle
+``op_kind[1:0]``        0 context-coded, 1 bypass, 2 terminating bin and flush
+``op_ctx0[7:0]``        context index of the first bin
+``op_bin0``             value of the first bin
+``op_pair``             a second context-coded bin follows in the same op
+``op_ctx1[7:0]``        context index of the second bin
+``op_bin1``             value of the second bin
+``op_count[3:0]``       number of bypass bins, 1 to 8
+``op_bits[7:0]``        bypass bins, the first in bit ``op_count - 1``
+``op_hold``             from the coder: issue no op in the next cycle
+======================  ===================================================
+
+The scheduler pairs two consecutive context-coded bins unless they lie in
+different words of one bank. Pairing never changes the bitstream. ``op_hold``
+comes from the packer's credit and is registered.
+
+Coder and packer ports, besides the op:
+
+=========================  ===  ==============================================
+signal                     dir  meaning
+=========================  ===  ==============================================
+``start``                  in   new substream: range 510, low 0, first bit
+``ext_we``                 in   write ``ext_addr`` of both banks
+``ext_addr[5:0]``          in   word address for ``ext_we`` and ``save_re``
+``ext_data0[63:0]``        in   bank 0 word
+``ext_data1[63:0]``        in   bank 1 word
+``save_re``                in   read ``ext_addr`` of both banks
+``save_data0[63:0]``       out  bank 0 word, the cycle after ``save_re``
+``save_data1[63:0]``       out  bank 1 word
+``ctx_word_valid``         in   a saved context word for the word FIFO
+``ctx_word_data[63:0]``    in   the word
+``ctx_word_last``          in   the 128th word
+``ctx_word_ready``         out  the FIFO takes the word
+``busy``                   out  an op is in cycles 8 to 11 or bits wait in the packer's input
+``bins[3:0]``              out  bins coded this cycle
+``word_valid``             out  a word for the merger
+``word_data[63:0]``        out  eight bytes, first byte in bits 7:0
+``word_ctx``               out  a context word
+``word_last``              out  last word of a substream or context set
+``word_bytes[3:0]``        out  valid bytes, 1 to 8
+``word_ready``             in   the merger takes the word
+=========================  ===  ==============================================
+
+The engine's control takes beats from its queue. A ``GROUP`` goes to the
+binarizer. ``START``, ``CONTEXT``, ``SAVE`` and ``END`` wait until the
+binarizer and coder are empty, then ``START`` resets the coder and requests
+initialization, ``CONTEXT`` writes its four words in two cycles, ``SAVE``
+reads both banks and sends 128 words, and ``END`` issues the terminating op.
+
+Engine to merger and core status: ``word_*`` as above, ``bins[3:0]``,
+``drained`` (queue, binarizer, coder and word FIFO empty and no context
+operation running), ``open`` (a substream has started and not ended).
+
+BIST bus from ``cabac_mbist`` to every wrapper, registered and shared:
+
+======================  =================================================
+signal                  meaning
+======================  =================================================
+``bist_en``             the BIST owns the macros, functional ports ignored
+``bist_we``             write the pattern at ``bist_addr``
+``bist_re``             read ``bist_addr``
+``bist_addr[7:0]``      address; a 64-word macro ignores operations at 64 and above
+``bist_data``           pattern bit, written to all 64 bits
+``bist_cmp``            compare the read data this cycle
+``bist_expect``         expected bit for all 64 bits
+``bist_clear``          clear the fail flag
+``bist_fail``           from each wrapper, the sticky fail flag
+======================  =================================================
+
+The wrapper compares after its test-mode bypass mux. ``bist_cmp`` is two
+cycles after the ``bist_re`` that it checks: one for the macro and one for
+the compare register.
+
+Memories
+--------
+
+========================  =====================  ==========  =========================
+memory                    macro                  count at 8  contents
+========================  =====================  ==========  =========================
+context bank 0 and 1      ``fakeregfile_64x64``  16          128 contexts each, two a word
+magnitudes                ``fakeregfile_64x64``  8           32 slots of two border words
+substream buffer          ``fakeram_256x64``     1           32 words for each substream
+========================  =====================  ==========  =========================
+
+Both macros read synchronously. The read data of a 64x64 register file
+appears after the read edge and holds until the next read. A read and a write
+of one address on one edge return the old word. ``fakeram_256x64`` has one
+port and does one read or one write a cycle.
+
+The magnitude slot of group ``(gx, gy)`` is ``8 (gy & 3) + gx``. Groups on
+the anti-diagonals ``d + 1`` and ``d + 2`` of the group scan are the only ones
+that a group on ``d`` reads. A group four rows below shares the slot but lies
+on ``d + 4``, so it is no longer needed when the slot is rewritten. Word
+``2 slot`` is the column word (columns 0 and 1, rows 0 to 3, ``x`` fastest
+inside a row) and ``2 slot + 1`` the row word (rows 0 and 1, columns 0 to 3,
+then the right group's (0, 0)). A magnitude is ``min(A, 50 + (A & 1))`` in 6
+bits. The clip keeps the parity that ``P`` needs and changes no Rice
+parameter, because any neighbour above 49 already drives the clipped sum to
+30 or 31, which both give ``k = 3``.
+
+A slot's words are valid only for groups of the current block that were
+coded. The binarizer keeps one flag for each of the 64 groups of a block,
+cleared by a first group, for the slot validity and for the
+``coded_sub_block_flag`` context.
+
+Clocks and resets
+-----------------
+
+=================  =============================================================
+crossing           scheme
+=================  =============================================================
+pclk to clk        configuration: four-phase level handshake, data held until acknowledged
+clk to pclk        status and bin count: four-phase handshake with a held snapshot
+tck to clk         BIST request: held level, two-stage synchronizer
+clk to tck         BIST done: two-stage synchronizer; result and granted qualified by done
+=================  =============================================================
+
+Every ``clk`` and ``pclk`` flop except those of the reset synchronizers has a
+synchronous reset or none, because ASAP7's scan flops have no asynchronous
+reset. Each ``reset_sync`` has two stages cleared asynchronously by its pin,
+then two ordinary flops of its domain, so that reset assertion reaches every
+flop on one edge and setup and hold of the reset network are timed. The TAP's
+flops are ``DFFASRHQNx1`` cleared by ``trst_n``, because IEEE 1149.1 requires
+the reset without ``tck``.
+
+During its own reset, each handshake receiver copies the synchronized request
+level into its edge detector, so a reset on one side alone creates no edge.
+
+Modes
+-----
+
+=========  ==========================  ==================================  =================================================
+mode       clocks                      case analysis                       what it times
+=========  ==========================  ==================================  =================================================
+``func``   clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0,     function, APB and TAP
+           tck 20 ns                   BIST select 0
+``shift``  clk 10 ns, pclk 10 ns,      ``test_mode`` 1, ``scan_en`` 1      scan chains, lockup latches, hold on scan paths
+           tck 20 ns
+``bist``   clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0,     BIST through the wrappers at speed
+           tck 20 ns                   BIST select 1
+``tap``    clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0      TAP instructions and data registers
+           tck 20 ns
+=========  ==========================  ==================================  =================================================
+
+Test
+----
+
+Full scan on 32 chains of equal length within 1%, stitched by placement.
+Clock gates take ``scan_en`` on their test enable. In ``test_mode`` each SRAM
+wrapper replaces the read data by a bypass register that captures the write
+data, the reset synchronizers pass the reset pins straight through, and the
+TAP's request into the core is held at 0, so no chain output can go unknown.
+The BIST compare reads after the bypass mux. The TAP's flops stay out of the
+chains.
+
+Sizes
+-----
+
+The size follows from the bin rate. One engine codes two context-coded bins
+a cycle, or up to eight bypass bins, and the model's pairing schedule on the
+workload trace gives about 2.6 bins a cycle for each engine before the
+bubbles between groups. Eight engines therefore leave room above the 16 bins
+a cycle that the block must sustain. The sizing parameter ``ENGINES`` can
+move from 5 to 9 after the first synthesis, and the cell count, not the bin
+rate, decides it.
+
+The macros take a fixed area. A ``fakeregfile_64x64`` is 8.36 um by 28.0 um
+(234 um2) and the ``fakeram_256x64`` 16.72 um by 42.0 um (702 um2), so 24
+register files and the buffer take 6,320 um2. With a cell area ``A`` from the
+first synthesis, the core must hold ``A`` plus the macros at 63%, and the
+1.5:1 outline gives the core's width and height:
+
+``core area = (A + 6,320 um2) / 0.63``, ``width = sqrt(1.5 core area)``,
+``height = width / 1.5``.
+
+The plan's estimate of 10,000 um2 of cells gives a core of about 197 um by
+131 um. The figures of the first synthesis and the outline derived from
+them are in the runs table.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle. The input stream enters on the west edge,
+the output stream leaves on the east edge, APB, TAP, clocks and resets are on
+the south edge and the scan ports on the north edge. Signals route on M1 to
+M7, and M8 and M9 carry power alone.
+
+::
+
+             north: scan_in, scan_out, scan_en, test_mode
+   +-------------------------------------------------------------+
+   |  [c0|c1 m]      [c0|c1 m]      [c0|c1 m]      [c0|c1 m]      |
+   |     E0             E1             E2             E3          |
+ W |  DIST ====== group trunk east, words east ====== MERGE [BUF] | E
+   |     E4             E5             E6             E7          |
+   |  [c0|c1 m]      [c0|c1 m]  CSR TAP MBIST  [c0|c1 m] [c0|c1 m] |
+   +-------------------------------------------------------------+
+          south: apb_*, tap_*, clk, pclk, tck, resets
+
+Engines sit in two rows of four. Each engine's three macros stand against
+the north or south core edge, above or below the engine's logic. The macro
+pins all lie on one long side, so the two context banks stand mirrored (MY
+and R0) with their pins facing each other across a channel of at least 6 um,
+where the context store's forwarding and write-back logic sits. The
+magnitude macro stands next to them with its pins toward the template logic.
+The centre band carries the 256-bit group trunk from the distributor at the
+west edge and the engines' words to the merger at the east end, where the
+substream buffer stands against the east edge with its pins facing the
+merger. The registers, TAP and BIST controller sit near the middle of the
+south edge beside their pins. Each macro has a halo, and soft placement
+blockages keep the mouths of the pin channels free of unrelated logic, so
+that the bypass registers, BIST muxes and hold buffers can sit next to the
+pins. M5 to M7 cross the macros, whose obstructions end at M4.
+
+Clock tree
+----------
+
+One tree for ``clk`` starts at its south pin and carries every flop and the
+clock pins of all 25 macros, with insertion delay of at most 380 ps at every
+corner, because the neighbours balance their trees to this block. The macros'
+clock pins join the register tree rather than a separate macro tree, so the
+macro paths see the same latency as the flops around them. ``pclk`` and
+``tck`` are small trees near the south edge.
+
+Power
+-----
+
+The grid has M1 rails, straps on M5 to M7 and wide M8 and M9 straps that
+carry power alone. Macros connect through M5 straps across their M4 supply
+pins. Supply enters from bumps over the block. Each rail's bumps lie on a
+50 um grid of their own, VDD at (25 + 50i, 25 + 50j) um from the die's lower
+left corner and VSS at (50 + 50i, 25 + 50j) um, and each bump feeds the M9
+straps under its 16 um pad.
+
+The static drop must stay within 3% per rail at 1.25 times the sustained
+workload's power. The drop is linear in the current, so that is 2.4% at the
+workload's power, which is the figure that sign-off measures. For the
+analysis each 64x64 macro draws 1.2 mW and the 256x64 macro 3.5 mW. At the 3
+to 4 W/mm2 that a block of this density reaches, straps as wide as ASAP7's
+stock grid read near the limit, so the M8 and M9 straps are sized for
+3.5 W/mm2 and the drop is estimated at the floorplan before placement.

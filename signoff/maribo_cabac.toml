@@ -1,0 +1,129 @@
+include = "signoff/maribo_cabac.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/maribo_cabac/1_synth.v"
+def = "build/maribo_cabac/3_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/maribo_cabac.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/maribo_cabac.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/maribo_cabac.bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/maribo_cabac.tap.sdc"]
+
+# Macro models with the LEF's pins
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Scan ports exist in the RTL with scan_out tied low until the chains are stitched.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+# Port drivers and loads, and the budgets of ports that the locked limits
+# leave out of shift mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist", "tap"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist", "tap"]
+output_ns = [0.0, 0.4]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist", "tap"]
+reason = "asserted at the pin and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP without tck; the test controller keeps tap_tms high while it releases trst_n, so the TAP stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.config_req*", "u_csr.snapshot_req*"]
+reason = "four-phase request levels into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.send_*"]
+reason = "configuration held from the request's rise until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.config_ack*", "u_csr.snapshot_ack*", "u_core_reset.domain_stage[1]*"]
+reason = "acknowledge levels and the core's reset state into APB"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.held_*"]
+reason = "snapshot held from the request's rise until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request*"]
+gated_by = ["test_mode"]
+reason = "BIST request level, held at 0 in scan test mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.state[3]*", "*bist_fail*"]
+to = ["u_tap.result_*"]
+reason = "pass and fail map are stable while done is high, and the TAP copies them only after the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.state[1]*", "u_mbist.state[3]*"]
+gated_by = ["trst_n"]
+reason = "BIST grant and done levels into the TAP's synchronizer, which trst_n clears"
