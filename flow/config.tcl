@@ -13,9 +13,13 @@ set core_margin        1.08
 
 # Floorplan: macros. The halo is the keep-out around each macro, the pin
 # channel the free width in front of a macro's pin edge, and the middle gap
-# the least room between the west and east engines of a row.
+# the least room between the west and east engines of a row. Rows under
+# 14 um beside a macro can be left without taps, so a channel leaves rows
+# of at least that width between the halos, with two sites to spare for
+# the macros' snapping to the site grid.
 set macro_halo         1.08
-set pin_channel        10.0
+set min_row_width      14.0
+set pin_channel        [expr {$min_row_width + 2 * $macro_halo + 0.108}]
 set middle_gap         20.0
 set tap_distance       25.0
 

@@ -143,8 +143,10 @@ set macro_height [microns [$regfile getHeight]]
 set engine_width [expr {3 * $macro_width + 2 * $pin_channel}]
 set engine_pitch [expr {$engine_width + 2 * $macro_halo}]
 
-proc snap {value grid} {
-  return [expr {round($value / $grid) * $grid}]
+# Macros stand on the site grid, rounded toward the west so that an
+# engine against the east edge stays inside the core
+proc site_x {x} {
+  return [expr {$::core_left + floor(($x - $::core_left) / $::site_width + 1e-6) * $::site_width}]
 }
 
 # Macro pins stand on M4 tracks. The height is chosen on that grid, below
@@ -178,9 +180,9 @@ proc place_engine {engine x edge} {
   set magnitude [dict get $::engine_macros $engine magnitude]
   set x1 [expr {$x + $::macro_width + $::pin_channel}]
   set x2 [expr {$x1 + $::macro_width + $::pin_channel}]
-  place_macro -macro_name [$context0 getName]  -location [list $x $y]  -orientation MY
-  place_macro -macro_name [$context1 getName]  -location [list $x1 $y] -orientation R0
-  place_macro -macro_name [$magnitude getName] -location [list $x2 $y] -orientation R0
+  place_macro -macro_name [$context0 getName]  -location [list [site_x $x] $y]  -orientation MY -exact
+  place_macro -macro_name [$context1 getName]  -location [list [site_x $x1] $y] -orientation R0 -exact
+  place_macro -macro_name [$magnitude getName] -location [list [site_x $x2] $y] -orientation R0 -exact
   foreach inst [list $context0 $context1 $magnitude] {
     $inst setPlacementStatus FIRM
   }
@@ -206,7 +208,7 @@ foreach {edge group} [list north $north south $south] {
     } else {
       set x [expr {$core_right - ([llength $group] - $index) * $engine_pitch + 2 * $macro_halo}]
     }
-    place_engine $engine [snap $x $site_width] $edge
+    place_engine $engine $x $edge
     incr index
   }
   note "$edge row: engines $group, middle gap [format %.1f $middle] um"
@@ -220,7 +222,7 @@ set band_bottom [expr {$core_bottom + $macro_height + $macro_halo}]
 set band_top    [expr {$core_top - $macro_height - $macro_halo}]
 set buffer_y [track_height [$buffer_macro getMaster] [expr {($band_bottom + $band_top - $buffer_height) / 2}] up]
 place_macro -macro_name [$buffer_macro getName] \
-  -location [list [expr {$core_right - $buffer_width}] $buffer_y] -orientation R0
+  -location [list [site_x [expr {$core_right - $buffer_width}]] $buffer_y] -orientation R0 -exact
 $buffer_macro setPlacementStatus FIRM
 
 # Rows, taps and halos

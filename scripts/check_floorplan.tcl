@@ -161,6 +161,13 @@ foreach inst [$block getInsts] {
 }
 rule [expr {$intruders == 0}] "no cell or macro within $macro_halo um of a macro ($intruders found)"
 
+# Rows: no piece so narrow that it could go without taps
+set narrowest 1e9
+foreach row [$block getRows] {
+  set narrowest [expr {min($narrowest, [um [[$row getBBox] dx]])}]
+}
+rule [expr {$narrowest >= $min_row_width}] "every row is at least $min_row_width um long ([format %.2f $narrowest] um)"
+
 set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
