@@ -1,9 +1,9 @@
 // Memory BIST controller running March C- over every macro at the core clock.
-// A rising request from the TAP, with BIST_ALLOW set, first holds the input
-// (bist_hold), and the macros are granted only once the datapath is empty.
-// The March writes and reads all 256 addresses, so the 64-word register files
-// take part in the low quarter, and a request that falls aborts it. The result
-// stays until the request falls.
+// The request from the TAP is a level. With BIST_ALLOW set it first holds the
+// input (bist_hold), and the macros are granted only once the datapath is
+// empty. The March writes and reads all 256 addresses, so the 64-word register
+// files take part in the low quarter. The result stays until the request
+// falls, and a request that falls earlier aborts the March.
 module cabac_mbist #(
   parameter int ENGINES    = 8,
   parameter int NUM_MACROS = 3 * ENGINES + 1
@@ -44,24 +44,6 @@ module cabac_mbist #(
 
   assign request = request_sync & ~test_mode;
 
-  // Only a rising request starts a BIST. The previous level has no reset, so
-  // a core reset under a held request leaves no edge and starts nothing.
-  logic request_last;
-  logic pending;
-  logic grant;
-
-  always_ff @(posedge clk) begin
-    request_last <= request;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || !request || grant) begin
-      pending <= 1'b0;
-    end else if (!request_last) begin
-      pending <= 1'b1;
-    end
-  end
-
   // Controller, encoded so that hold, active and done are state bits
   typedef enum logic [3:0] {
     IDLE  = 4'b0000,
@@ -73,6 +55,7 @@ module cabac_mbist #(
 
   bist_state_t state;
   bist_state_t next_state;
+  logic        grant;
   logic        march_end;
   logic        compare_idle;
 
@@ -82,7 +65,7 @@ module cabac_mbist #(
     next_state = state;
     case (state)
       IDLE: begin
-        if (pending && bist_allow) begin
+        if (request && bist_allow) begin
           next_state = HOLD;
         end
       end
