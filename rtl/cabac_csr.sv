@@ -1,10 +1,11 @@
 // APB registers and their crossings to the core clock.
 // Writes to core registers go to clk over a four-phase level handshake and
-// hold apb_pready low until the core has taken them; after any core or APB
-// reset the register side sends CONTROL and BIN_BUDGET again. A second
-// four-phase handshake brings a snapshot of the core's count and events back
-// to pclk every six pclk cycles. Both receivers follow the request level
-// through their own reset, so a reset on one side alone creates no transfer.
+// hold apb_pready low until the core has taken them. The core's copies are
+// cleared by the APB reset, seen through a synchronizer, and never by the core
+// reset, so they always hold the values that APB reads back and nothing has
+// to be sent again. A second four-phase handshake brings a snapshot of the
+// core's count and events back to pclk every six pclk cycles. Both receivers
+// follow the request level through a reset, so no reset creates a transfer.
 module cabac_csr #(
   parameter int ENGINES = 8
 ) (
@@ -66,7 +67,6 @@ module cabac_csr #(
   logic [9:0] word_address;
   logic       ready_q;
   logic       write_waiting;
-  logic       write_sent;
   logic       transfer_start;
   logic       core_register;
   logic       core_write;
@@ -82,10 +82,8 @@ module cabac_csr #(
   assign write_status   = transfer_start & apb_pwrite & (word_address == ADDR_STATUS);
 
   // Configuration handshake, pclk side
-  logic        resend;
   logic        config_start;
   logic        config_done;
-  logic        write_refused;
   logic        count_cleared;
   logic [2:0]  control;
   logic [31:0] budget;
@@ -93,18 +91,17 @@ module cabac_csr #(
   logic [31:0] send_budget;
   logic        send_clear;
 
-  assign config_start  = ~config_req & ~config_ack_sync & ~core_reset_seen & (write_pending | resend);
+  assign config_start  = ~config_req & ~config_ack_sync & write_pending;
   assign config_done   = config_req & config_ack_sync;
-  assign write_refused = write_waiting & ~write_sent & core_reset_seen;
-  assign count_cleared = config_done & write_sent & send_clear;
+  assign count_cleared = config_done & send_clear;
 
   // The send registers change only when a handshake starts, so the data
   // stay stable for the core even when an APB reset drops the request.
   always_ff @(posedge pclk) begin
     if (config_start) begin
-      send_allow  <= write_pending && word_address == ADDR_CONTROL ? apb_pwdata[0] : control[0];
-      send_budget <= write_pending && word_address == ADDR_BIN_BUDGET ? apb_pwdata : budget;
-      send_clear  <= write_pending && word_address == ADDR_BIN_COUNT;
+      send_allow  <= word_address == ADDR_CONTROL ? apb_pwdata[0] : control[0];
+      send_budget <= word_address == ADDR_BIN_BUDGET ? apb_pwdata : budget;
+      send_clear  <= word_address == ADDR_BIN_COUNT;
     end
   end
 
@@ -112,7 +109,7 @@ module cabac_csr #(
     if (prst) begin
       control <= 3'b000;
       budget  <= 32'hFFFF_FFFF;
-    end else if (config_start && write_pending) begin
+    end else if (config_start) begin
       if (word_address == ADDR_CONTROL) begin
         control <= apb_pwdata[2:0];
       end
@@ -122,26 +119,11 @@ module cabac_csr #(
     end
   end
 
-  // A core reset clears the core's copies, so the values are sent again
-  // once it has ended. An APB reset sends its reset values.
   always_ff @(posedge pclk) begin
-    if (prst || core_reset_seen) begin
-      resend <= 1'b1;
-    end else if (config_start) begin
-      resend <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (prst || config_done) begin
       config_req <= 1'b0;
-      write_sent <= 1'b0;
     end else if (config_start) begin
       config_req <= 1'b1;
-      write_sent <= write_pending;
-    end else if (config_done) begin
-      config_req <= 1'b0;
-      write_sent <= 1'b0;
     end
   end
 
@@ -245,12 +227,7 @@ module cabac_csr #(
           error_q <= core_register;
         end
       end
-      if (write_refused) begin
-        ready_q       <= 1'b1;
-        error_q       <= 1'b1;
-        write_waiting <= 1'b0;
-      end
-      if (config_done && write_sent) begin
+      if (config_done) begin
         ready_q       <= 1'b1;
         write_waiting <= 1'b0;
       end
@@ -271,15 +248,16 @@ module cabac_csr #(
   assign apb_irq     = irq_q;
 
   // Crossings into clk
+  logic apb_reset_seen;
   logic config_req_sync;
   logic snapshot_req_sync;
 
   sync_bit #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_clk_sync (
     .clk (clk),
-    .d   ({snapshot_req, config_req}),
-    .q   ({snapshot_req_sync, config_req_sync})
+    .d   ({prst, snapshot_req, config_req}),
+    .q   ({apb_reset_seen, snapshot_req_sync, config_req_sync})
   );
 
   // Both acknowledges follow their request with no reset, so each
@@ -289,22 +267,28 @@ module cabac_csr #(
     snapshot_ack <= snapshot_req_sync;
   end
 
-  // Core copies, taken on the request's rising edge outside reset
+  // Core copies, taken on the request's rising edge. A write in flight
+  // across a core reset still lands, and an APB reset returns the copies to
+  // the reset values of the registers they mirror.
   logic config_take;
 
   assign config_take = config_req_sync & ~config_ack;
 
   always_ff @(posedge clk) begin
+    if (apb_reset_seen) begin
+      bist_allow <= 1'b0;
+      bin_budget <= 32'hFFFF_FFFF;
+    end else if (config_take) begin
+      bist_allow <= send_allow;
+      bin_budget <= send_budget;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      bist_allow  <= 1'b0;
-      bin_budget  <= 32'hFFFF_FFFF;
       count_clear <= 1'b0;
     end else begin
       count_clear <= config_take & send_clear;
-      if (config_take) begin
-        bist_allow <= send_allow;
-        bin_budget <= send_budget;
-      end
     end
   end
 
