@@ -496,10 +496,14 @@ module bist_tb;
     end
   endtask
 
-  // Functional access through the wrappers
+  // Functional access through the wrappers, as a datapath that is not empty
   task automatic check_functional(input string when);
     logic [63:0] pattern;
     pattern = {$urandom, $urandom};
+    datapath_empty = 1'b0;
+    if (bist_en) begin
+      fail($sformatf("%s: macros owned by the BIST", when));
+    end
     @(posedge clk);
     #0.05;
     buf_en     = 1'b1;
@@ -517,8 +521,9 @@ module bist_tb;
     rf_rd_addr = 6'd17;
     @(posedge clk);
     #0.05;
-    buf_en   = 1'b0;
-    rf_rd_en = 1'b0;
+    buf_en         = 1'b0;
+    rf_rd_en       = 1'b0;
+    datapath_empty = 1'b1;
     if (buf_rdata !== pattern) begin
       fail($sformatf("%s: buffer read 0x%016h, wrote 0x%016h", when, buf_rdata, pattern));
     end
@@ -706,20 +711,33 @@ module bist_tb;
   task automatic test_core_reset();
     apb(1'b1, 12'h004, 32'd1);
 
-    // Core reset alone after the March, with the request still held
+    // Core reset alone after a March, with the request dropped
+    run_bist("BIST before a core reset", '0);
+    rst_n_pin = 1'b0;
+    #40;
+    rst_n_pin = 1'b1;
+    @(negedge rst);
+    check_functional("first cycle after the core reset");
+    tap_idle(20);
+    if (bist_hold || bist_active) begin
+      fail("core reset started a BIST without a request");
+    end
+
+    // Core reset after the March with the request still held: the level
+    // stands, so the March runs again once BIST_ALLOW is back in the core
     load_ir(BIST);
     tap_idle(MARCH_TCK);
     rst_n_pin = 1'b0;
     #40;
     rst_n_pin = 1'b1;
     @(negedge rst);
-    check_functional("first cycle after the core reset");
+    check_functional("first cycle after a core reset under a held request");
     tap_idle(MARCH_TCK);
-    if (bist_hold || bist_active) begin
-      fail("core reset under a held request started a BIST");
+    if (!bist_done || !bist_pass) begin
+      fail("held request not served again after the core reset");
     end
     check_result("core reset after the March", result_of(1'b1, 1'b1, 1'b1, '0));
-    run_bist("BIST after the core reset", '0);
+    check_released("after RESULT");
 
     // Core reset during the March
     load_ir(BIST);
@@ -730,10 +748,10 @@ module bist_tb;
     @(negedge rst);
     check_functional("first cycle after a core reset in the March");
     tap_idle(MARCH_TCK);
-    if (bist_hold || bist_active) begin
-      fail("BIST restarted after a core reset");
+    if (!bist_done || !bist_pass) begin
+      fail("March not run again after a core reset");
     end
-    check_result("core reset during the March", result_of(1'b0, 1'b0, 1'b1, '0));
+    check_result("core reset during the March", result_of(1'b1, 1'b1, 1'b1, '0));
 
     // APB reset alone drops BIST_ALLOW
     presetn_pin = 1'b0;

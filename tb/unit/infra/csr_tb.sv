@@ -135,10 +135,15 @@ module csr_tb;
   logic [31:0] last_data;
   logic        last_error;
   int          last_waits;
+  logic        chain = 1'b0;
+  logic        bus_held = 1'b0;
 
+  // With chain set the next transfer's setup phase follows at once
   task automatic apb(input logic write, input logic [11:0] address, input logic [31:0] data);
-    @(posedge pclk);
-    #0.1;
+    if (!bus_held) begin
+      @(posedge pclk);
+      #0.1;
+    end
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -163,9 +168,10 @@ module csr_tb;
     last_error = pslverr;
     @(posedge pclk);
     #0.1;
-    psel    = 1'b0;
-    penable = 1'b0;
-    pwrite  = 1'b0;
+    bus_held = chain;
+    psel     = chain;
+    penable  = 1'b0;
+    pwrite   = 1'b0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -254,23 +260,17 @@ module csr_tb;
     presetn_pin = 1'b1;
   endtask
 
-  // Release inside the core to the moment the copies hold the APB values
-  realtime release_time;
-  realtime resend_latency;
+  // The core's copies keep the APB values through a core reset
+  logic watch_copies = 1'b0;
+  logic watched_allow;
+  logic [31:0] watched_budget;
 
-  task automatic measure_resend(input logic allow, input logic [31:0] budget);
-    @(negedge rst);
-    release_time = $realtime;
-    while (bist_allow !== allow || bin_budget !== budget) begin
-      @(posedge clk);
-      if ($realtime - release_time > 500.0) begin
-        fail("configuration not sent again after the core reset");
-        break;
-      end
+  always @(posedge clk) begin
+    if (watch_copies && (bist_allow !== watched_allow || bin_budget !== watched_budget)) begin
+      fail("core copies changed during a core reset");
+      watch_copies = 1'b0;
     end
-    resend_latency = $realtime - release_time;
-    $display("configuration back in the core %0.1f ns after its reset ended", resend_latency);
-  endtask
+  end
 
   // Tests
   task automatic test_registers();
@@ -305,6 +305,18 @@ module csr_tb;
     check_read(BIN_BUDGET, 32'h0000_1000, 1'b0);
     check_core_write(CONTROL, 32'd0);
     expect_equal("core BIST_ALLOW", {31'd0, bist_allow}, 32'd0);
+
+    // Back-to-back transfers without an idle cycle
+    chain = 1'b1;
+    check_core_write(BIN_BUDGET, 32'h0000_2000);
+    check_core_write(BIN_BUDGET, 32'h0000_3000);
+    check_core_write(CONTROL, 32'd1);
+    apb_read(BIN_BUDGET);
+    chain = 1'b0;
+    apb_read(CONTROL);
+    expect_equal("CONTROL after back-to-back writes", last_data, 32'd1);
+    expect_equal("core budget after back-to-back writes", bin_budget, 32'h0000_3000);
+    check_core_write(CONTROL, 32'd0);
 
     // Busy clears once the handshake has returned to idle
     apb_read(STATUS);
@@ -450,6 +462,9 @@ module csr_tb;
     repeat (10) @(posedge pclk);
 
     // During the reset
+    watched_allow  = 1'b1;
+    watched_budget = 32'h0000_0ABC;
+    watch_copies   = 1'b1;
     rst_n_pin = 1'b0;
     repeat (4) @(posedge pclk);
     apb_read(STATUS);
@@ -472,17 +487,13 @@ module csr_tb;
     check_read(CONTROL, 32'd5, 1'b0);
     check_read(BIN_BUDGET, 32'h0000_0ABC, 1'b0);
     check_read(ID, 32'h4D43_0100, 1'b0);
-    if (bist_allow !== 1'b0 || bin_budget !== 32'hFFFF_FFFF) begin
-      fail("core copies not at their reset values");
-    end
     apb_write(STATUS, 32'hF);
     if (last_error !== 1'b0) begin
       fail("STATUS write refused during core reset");
     end
-    fork
-      measure_resend(1'b1, 32'h0000_0ABC);
-      rst_n_pin = 1'b1;
-    join
+    rst_n_pin = 1'b1;
+    repeat (8) @(posedge pclk);
+    watch_copies = 1'b0;
     check_copies("after core reset");
     counting = 1'b0;
   endtask
@@ -500,6 +511,9 @@ module csr_tb;
       end
     join
     expect_equal("read across the APB reset", last_data, 32'h4D43_0100);
+    if (bist_allow !== 1'b0 || bin_budget !== 32'hFFFF_FFFF) begin
+      fail("core copies not cleared by the APB reset");
+    end
     if (last_waits < 4) begin
       fail($sformatf("read across the APB reset waited only %0d cycles", last_waits));
     end
@@ -564,39 +578,6 @@ module csr_tb;
     end
   endtask
 
-  // A second core reset while a write waits behind the re-send of the first
-  task automatic test_refusal();
-    int refused_after_wait;
-    refused_after_wait = 0;
-    for (int offset = 0; offset < 40; offset++) begin
-      fork
-        begin
-          core_reset();
-          @(negedge rst);
-          repeat (offset) @(posedge clk);
-          core_reset();
-        end
-        begin
-          @(negedge rst);
-          repeat (2) @(posedge pclk);
-          apb_write(BIN_BUDGET, 32'(5000 + offset));
-        end
-      join
-      if (last_error && last_waits > 0) begin
-        refused_after_wait++;
-      end
-      if (!last_error) begin
-        apb_read(BIN_BUDGET);
-        expect_equal("accepted BIN_BUDGET write", last_data, 32'(5000 + offset));
-      end
-      check_copies($sformatf("second core reset %0d cycles after the first", offset));
-    end
-    if (refused_after_wait == 0) begin
-      fail("no waiting write was refused by a core reset");
-    end
-    $display("%0d waiting writes refused by a core reset", refused_after_wait);
-  endtask
-
   // An access in the first cycle after each reset has ended inside
   task automatic test_first_access();
     core_reset();
@@ -611,7 +592,9 @@ module csr_tb;
     if (last_error) begin
       fail("first write after APB reset refused");
     end
-    $display("first CONTROL write after the APB reset took %0d wait states", last_waits);
+    if (last_waits > 4) begin
+      fail($sformatf("first write after APB reset took %0d wait states", last_waits));
+    end
     check_copies("first write after APB reset");
   endtask
 
@@ -633,7 +616,6 @@ module csr_tb;
     if (test_name == "apb_reset" || test_name == "all") test_apb_reset();
     if (test_name == "write_counts" || test_name == "all") test_write_counts();
     if (test_name == "in_flight" || test_name == "all") test_reset_in_flight();
-    if (test_name == "refusal" || test_name == "all") test_refusal();
     if (test_name == "first_access" || test_name == "all") test_first_access();
     repeat (4) @(posedge pclk);
     if (errors == 0) begin
