@@ -589,16 +589,17 @@ Slice bin count
 ---------------
 
 The core counts every bin that any engine codes (context-coded, bypass and
-terminating bins) in ``BIN_COUNT``. Writing ``BIN_COUNT`` clears it. When the
-count exceeds ``BIN_BUDGET``, ``STATUS.BUDGET`` is set. The count saturates
-at ``0xFFFFFFFF``.
+terminating bins) in ``BIN_COUNT``. Writing ``BIN_COUNT`` clears it. The count
+saturates at ``0xFFFFFFFF``. ``STATUS.BUDGET`` is a level that is 1 while the
+count exceeds ``BIN_BUDGET``, so it falls only when ``BIN_COUNT`` is cleared
+or the budget is raised. A write of 1 to it has no effect.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reads of undefined addresses
 return 0 with ``apb_pslverr = 0``. Writes to read-only or undefined addresses
-are ignored.
+are ignored and also end with ``apb_pslverr = 0``.
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +648,9 @@ substream is open.
 Registers marked core have a copy in the ``clk`` domain. A write to
 ``CONTROL``, ``BIN_BUDGET`` or ``BIN_COUNT`` holds ``apb_pready`` low until
 the core has taken the value over a four-phase handshake, which takes at
-most 4 ``pclk`` cycles plus 4 ``clk`` cycles. ``STATUS.BUSY`` is 1 during
-that time. ``STATUS`` bits 0 to 3, ``BIN_COUNT`` and ``BIST_ACTIVE`` are a
+most 4 ``pclk`` cycles plus 4 ``clk`` cycles. A write that meets the re-send
+after a reset (below) waits for it first, and then takes at most 8 ``pclk``
+cycles plus 8 ``clk`` cycles. ``STATUS.BUSY`` is 1 during that time. ``STATUS`` bits 0 to 3, ``BIN_COUNT`` and ``BIST_ACTIVE`` are a
 snapshot of the core, renewed at least every 8 ``pclk`` cycles. A write of 1
 to a ``STATUS`` bit clears it in both domains. Reads complete in one access
 phase without wait states.
@@ -684,10 +686,18 @@ The BIST request is a level that is 1 from Update-IR with ``BIST`` to the
 next Update-IR with another instruction, Test-Logic-Reset or ``trst_n``.
 The core grants it when ``CONTROL.BIST_ALLOW`` is 1. It then stops
 accepting input, waits until every engine, the merger and the output
-register are empty, and runs March C- over all 25 macros. When the request
-falls, the core clears the result's done bit, reopens the input and every
-engine waits for a ``START``. A request that falls during the March aborts
-it. A second request starts a new BIST without any reset in between.
+register are empty, and runs March C- over all 25 macros, which takes about
+2,600 ``clk`` cycles. When the request falls, the core drops its done level,
+reopens the input and every engine waits for a ``START``. A request that
+falls during the March aborts it. A second request starts a new BIST without
+any reset in between.
+
+The TAP copies done, pass and the fail flags into the RESULT register when
+it sees done while the request is high, and keeps them until the next
+``BIST`` instruction or a TAP reset. Reading RESULT after the March therefore
+works although loading ``RESULT`` drops the request. The granted bit is kept
+in the same way. A request that is still waiting for ``BIST_ALLOW`` or for
+the datapath to drain keeps the input open until it is granted.
 
 RESULT register, shifted out least significant bit first:
 
