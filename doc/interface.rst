@@ -648,9 +648,8 @@ substream is open.
 Registers marked core have a copy in the ``clk`` domain. A write to
 ``CONTROL``, ``BIN_BUDGET`` or ``BIN_COUNT`` holds ``apb_pready`` low until
 the core has taken the value over a four-phase handshake, which takes at
-most 4 ``pclk`` cycles plus 4 ``clk`` cycles. A write that meets the re-send
-after a reset (below) waits for it first, and then takes at most 8 ``pclk``
-cycles plus 8 ``clk`` cycles. ``STATUS.BUSY`` is 1 during that time. ``STATUS`` bits 0 to 3, ``BIN_COUNT`` and ``BIST_ACTIVE`` are a
+most 4 ``pclk`` cycles plus 4 ``clk`` cycles. ``STATUS.BUSY`` is 1 until the
+handshake has returned, about 2 ``pclk`` cycles after the write ends. ``STATUS`` bits 0 to 3, ``BIN_COUNT`` and ``BIST_ACTIVE`` are a
 snapshot of the core, renewed at least every 8 ``pclk`` cycles. A write of 1
 to a ``STATUS`` bit clears it in both domains. Reads complete in one access
 phase without wait states.
@@ -659,9 +658,10 @@ While the core is in reset (``STATUS.CORE_RESET`` = 1), a write to a core
 register completes at once with ``apb_pslverr = 1`` and changes nothing, and
 a read of ``BIN_COUNT`` returns 0 with ``apb_pslverr = 1``. ``ID``,
 ``STATUS``, ``ENGINES`` and reads of ``CONTROL`` and ``BIN_BUDGET`` stay
-available. When the core leaves reset, the register side sends ``CONTROL``
-and ``BIN_BUDGET`` to it again, so the core always works with the values
-that APB reads back.
+available. A core reset does not clear the core's copies of ``CONTROL`` and
+``BIN_BUDGET``, so the core always works with the values that APB reads back.
+An APB reset clears the registers and, through a synchronizer, their copies
+in the core.
 
 Test access port
 ----------------
@@ -697,7 +697,9 @@ it sees done while the request is high, and keeps them until the next
 ``BIST`` instruction or a TAP reset. Reading RESULT after the March therefore
 works although loading ``RESULT`` drops the request. The granted bit is kept
 in the same way. A request that is still waiting for ``BIST_ALLOW`` or for
-the datapath to drain keeps the input open until it is granted.
+the datapath to drain keeps the input open until it is granted. A request
+that is still high when a core reset ends is granted and run again, and
+clearing ``BIST_ALLOW`` during the March does not abort it.
 
 RESULT register, shifted out least significant bit first:
 
@@ -732,12 +734,12 @@ same way.
      - leaves alone
      - minimum low time
    * - ``rst_n``
-     - engines, distributor, merger, the core's register copies and the bin count; open substreams are lost and every engine waits for a ``START``
-     - APB registers, TAP, memory contents
+     - engines, distributor, merger, BIST controller and the bin count; open substreams are lost and every engine waits for a ``START``
+     - APB registers and their copies in the core, TAP, memory contents
      - 16 ``clk`` cycles and 4 ``pclk`` cycles (40 ns)
    * - ``presetn``
-     - APB registers, which the register side then sends to the core
-     - the core, its traffic and the TAP
+     - APB registers and their copies in the core
+     - the core's traffic and the TAP
      - 4 ``pclk`` cycles and 16 ``clk`` cycles
    * - ``trst_n``
      - TAP; the BIST request falls, aborting a BIST
@@ -746,7 +748,7 @@ same way.
 
 The minimum lengths cover the synchronizers (two stages), the two cycles to
 assertion, and the other domain's two-stage view of the reset, which the
-handshakes need to drop a request. During a core reset ``s_axis_tready`` and
+handshakes need to see the reset. During a core reset ``s_axis_tready`` and
 ``m_axis_tvalid`` are 0. A transfer may start in the first ``clk`` cycle
 after the reset has been released inside the core, which is 4 ``clk`` cycles
 after ``rst_n`` rises, and an APB access may start in the first ``pclk`` cycle
