@@ -13,7 +13,8 @@ module cabac_bin_list (
   input  logic         csbf_near,
   input  logic [239:0] abs_level,
   input  logic [15:0]  pass1,
-  input  logic [127:0] sigctx,
+  input  logic [31:0]  sigset,
+  input  logic [63:0]  sigoff,
   input  logic [79:0]  gtx,
   output logic [15:0]  bin_nz,
   output logic [15:0]  bin_gt1,
@@ -57,22 +58,6 @@ module cabac_bin_list (
     endcase
   endfunction
 
-  // Two bins share an op unless they need different words of one bank, so the
-  // slot bit of a context index plays no part.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic pairable(input logic [7:0] a, input logic [7:0] b);
-    return (a[0] != b[0]) || (a[7:2] == b[7:2]);
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic logic [7:0] gt1_ctx(input logic [4:0] j);
-    return {1'b0, j, 2'b01};
-  endfunction
-
-  function automatic logic [7:0] gt3_ctx(input logic [4:0] j);
-    return {2'b00, j, 1'b0};
-  endfunction
-
   // prefix group of a last coordinate
   function automatic logic [3:0] last_group(input logic [4:0] p);
     if (p < 5'd4)
@@ -96,18 +81,18 @@ module cabac_bin_list (
     return 2'(g[3:1] - 3'd1);
   endfunction
 
-  // pass-1 bins of every position
-  logic [7:0] first_ctx [16];
-  logic [7:0] last_ctx [16];
+  // Pass-1 bins of every position. Two bins share an op unless they need
+  // different words of one bank. The significance, gt1 and par, gt3 and csbf
+  // contexts never share a word, so two bins of different classes pair exactly
+  // when their banks differ. Significance contexts are in bank 1 only in set 1.
+  logic [15:0] sig_bank;
+  logic [15:0] ends_sig;
+  logic [15:0] ends_gt1;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
       logic [14:0] a;
-      logic [4:0]  j;
-      logic [7:0]  sig;
       a = abs_level[15*n +: 15];
-      j = gtx[5*n +: 5];
-      sig = sigctx[8*n +: 8];
       bin_nz[n] = (a != 15'd0);
       bin_gt1[n] = (a > 15'd1);
       bin_par[n] = a[0];
@@ -118,21 +103,30 @@ module cabac_bin_list (
         inferred[n] = !dc && (abs_level[239:15] == 225'd0);
       else
         inferred[n] = 1'b0;
-      first_ctx[n] = inferred[n] ? gt1_ctx(j) : sig;
-      if (!bin_nz[n])
-        last_ctx[n] = sig;
-      else if (!bin_gt1[n])
-        last_ctx[n] = gt1_ctx(j);
-      else
-        last_ctx[n] = gt3_ctx(j);
-      pair_sig[n] = pairable(sig, gt1_ctx(j));
+      sig_bank[n] = (sigset[2*n +: 2] == 2'd1);
+      ends_sig[n] = !bin_nz[n];
+      ends_gt1[n] = bin_nz[n] && !bin_gt1[n];
+      pair_sig[n] = !sig_bank[n];
     end
   end
 
   always_comb begin
     pair_next[0] = 1'b0;
     for (int n = 1; n < 16; n++) begin
-      pair_next[n] = pairable(last_ctx[n], first_ctx[n-1]);
+      logic same_sig_word;
+      same_sig_word = (sigset[2*n +: 2] == sigset[2*(n-1) +: 2]) && (sigoff[4*n+1 +: 3] == sigoff[4*(n-1)+1 +: 3]);
+      if (ends_sig[n] && !inferred[n-1])
+        pair_next[n] = (sig_bank[n] != sig_bank[n-1]) || same_sig_word;
+      else if (ends_sig[n])
+        pair_next[n] = !sig_bank[n];
+      else if (ends_gt1[n] && !inferred[n-1])
+        pair_next[n] = !sig_bank[n-1];
+      else if (ends_gt1[n])
+        pair_next[n] = (gtx[5*n +: 5] == gtx[5*(n-1) +: 5]);
+      else if (!inferred[n-1])
+        pair_next[n] = sig_bank[n-1];
+      else
+        pair_next[n] = 1'b1;
     end
   end
 
@@ -193,6 +187,6 @@ module cabac_bin_list (
   // coded_sub_block_flag
   assign csbf_ctx = 8'd144 + {5'd0, chroma, 2'b00} + {6'd0, csbf_near, 1'b0};
   assign csbf_value = !skip;
-  assign csbf_pair = !skip && pairable(csbf_ctx, sigctx[127:120]);
+  assign csbf_pair = !skip && sig_bank[15];
 
 endmodule

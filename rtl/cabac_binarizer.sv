@@ -38,11 +38,11 @@ module cabac_binarizer (
   output logic         bist_fail
 );
 
-  // The engine control decodes the group kind, the clock gates take scan_en, the
-  // (0, 0) group is recognised by its coordinates, and the magnitude words are 54 bits.
+  // The engine control decodes the group kind, the (0, 0) group is recognised by
+  // its coordinates, and the magnitude words are 54 bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = &{1'b0, scan_en, grp_last, grp_user[23:17], grp_user[2:0], mem_rd_data[63:54]};
+  assign unused = &{1'b0, grp_last, grp_user[23:17], grp_user[2:0], mem_rd_data[63:54]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // magnitude memory
@@ -100,6 +100,7 @@ module cabac_binarizer (
   cabac_group_read u_read (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .grp_valid    (grp_valid),
     .grp_ready    (grp_ready),
     .grp_data     (grp_data),
@@ -155,12 +156,14 @@ module cabac_binarizer (
   logic [15:0]  s6_codeword;
   logic [15:0]  s6_zhigh;
   logic [31:0]  s6_rice;
-  logic [127:0] s6_sigctx;
+  logic [31:0]  s6_sigset;
+  logic [63:0]  s6_sigoff;
   logic [79:0]  s6_gtx;
 
   cabac_template u_template (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .s5_load      (s5_load),
     .in_gx        (s5_gx),
     .in_gy        (s5_gy),
@@ -200,7 +203,8 @@ module cabac_binarizer (
     .s6_codeword  (s6_codeword),
     .s6_zhigh     (s6_zhigh),
     .s6_rice      (s6_rice),
-    .s6_sigctx    (s6_sigctx),
+    .s6_sigset    (s6_sigset),
+    .s6_sigoff    (s6_sigoff),
     .s6_gtx       (s6_gtx)
   );
 
@@ -240,7 +244,8 @@ module cabac_binarizer (
     .csbf_near      (s6_csbf_near),
     .abs_level      (s6_abs),
     .pass1          (s6_pass1),
-    .sigctx         (s6_sigctx),
+    .sigset         (s6_sigset),
+    .sigoff         (s6_sigoff),
     .gtx            (s6_gtx),
     .bin_nz         (list_nz),
     .bin_gt1        (list_gt1),
@@ -284,6 +289,7 @@ module cabac_binarizer (
   cabac_bypass u_bypass (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .s6_valid     (s6_valid),
     .s6_load      (s6_load),
     .s6_tag       (s6_tag),
@@ -307,12 +313,15 @@ module cabac_binarizer (
   cabac_scheduler u_scheduler (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .s6_valid          (s6_valid),
     .s6_release        (s6_release),
     .s6_tag            (s6_tag),
     .s6_first          (s6_first),
     .s6_dc             (s6_dc),
-    .s6_sigctx         (s6_sigctx),
+    .s6_chroma         (s6_chroma),
+    .s6_sigset         (s6_sigset),
+    .s6_sigoff         (s6_sigoff),
     .s6_gtx            (s6_gtx),
     .in_nz             (list_nz),
     .in_gt1            (list_gt1),

@@ -7,6 +7,7 @@
 module cabac_bypass (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         s6_valid,
   input  logic         s6_load,
   input  logic         s6_tag,
@@ -106,17 +107,24 @@ module cabac_bypass (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (g1_take) begin
-      g1_tag <= s6_tag;
-      g1_signs <= select_signs;
-      g1_pass2 <= select_pass2;
-      g1_zhigh <= select_zhigh;
-      g1_rice <= select_rice;
-      g1_abs <= select_abs;
-      g1_chunk <= s6_signs;
-      g1_nsign <= s6_nsign;
-    end
+  logic g1_clk;
+
+  clock_gate u_g1_gate (
+    .clk     (clk),
+    .enable  (g1_take),
+    .scan_en (scan_en),
+    .gclk    (g1_clk)
+  );
+
+  always_ff @(posedge g1_clk) begin
+    g1_tag <= s6_tag;
+    g1_signs <= select_signs;
+    g1_pass2 <= select_pass2;
+    g1_zhigh <= select_zhigh;
+    g1_rice <= select_rice;
+    g1_abs <= select_abs;
+    g1_chunk <= s6_signs;
+    g1_nsign <= s6_nsign;
   end
 
   logic [14:0]  g1_value;
@@ -175,16 +183,23 @@ module cabac_bypass (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (g2_take) begin
-      g2_tag <= g1_tag;
-      g2_signs <= g1_signs;
-      g2_escape <= g1_escape;
-      g2_rice <= g1_rice;
-      g2_value <= g1_value;
-      g2_chunk <= g1_chunk;
-      g2_nsign <= g1_nsign;
-    end
+  logic g2_clk;
+
+  clock_gate u_g2_gate (
+    .clk     (clk),
+    .enable  (g2_take),
+    .scan_en (scan_en),
+    .gclk    (g2_clk)
+  );
+
+  always_ff @(posedge g2_clk) begin
+    g2_tag <= g1_tag;
+    g2_signs <= g1_signs;
+    g2_escape <= g1_escape;
+    g2_rice <= g1_rice;
+    g2_value <= g1_value;
+    g2_chunk <= g1_chunk;
+    g2_nsign <= g1_nsign;
   end
 
   logic [LONGEST-1:0] g2_code;
@@ -249,13 +264,20 @@ module cabac_bypass (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (g3_take) begin
-      g3_tag <= g2_tag;
-      g3_last <= g2_signs;
-      g3_code <= g2_code;
-      g3_length <= g2_length;
-    end
+  logic g3_clk;
+
+  clock_gate u_g3_gate (
+    .clk     (clk),
+    .enable  (g3_take),
+    .scan_en (scan_en),
+    .gclk    (g3_clk)
+  );
+
+  always_ff @(posedge g3_clk) begin
+    g3_tag <= g2_tag;
+    g3_last <= g2_signs;
+    g3_code <= g2_code;
+    g3_length <= g2_length;
   end
 
   logic [5:0]      code_start;
@@ -316,6 +338,13 @@ module cabac_bypass (
         else if (added && g3_last)
           group_done[t] <= 1'b1;
       end
+    end
+  end
+
+  // a finished group leaves no bins behind
+  always_ff @(posedge clk) begin
+    if (!rst && group_finish) begin
+      assert (group_count[cur_tag] == (pop ? {3'b000, pop_count} : 7'd0));
     end
   end
 

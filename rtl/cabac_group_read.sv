@@ -2,11 +2,13 @@
 // A group is accepted in cycle 2, where the right group's column word is read. In
 // cycle 3 the below group's row word is read and the group writes its own column
 // word, and in cycle 4 it writes its row word, which carries the right group's (0, 0).
-// A group without any coded level after its coded_sub_block_flag takes one read and
-// one write, so it leaves the port after one cycle.
+// The levels stay in the cycle-3 register through cycle 4, because the next group is
+// accepted no earlier. A group without any coded level after its
+// coded_sub_block_flag takes one read and one write and leaves after one cycle.
 module cabac_group_read (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         grp_valid,
   output logic         grp_ready,
   input  logic [255:0] grp_data,
@@ -133,9 +135,6 @@ module cabac_group_read (
   logic         s4_csbf_near;
   logic         s4_below_valid;
   logic         s4_corner_valid;
-  logic [239:0] s4_abs;
-  logic [15:0]  s4_sign;
-  logic [15:0]  s4_nz;
   logic [47:0]  s4_cost;
   logic [47:0]  s4_right;
 
@@ -171,19 +170,26 @@ module cabac_group_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      s3_skip <= in_skip;
-      s3_first <= in_first;
-      s3_dc <= ({in_gx, in_gy} == 6'd0);
-      s3_gx <= in_gx;
-      s3_gy <= in_gy;
-      s3_size <= grp_info[12:11];
-      s3_chroma <= grp_info[13];
-      s3_last <= grp_info[4:1];
-      s3_tag <= tag;
-      s3_level <= grp_data;
-    end
+  logic s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_skip <= in_skip;
+    s3_first <= in_first;
+    s3_dc <= ({in_gx, in_gy} == 6'd0);
+    s3_gx <= in_gx;
+    s3_gy <= in_gy;
+    s3_size <= grp_info[12:11];
+    s3_chroma <= grp_info[13];
+    s3_last <= grp_info[4:1];
+    s3_tag <= tag;
+    s3_level <= grp_data;
   end
 
   // cycle 3: levels, neighbour validity, costs
@@ -253,28 +259,30 @@ module cabac_group_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      s4_skip <= s3_skip;
-      s4_first <= s3_first;
-      s4_dc <= s3_dc;
-      s4_gx <= s3_gx;
-      s4_gy <= s3_gy;
-      s4_size <= s3_size;
-      s4_chroma <= s3_chroma;
-      s4_last <= s3_last;
-      s4_tag <= s3_tag;
-      s4_csbf_near <= s3_right_flag || s3_below_flag;
-      s4_below_valid <= !s3_first && s3_below_flag;
-      s4_corner_valid <= !s3_first && s3_corner_flag;
-      s4_right <= s3_right_valid ? mem_rd_data[47:0] : 48'd0;
-      s4_cost <= s3_cost;
-      for (int n = 0; n < 16; n++) begin
-        s4_abs[15*n +: 15] <= s3_mag[scan_raster(n)];
-        s4_sign[n] <= s3_neg[scan_raster(n)];
-        s4_nz[n] <= s3_nz[scan_raster(n)];
-      end
-    end
+  logic s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk     (clk),
+    .enable  (s3_valid),
+    .scan_en (scan_en),
+    .gclk    (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_skip <= s3_skip;
+    s4_first <= s3_first;
+    s4_dc <= s3_dc;
+    s4_gx <= s3_gx;
+    s4_gy <= s3_gy;
+    s4_size <= s3_size;
+    s4_chroma <= s3_chroma;
+    s4_last <= s3_last;
+    s4_tag <= s3_tag;
+    s4_csbf_near <= s3_right_flag || s3_below_flag;
+    s4_below_valid <= !s3_first && s3_below_flag;
+    s4_corner_valid <= !s3_first && s3_corner_flag;
+    s4_right <= s3_right_valid ? mem_rd_data[47:0] : 48'd0;
+    s4_cost <= s3_cost;
   end
 
   // coded-group flags of the block
@@ -290,6 +298,9 @@ module cabac_group_read (
   end
 
   // cycle 4: below word, quantization states, budget, signs
+  logic [239:0] s4_abs;
+  logic [15:0]  s4_sign;
+  logic [15:0]  s4_nz;
   logic [53:0]  s4_below;
   logic [47:0]  s4_rows;
   logic [1:0]   state_in;
@@ -298,6 +309,16 @@ module cabac_group_read (
   logic [15:0]  s4_pass1;
   logic [15:0]  s4_signs;
   logic [4:0]   s4_nsign;
+
+  // A group that codes levels still has its own levels in the cycle-3 register.
+  // Those of a group that codes none are not used after cycle 3.
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      s4_abs[15*n +: 15] = s3_mag[scan_raster(n)];
+      s4_sign[n] = s3_neg[scan_raster(n)];
+      s4_nz[n] = s3_nz[scan_raster(n)];
+    end
+  end
 
   assign s4_below[47:0] = s4_below_valid ? mem_rd_data[47:0] : 48'd0;
   assign s4_below[53:48] = s4_corner_valid ? mem_rd_data[53:48] : 6'd0;

@@ -6,12 +6,15 @@
 module cabac_scheduler (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         s6_valid,
   input  logic         s6_release,
   input  logic         s6_tag,
   input  logic         s6_first,
   input  logic         s6_dc,
-  input  logic [127:0] s6_sigctx,
+  input  logic         s6_chroma,
+  input  logic [31:0]  s6_sigset,
+  input  logic [63:0]  s6_sigoff,
   input  logic [79:0]  s6_gtx,
   input  logic [15:0]  in_nz,
   input  logic [15:0]  in_gt1,
@@ -67,6 +70,19 @@ module cabac_scheduler (
   localparam logic [2:0] PHASE_PASS1 = 3'd4;
   localparam logic [2:0] PHASE_BYPASS = 3'd5;
 
+  function automatic logic [7:0] sig_ctx(input logic chroma, input logic [1:0] set, input logic [3:0] offset);
+    logic [7:0] base;
+    case ({chroma, set})
+      3'b000: base = 8'd64;
+      3'b001: base = 8'd129;
+      3'b010: base = 8'd88;
+      3'b100: base = 8'd112;
+      3'b101: base = 8'd153;
+      default: base = 8'd128;
+    endcase
+    return base + {3'b000, offset, 1'b0};
+  endfunction
+
   function automatic logic [7:0] slot_ctx(input logic [1:0] slot, input logic [7:0] sig, input logic [4:0] j);
     case (slot)
       2'd0: return sig;
@@ -97,7 +113,9 @@ module cabac_scheduler (
   // group register
   logic         cur_valid;
   logic [2:0]   phase;
-  logic [127:0] sigctx;
+  logic         chroma;
+  logic [31:0]  sigset;
+  logic [63:0]  sigoff;
   logic [79:0]  gtx;
   logic [15:0]  nz;
   logic [15:0]  gt1;
@@ -177,6 +195,10 @@ module cabac_scheduler (
   // pass-1 walker: fields of the position, the next one and the one after
   logic [15:0]  position_b;
   logic [15:0]  position_c;
+  logic [1:0]   set_a;
+  logic [3:0]   offset_a;
+  logic [1:0]   set_b;
+  logic [3:0]   offset_b;
   logic [7:0]   sig_a;
   logic [4:0]   j_a;
   logic         nz_a;
@@ -198,7 +220,6 @@ module cabac_scheduler (
   assign position_c = position >> 2;
 
   always_comb begin
-    sig_a = 8'd0;
     j_a = 5'd0;
     nz_a = 1'b0;
     gt1_a = 1'b0;
@@ -207,15 +228,19 @@ module cabac_scheduler (
     pair_sig_a = 1'b0;
     pair_next_a = 1'b0;
     end_a = 1'b0;
-    sig_b = 8'd0;
     j_b = 5'd0;
     nz_b = 1'b0;
     gt1_b = 1'b0;
     inferred_b = 1'b0;
     end_b = 1'b0;
     inferred_c = 1'b0;
+    set_a = 2'd0;
+    offset_a = 4'd0;
+    set_b = 2'd0;
+    offset_b = 4'd0;
     for (int n = 0; n < 16; n++) begin
-      sig_a = sig_a | (position[n] ? sigctx[8*n +: 8] : 8'd0);
+      set_a = set_a | (position[n] ? sigset[2*n +: 2] : 2'd0);
+      offset_a = offset_a | (position[n] ? sigoff[4*n +: 4] : 4'd0);
       j_a = j_a | (position[n] ? gtx[5*n +: 5] : 5'd0);
       nz_a = nz_a | (position[n] && nz[n]);
       gt1_a = gt1_a | (position[n] && gt1[n]);
@@ -224,7 +249,8 @@ module cabac_scheduler (
       pair_sig_a = pair_sig_a | (position[n] && pair_sig[n]);
       pair_next_a = pair_next_a | (position[n] && pair_next[n]);
       end_a = end_a | (position[n] && pass1_end[n]);
-      sig_b = sig_b | (position_b[n] ? sigctx[8*n +: 8] : 8'd0);
+      set_b = set_b | (position_b[n] ? sigset[2*n +: 2] : 2'd0);
+      offset_b = offset_b | (position_b[n] ? sigoff[4*n +: 4] : 4'd0);
       j_b = j_b | (position_b[n] ? gtx[5*n +: 5] : 5'd0);
       nz_b = nz_b | (position_b[n] && nz[n]);
       gt1_b = gt1_b | (position_b[n] && gt1[n]);
@@ -232,6 +258,8 @@ module cabac_scheduler (
       end_b = end_b | (position_b[n] && pass1_end[n]);
       inferred_c = inferred_c | (position_c[n] && inferred[n]);
     end
+    sig_a = sig_ctx(chroma, set_a, offset_a);
+    sig_b = sig_ctx(chroma, set_b, offset_b);
   end
 
   // next state and op
@@ -318,7 +346,7 @@ module cabac_scheduler (
           emit_ctx0 = csbf_ctx;
           emit_bin0 = csbf_value;
           emit_pair = csbf_pair;
-          emit_ctx1 = sigctx[127:120];
+          emit_ctx1 = sig_ctx(chroma, sigset[31:30], sigoff[63:60]);
           emit_bin1 = nz[15];
           phase_next = PHASE_PASS1;
           if (!csbf_value) begin
@@ -417,35 +445,49 @@ module cabac_scheduler (
     end
   end
 
+  logic cur_clk;
+
+  clock_gate u_cur_gate (
+    .clk     (clk),
+    .enable  (cur_load),
+    .scan_en (scan_en),
+    .gclk    (cur_clk)
+  );
+
+  always_ff @(posedge cur_clk) begin
+    cur_tag <= s6_tag;
+    chroma <= s6_chroma;
+    sigset <= s6_sigset;
+    sigoff <= s6_sigoff;
+    gtx <= s6_gtx;
+    nz <= in_nz;
+    gt1 <= in_gt1;
+    par <= in_par;
+    gt3 <= in_gt3;
+    inferred <= in_inferred;
+    pair_sig <= in_pair_sig;
+    pair_next <= in_pair_next;
+    pass1_end <= in_pass1_end;
+    prefix_x <= in_prefix_x;
+    prefix_y <= in_prefix_y;
+    length_x <= in_length_x;
+    length_y <= in_length_y;
+    last_offset <= in_last_offset;
+    last_shift <= in_last_shift;
+    suffix_bits <= in_suffix_bits;
+    suffix_length <= in_suffix_length;
+    csbf_ctx <= in_csbf_ctx;
+    csbf_value <= in_csbf_value;
+    csbf_pair <= in_csbf_pair;
+    has_bypass <= in_has_bypass;
+  end
+
   always_ff @(posedge clk) begin
     if (cur_load) begin
-      cur_tag <= s6_tag;
-      sigctx <= s6_sigctx;
-      gtx <= s6_gtx;
-      nz <= in_nz;
-      gt1 <= in_gt1;
-      par <= in_par;
-      gt3 <= in_gt3;
-      inferred <= in_inferred;
-      pair_sig <= in_pair_sig;
-      pair_next <= in_pair_next;
-      pass1_end <= in_pass1_end;
       position <= in_start_position;
       slot <= {1'b0, in_start_slot};
       index_x <= 4'd0;
       index_y <= 4'd0;
-      prefix_x <= in_prefix_x;
-      prefix_y <= in_prefix_y;
-      length_x <= in_length_x;
-      length_y <= in_length_y;
-      last_offset <= in_last_offset;
-      last_shift <= in_last_shift;
-      suffix_bits <= in_suffix_bits;
-      suffix_length <= in_suffix_length;
-      csbf_ctx <= in_csbf_ctx;
-      csbf_value <= in_csbf_value;
-      csbf_pair <= in_csbf_pair;
-      has_bypass <= in_has_bypass;
       if (s6_first)
         phase <= PHASE_X;
       else if (!s6_dc)

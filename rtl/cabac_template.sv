@@ -5,6 +5,7 @@
 module cabac_template (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         s5_load,
   input  logic [2:0]   in_gx,
   input  logic [2:0]   in_gy,
@@ -44,7 +45,8 @@ module cabac_template (
   output logic [15:0]  s6_codeword,
   output logic [15:0]  s6_zhigh,
   output logic [31:0]  s6_rice,
-  output logic [127:0] s6_sigctx,
+  output logic [31:0]  s6_sigset,
+  output logic [63:0]  s6_sigoff,
   output logic [79:0]  s6_gtx
 );
 
@@ -140,26 +142,33 @@ module cabac_template (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_load) begin
-      s5_gx <= in_gx;
-      s5_gy <= in_gy;
-      s5_size <= in_size;
-      s5_chroma <= in_chroma;
-      s5_first <= in_first;
-      s5_skip <= in_skip;
-      s5_dc <= in_dc;
-      s5_last <= in_last;
-      s5_csbf_near <= in_csbf_near;
-      s5_tag <= in_tag;
-      s5_abs <= in_abs;
-      s5_signs <= in_signs;
-      s5_nsign <= in_nsign;
-      s5_state <= in_state;
-      s5_pass1 <= in_pass1;
-      s5_right <= in_right;
-      s5_below <= in_below;
-    end
+  logic s5_clk;
+
+  clock_gate u_s5_gate (
+    .clk     (clk),
+    .enable  (s5_load),
+    .scan_en (scan_en),
+    .gclk    (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_gx <= in_gx;
+    s5_gy <= in_gy;
+    s5_size <= in_size;
+    s5_chroma <= in_chroma;
+    s5_first <= in_first;
+    s5_skip <= in_skip;
+    s5_dc <= in_dc;
+    s5_last <= in_last;
+    s5_csbf_near <= in_csbf_near;
+    s5_tag <= in_tag;
+    s5_abs <= in_abs;
+    s5_signs <= in_signs;
+    s5_nsign <= in_nsign;
+    s5_state <= in_state;
+    s5_pass1 <= in_pass1;
+    s5_right <= in_right;
+    s5_below <= in_below;
   end
 
   // neighbourhood of the group, x and y from 0 to 5
@@ -207,7 +216,8 @@ module cabac_template (
   end
 
   // contexts and Rice parameters
-  logic [127:0] sigctx;
+  logic [31:0]  sigset;
+  logic [63:0]  sigoff;
   logic [79:0]  gtx;
   logic [31:0]  rice;
   logic [15:0]  zhigh;
@@ -226,7 +236,6 @@ module cabac_template (
       logic       d_zero;
       logic [3:0] sig_offset;
       logic [2:0] sig_sum;
-      logic [7:0] sig_base;
       logic [4:0] gtx_offset;
       logic [4:0] gtx_sum;
       logic [1:0] state;
@@ -252,15 +261,8 @@ module cabac_template (
         sig_offset = {1'b0, sig_sum} + (d_below2 ? 4'd4 : 4'd0);
       else
         sig_offset = {1'b0, sig_sum} + (d_below2 ? 4'd8 : (d_below5 ? 4'd4 : 4'd0));
-      case ({s5_chroma, state})
-        3'b000, 3'b001: sig_base = 8'd64;
-        3'b010: sig_base = 8'd129;
-        3'b011: sig_base = 8'd88;
-        3'b100, 3'b101: sig_base = 8'd112;
-        3'b110: sig_base = 8'd153;
-        default: sig_base = 8'd128;
-      endcase
-      sigctx[8*n +: 8] = sig_base + {3'b000, sig_offset, 1'b0};
+      sigset[2*n +: 2] = {state[1] && state[0], state[1] && !state[0]};
+      sigoff[4*n +: 4] = sig_offset;
 
       // gt1, par and gt3 share one index
       gtx_sum = sum_pass1[n] - {2'b00, nonzero[n]};
@@ -282,11 +284,14 @@ module cabac_template (
         rice[2*n +: 2] = (total > 8'd27) ? 2'd3 : ((total > 8'd13) ? 2'd2 : ((total > 8'd6) ? 2'd1 : 2'd0));
       zhigh[n] = state[1];
 
-      // positions with a remainder or an absolute level in bypass
-      if (s5_pass1[n])
+      // Positions with a remainder or an absolute level in bypass. The levels of a
+      // group that codes none are not its own.
+      if (s5_skip)
+        codeword[n] = 1'b0;
+      else if (s5_pass1[n])
         codeword[n] = (s5_abs[15*n +: 15] > 15'd3);
       else
-        codeword[n] = !s5_skip && (!s5_first || (4'(n) <= s5_last));
+        codeword[n] = !s5_first || (4'(n) <= s5_last);
     end
   end
 
@@ -300,28 +305,36 @@ module cabac_template (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_advance) begin
-      s6_gx <= s5_gx;
-      s6_gy <= s5_gy;
-      s6_size <= s5_size;
-      s6_chroma <= s5_chroma;
-      s6_first <= s5_first;
-      s6_skip <= s5_skip;
-      s6_dc <= s5_dc;
-      s6_last <= s5_last;
-      s6_csbf_near <= s5_csbf_near;
-      s6_tag <= s5_tag;
-      s6_abs <= s5_abs;
-      s6_signs <= s5_signs;
-      s6_nsign <= s5_skip ? 5'd0 : s5_nsign;
-      s6_pass1 <= s5_pass1;
-      s6_codeword <= codeword;
-      s6_zhigh <= zhigh;
-      s6_rice <= rice;
-      s6_sigctx <= sigctx;
-      s6_gtx <= gtx;
-    end
+  logic s6_clk;
+
+  clock_gate u_s6_gate (
+    .clk     (clk),
+    .enable  (s5_advance),
+    .scan_en (scan_en),
+    .gclk    (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
+    s6_gx <= s5_gx;
+    s6_gy <= s5_gy;
+    s6_size <= s5_size;
+    s6_chroma <= s5_chroma;
+    s6_first <= s5_first;
+    s6_skip <= s5_skip;
+    s6_dc <= s5_dc;
+    s6_last <= s5_last;
+    s6_csbf_near <= s5_csbf_near;
+    s6_tag <= s5_tag;
+    s6_abs <= s5_abs;
+    s6_signs <= s5_signs;
+    s6_nsign <= s5_skip ? 5'd0 : s5_nsign;
+    s6_pass1 <= s5_pass1;
+    s6_codeword <= codeword;
+    s6_zhigh <= zhigh;
+    s6_rice <= rice;
+    s6_sigset <= sigset;
+    s6_sigoff <= sigoff;
+    s6_gtx <= gtx;
   end
 
 endmodule

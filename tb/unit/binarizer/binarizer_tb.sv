@@ -186,6 +186,25 @@ module binarizer_tb;
     hold_before = op_hold;
   end
 
+  // watchdog: no op for 20000 cycles while bins are outstanding
+  longint last_progress = 0;
+
+  always @(negedge clk) begin
+    if (op_valid || rst)
+      last_progress = cycle;
+    if (cycle - last_progress > 20000) begin
+      $display("ERROR cycle %0d: no op for 20000 cycles, bin %0d of %0d, busy %0b ready %0b valid %0b",
+               cycle, bin_index, bin_count, busy, grp_ready, grp_valid);
+      $display("  stages s3 %0b s4 %0b s5 %0b s6 %0b taken %0b current %0b phase %0d, generator finished %0b, bins %0d done %0b",
+               dut.u_read.s3_valid, dut.u_read.s4_valid, dut.s5_valid, dut.s6_valid, dut.s6_taken, dut.cur_busy,
+               dut.u_scheduler.phase, dut.gen_finished, dut.bypass_count, dut.bypass_done);
+      $display("  generator g1 %0b g2 %0b g3 %0b total %0d remaining %h signs %0b",
+               dut.u_bypass.g1_valid, dut.u_bypass.g2_valid, dut.u_bypass.g3_valid, dut.u_bypass.total,
+               dut.u_bypass.remaining, dut.u_bypass.signs_taken);
+      $fatal(1);
+    end
+  end
+
   task automatic wait_idle();
     while (busy || op_valid)
       @(negedge clk);
