@@ -224,9 +224,12 @@ module binarizer_tb;
 
   initial begin
     string  folder;
+    string  label;
     longint timeout;
     if (!$value$plusargs("vectors=%s", folder))
       folder = "vectors";
+    if (!$value$plusargs("label=%s", label))
+      label = "dense";
     $readmemh({folder, "/beats.hex"}, beats);
     $readmemh({folder, "/bins.hex"}, expected_bins);
     $readmemh({folder, "/meta.hex"}, meta);
@@ -311,11 +314,11 @@ module binarizer_tb;
 
     $display("groups %0d, bins %0d, ops %0d (model %0d), first-op latency checked on %0d groups",
              beat_count, bin_index, op_total, meta[2], probes);
-    $display("FIGURE dense_groups %0d", meta[3]);
-    $display("FIGURE dense_cycles %0d", measure_end - measure_start);
-    $display("FIGURE dense_cycles_per_group %.2f", real'(measure_end - measure_start) / real'(meta[3]));
-    $display("FIGURE dense_bins_per_cycle %.3f", real'(measure_bins) / real'(measure_end - measure_start));
-    $display("FIGURE dense_ops %0d (model %0d)", measure_ops, meta[5]);
+    $display("FIGURE %s_groups %0d", label, meta[3]);
+    $display("FIGURE %s_cycles %0d", label, measure_end - measure_start);
+    $display("FIGURE %s_cycles_per_group %.2f", label, real'(measure_end - measure_start) / real'(meta[3]));
+    $display("FIGURE %s_bins_per_cycle %.3f", label, real'(measure_bins) / real'(measure_end - measure_start));
+    $display("FIGURE %s_ops %0d (model %0d)", label, measure_ops, meta[5]);
     if (errors == 0)
       $display("PASS");
     else

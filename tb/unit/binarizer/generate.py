@@ -186,6 +186,8 @@ def main():
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--substreams", type=int, default=40)
+    parser.add_argument("--measured", default="dense", choices=["dense", "sparse", "patchy"],
+                        help="kind of 32x32 blocks in the measured section")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -203,9 +205,9 @@ def main():
             blocks.append((random_block(rng, width, rng.choice(styles)), rng.randint(0, 1)))
         writer.substream(blocks, rng.random() < 0.5, index % 3 != 0, rng.random() < 0.5)
 
-    # dense 32x32 luma blocks with dependent quantization, for the throughput figure
-    dense = [(random_block(rng, 32, "dense"), 0) for _ in range(2)]
-    writer.substream(dense, True, True, False, measure=True)
+    # 32x32 luma blocks with dependent quantization, for the throughput figures
+    measured = [(random_block(rng, 32, args.measured), 0) for _ in range(2 if args.measured == "dense" else 8)]
+    writer.substream(measured, True, True, False, measure=True)
 
     writer.write(args.out)
     print(f"{len(writer.beats)} groups, {len(writer.bins)} bins, {writer.ops} model ops")
