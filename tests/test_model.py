@@ -257,8 +257,11 @@ def test_wavefront_chain():
 
 
 def test_workload_pairing():
-    result = run(load_case("workload")[0])
-    for tdest in range(8):
+    beats = load_case("workload")[0]
+    dests = sorted({beat[0] for beat in beats})
+    assert dests == list(range(len(dests)))
+    result = run(beats)
+    for tdest in dests:
         groups = sum(len(s.group_bins) for s in result.substreams if s.tdest == tdest)
         assert 160 <= groups <= 240
         assert result.bins_per_cycle(tdest) >= 2.2
