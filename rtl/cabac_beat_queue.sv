@@ -4,6 +4,7 @@ module cabac_beat_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             bus_valid,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             ready,
@@ -40,13 +41,14 @@ module cabac_beat_queue #(
     end
   end
 
-  // Entries
+  // A free entry takes any beat on the bus, so that the late push decode stays
+  // out of the entries' select. Only the count says whether it was ours.
   always_ff @(posedge clk) begin
     if (take && valid1)
       entry0 <= entry1;
-    else if (accept && (take || !valid0))
+    else if (bus_valid && (take || !valid0))
       entry0 <= push_data;
-    if (accept && count_next == 2'd2)
+    if (bus_valid && ((valid0 && !valid1 && !take) || (valid1 && take)))
       entry1 <= push_data;
   end
 

@@ -21,6 +21,7 @@ module cabac_distributor #(
   input  logic                 bist_hold,
 
   // Beat bus
+  output logic                 beat_any,
   output logic [ENGINES-1:0]   beat_valid,
   output logic [255:0]         beat_data,
   output logic [23:0]          beat_user,
@@ -110,9 +111,11 @@ module cabac_distributor #(
              | ({4{pick_port}} & port_dest);
   end
 
+  assign beat_any = ready0 || ready1 || ready_port;
+
   always_comb begin
     for (int e = 0; e < ENGINES; e++)
-      beat_valid[e] = (pick0 || pick1 || pick_port) && bus_dest == 4'(e);
+      beat_valid[e] = beat_any && bus_dest == 4'(e);
   end
 
   assign beat_data = bus_beat[255:0];
@@ -202,7 +205,9 @@ module cabac_distributor #(
     end
   end
 
-  // Address counter and request data
+  // Address counter. The cycle after a grant only takes the request's QP and
+  // type, to keep the round robin out of the path to the table.
+  logic init_setup;
   logic stage_valid;
   logic [5:0] stage_addr;
   logic stage_final;
@@ -211,16 +216,19 @@ module cabac_distributor #(
   always_ff @(posedge clk) begin
     if (rst) begin
       init_busy <= 1'b0;
+      init_setup <= 1'b0;
       init_last <= INDEX'(ENGINES - 1);
       init_count <= '0;
     end else if (!init_busy) begin
       if (grant_valid) begin
         init_busy <= 1'b1;
+        init_setup <= 1'b1;
         init_last <= grant_engine;
         init_count <= '0;
       end
     end else begin
-      if (!init_count[6])
+      init_setup <= 1'b0;
+      if (!init_setup && !init_count[6])
         init_count <= init_count + 7'd1;
       if (init_done != '0)
         init_busy <= 1'b0;
@@ -228,10 +236,11 @@ module cabac_distributor #(
   end
 
   always_ff @(posedge clk) begin
-    if (!init_busy && grant_valid) begin
+    if (!init_busy && grant_valid)
       init_engine <= grant_engine;
-      init_qp_q <= init_qp[6*grant_engine +: 6];
-      init_type_q <= init_type[2*grant_engine +: 2];
+    if (init_setup) begin
+      init_qp_q <= init_qp[6*init_engine +: 6];
+      init_type_q <= init_type[2*init_engine +: 2];
     end
   end
 
@@ -254,8 +263,8 @@ module cabac_distributor #(
       stage_final <= 1'b0;
       write_final <= 1'b0;
     end else begin
-      stage_valid <= init_busy && !init_count[6];
-      stage_final <= init_busy && init_count == 7'd63;
+      stage_valid <= init_busy && !init_setup && !init_count[6];
+      stage_final <= init_busy && !init_setup && init_count == 7'd63;
       write_final <= stage_final;
     end
   end

@@ -12,6 +12,7 @@ module cabac_engine (
   input  logic        scan_en,
 
   // Beat bus
+  input  logic        beat_any,
   input  logic        beat_valid,
   input  logic [255:0] beat_data,
   input  logic [23:0] beat_user,
@@ -106,6 +107,7 @@ module cabac_engine (
   ) u_queue (
     .clk        (gclk),
     .rst        (rst),
+    .bus_valid  (beat_any),
     .push       (beat_valid),
     .push_data  ({beat_last, beat_user, beat_data}),
     .ready      (queue_ready),

@@ -367,13 +367,25 @@ module cabac_merger #(
       m_axis_tvalid <= fifo_count != 2'd0;
   end
 
+  // The side fields get a reset so that no control output is unknown before
+  // the first word; the data field needs none.
   always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      m_axis_tdata <= head.data;
+    if (rst) begin
+      m_axis_tkeep <= 8'd0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tdest <= 4'd0;
+      m_axis_tuser <= 1'b0;
+    end else if (fifo_read) begin
       m_axis_tkeep <= 8'((9'd1 << head.bytes) - 9'd1);
       m_axis_tlast <= head.last;
       m_axis_tdest <= head.dest;
       m_axis_tuser <= head.ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      m_axis_tdata <= head.data;
     end
   end
 
@@ -383,7 +395,6 @@ module cabac_merger #(
   logic [4*ENGINES-1:0] bins_q;
   logic [5:0]           partial [GROUPS];
   logic [6:0]           total;
-  logic [32:0]          sum;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -415,15 +426,23 @@ module cabac_merger #(
     end
   end
 
-  assign sum = {1'b0, bin_count} + 33'(total);
+  // The low seven bits add the total, the rest only increments on their carry,
+  // so the saturation test needs no full carry chain.
+  logic [7:0]  low_sum;
+  logic [24:0] high_next;
+  logic        saturate;
+
+  assign low_sum = {1'b0, bin_count[6:0]} + {1'b0, total};
+  assign high_next = bin_count[31:7] + 25'd1;
+  assign saturate = low_sum[7] && &bin_count[31:7];
 
   always_ff @(posedge clk) begin
     if (rst || count_clear)
       bin_count <= '0;
-    else if (sum[32])
+    else if (saturate)
       bin_count <= '1;
     else
-      bin_count <= sum[31:0];
+      bin_count <= {low_sum[7] ? high_next : bin_count[31:7], low_sum[6:0]};
   end
 
   always_ff @(posedge clk) begin

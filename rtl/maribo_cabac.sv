@@ -1,6 +1,6 @@
 // Maribo-CABAC top level: resets, distributor, engines, merger, registers, BIST and TAP.
 module maribo_cabac #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 5
 ) (
   input  logic         clk,
   input  logic         pclk,
@@ -181,6 +181,7 @@ module maribo_cabac #(
   );
 
   // Distributor
+  logic                 beat_any;
   logic [ENGINES-1:0]   beat_valid;
   logic [255:0]         beat_data;
   logic [23:0]          beat_user;
@@ -208,6 +209,7 @@ module maribo_cabac #(
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
     .bist_hold     (bist_hold),
+    .beat_any      (beat_any),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_user     (beat_user),
@@ -243,6 +245,7 @@ module maribo_cabac #(
       .rst          (rst),
       .test_mode    (test_mode),
       .scan_en      (scan_en),
+      .beat_any     (beat_any),
       .beat_valid   (beat_valid[e]),
       .beat_data    (beat_data),
       .beat_user    (beat_user),
