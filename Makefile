@@ -114,3 +114,38 @@ check-floorplan: $(BUILD_DIR)/3_place.def
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Checks
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+CHECK_DIR      = build/checks
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test model-test function early four-state ci
+test: ci
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+	python3 tests/cases/generate.py --check
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/function
+
+early: $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(CHECK_DIR)/early
+
+four-state:
+	$(FOUR_STATE)
+
+# Every check runs, even after one fails, and the last line counts them
+CI_STEPS = model-test function place early check-floorplan four-state
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
