@@ -1,18 +1,18 @@
 #!/bin/sh
 # Runs the four-state reset check in function and in scan capture.
-# Usage: tests/four_state/run.sh (RTL_DIR=DIR takes the RTL from another folder)
-root=$(cd "$(dirname "$0")/../.." && pwd)
+# Usage: tools/four_state.sh (RTL_DIR=DIR takes the RTL from another folder)
+root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 out=$root/build/xcheck
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells="$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 limit=${XCHECK_TIMEOUT:-120}
 mkdir -p "$out"
 
 # A check that can't run fails
 missing=""
 command -v poppy > /dev/null 2>&1 || missing="the simulator (poppy)"
-for file in "$cells" "$root/tb/models/fakeregfile_64x64.v" "$root/tb/models/fakeram_256x64.v" \
+for file in $cells "$root/tb/models/fakeregfile_64x64.v" "$root/tb/models/fakeram_256x64.v" \
             "$root/tests/four_state/reset_x_tb.sv" "$rtl/maribo_cabac.sv"; do
   [ -f "$file" ] || missing="$missing $file"
 done
@@ -26,7 +26,7 @@ fi
   for file in "$rtl"/*.sv; do echo "$file"; done
   echo "$root/tb/models/fakeregfile_64x64.v"
   echo "$root/tb/models/fakeram_256x64.v"
-  echo "$cells"
+  for file in $cells; do echo "$file"; done
   echo "$root/tests/four_state/reset_x_tb.sv"
 } > "$out/files.f"
 

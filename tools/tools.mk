@@ -17,3 +17,6 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 OPENROAD = QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_splash -threads 2
 
 TOOL_FILES = tools/tools.mk tools/synth.tcl $(LAYOUT_HOOKS)
+
+# Four-state reset check in the simulator
+FOUR_STATE = tools/four_state.sh
