@@ -81,8 +81,8 @@ the core is held at 0. The TAP's own flops are outside the chains.
 Hand-off views
 --------------
 
-The hand-off contains the GDS, the final netlist, the SDC of each mode, the
-LEF abstract, Liberty views at the slow, typical and fast corners, SPEF, the
-pin order and the chain and BIST description. ``make handoff`` builds them from
-a clean checkout. The block is not yet signed off, and the README lists what
-is open.
+The hand-off will contain the GDS, the final netlist, the SDC of each mode,
+the LEF abstract, Liberty views at the slow, typical and fast corners, SPEF,
+the pin order and the chain and BIST description. The flow reaches placement
+so far, so none of these views is built yet, and the README lists what is
+open.
