@@ -90,8 +90,9 @@ First review
      - medium
      - The 10 ns budget is set against the falling edge of ``tck``, at which
        the test controller samples.
-     - ``tap`` mode output check of ``tap_tdo`` in the constraints, bench
-       TAP tasks sampling on the falling edge
+     - output delay of ``tap_tdo`` against the falling edge in every mode's
+       constraints (early sign-off check in CI), and the bench's TAP monitor,
+       which fails when ``tap_tdo`` changes on a rising edge
    * - DR9
      - A checkerboard of bumps at 50 um gave 4% to 6% drop at 3 W/mm2
        against 2.4%.

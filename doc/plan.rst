@@ -56,8 +56,10 @@ the right group's column word and the below group's row word only.
 In an encoder every bin value is known before it is coded, so probability
 states do not depend on the range. The state stage therefore updates both
 bins' contexts ahead of the range loop, chains two bins of one context
-through two updates, and registers each bin's LPS range for all eight values
-of the range's top bits. The range stage keeps only two serial steps of an
+through two updates, and registers the first bin's LPS range for all eight
+values of the range's top bits. The second bin's table would not fit in the
+state stage, so only its top six probability bits are registered, and the
+range stage builds its table while the first bin's step runs. The range stage keeps only two serial steps of an
 8:1 select, a 9-bit subtraction, the MPS or LPS choice and the
 renormalization shift. The low register and the outstanding bit count are
 updated one stage later from registered tuples of range, LPS range, bin and
@@ -202,7 +204,7 @@ signal                     dir  meaning
 ``ctx_word_last``          in   the 128th word
 ``ctx_word_ready``         out  the FIFO takes the word
 ``busy``                   out  an op is in cycles 8 to 11 or bits wait in the packer's input
-``bins[3:0]``              out  bins coded this cycle
+``bins_coded[3:0]``        out  bins coded this cycle
 ``word_valid``             out  a word for the merger
 ``word_data[63:0]``        out  eight bytes, first byte in bits 7:0
 ``word_ctx``               out  a context word
@@ -217,7 +219,7 @@ binarizer and coder are empty, then ``START`` resets the coder and requests
 initialization, ``CONTEXT`` writes its four words in two cycles, ``SAVE``
 reads both banks and sends 128 words, and ``END`` issues the terminating op.
 
-Engine to merger and core status: ``word_*`` as above, ``bins[3:0]``,
+Engine to merger and core status: ``word_*`` as above, ``bins_coded[3:0]``,
 ``drained`` (queue, binarizer, coder and word FIFO empty and no context
 operation running), ``open`` (a substream has started and not ended).
 
@@ -367,7 +369,10 @@ M7, and M8 and M9 carry power alone.
    +-------------------------------------------------------------+
           south: apb_*, tap_*, clk, pclk, tck, resets
 
-Engines sit in two rows of four. Each engine's three macros stand against
+With eight engines they sit in two rows of four. The block is built with
+five (see the runs table), three along the north edge and two along the
+south edge, with the registers, TAP and BIST controller between the two
+south engines. Each engine's three macros stand against
 the north or south core edge, above or below the engine's logic. The macro
 pins all lie on one long side, so the two context banks stand mirrored (MY
 and R0) with their pins facing each other across a channel of at least 6 um,
