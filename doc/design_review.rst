@@ -29,7 +29,7 @@ First review
        while the engine is idle.
      - bench run ``test=wavefront`` (case ``wavefront``, four rows, decoded
        by the model's decoder in ``tests/test_model.py``); first-bin
-       assertion in ``cabac_engine``
+       assertion in ``maribo_cabac``
    * - DR2
      - One transform block was one packet with no destination, so one engine
        stalled the stream. About 3.5 bins a cycle for 16x16 blocks.
