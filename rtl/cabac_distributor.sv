@@ -190,18 +190,17 @@ module cabac_distributor #(
 
   logic [INDEX:0] candidate;
 
+  assign grant_valid = init_req != '0;
+
   always_comb begin
-    grant_valid = 1'b0;
     grant_engine = '0;
     candidate = '0;
     for (int step = ENGINES; step >= 1; step--) begin
       candidate = {1'b0, init_last} + (INDEX+1)'(step);
       if (candidate >= (INDEX+1)'(ENGINES))
         candidate = candidate - (INDEX+1)'(ENGINES);
-      if (init_req[candidate[INDEX-1:0]]) begin
-        grant_valid = 1'b1;
+      if (init_req[candidate[INDEX-1:0]])
         grant_engine = candidate[INDEX-1:0];
-      end
     end
   end
 
@@ -220,11 +219,11 @@ module cabac_distributor #(
       init_last <= INDEX'(ENGINES - 1);
       init_count <= '0;
     end else if (!init_busy) begin
+      init_count <= '0;
       if (grant_valid) begin
         init_busy <= 1'b1;
         init_setup <= 1'b1;
         init_last <= grant_engine;
-        init_count <= '0;
       end
     end else begin
       init_setup <= 1'b0;

@@ -212,8 +212,19 @@ module cabac_engine (
   logic take_start;
   assign take_start = head_valid && (state == CLOSED || state == OPEN) && head_kind == KIND_START;
 
+  // A local copy of the BIST level keeps its fanout out of the control's paths.
+  // The macros are only granted with every engine drained, so a cycle late is soon enough.
+  logic bist_seen;
+
   always_ff @(posedge gclk) begin
-    if (rst || bist_active) begin
+    if (rst)
+      bist_seen <= 1'b0;
+    else
+      bist_seen <= bist_active;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || bist_seen) begin
       state <= CLOSED;
       context_allowed <= 1'b0;
       word_address <= '0;

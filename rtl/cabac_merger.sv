@@ -38,7 +38,6 @@ module cabac_merger #(
   output logic                   m_axis_tuser,
 
   // BIST
-  input  logic                   bist_active,
   input  logic                   bist_en,
   input  logic                   bist_we,
   input  logic                   bist_re,
@@ -144,7 +143,7 @@ module cabac_merger #(
   // Credit counts the output FIFO and the read in flight, without this cycle's
   // output transfer, to keep the port's ready out of the buffer address path.
   assign want_write = collect_valid;
-  assign want_read = read_pick_valid && !bist_active && ({1'b0, fifo_count} + {2'b00, read_valid}) < 3'd2;
+  assign want_read = read_pick_valid && ({1'b0, fifo_count} + {2'b00, read_valid}) < 3'd2;
   assign do_write = want_write && (!want_read || !read_turn);
   assign do_read = want_read && (!want_write || read_turn);
 

@@ -312,7 +312,6 @@ module maribo_cabac #(
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tdest    (m_axis_tdest),
     .m_axis_tuser    (m_axis_tuser),
-    .bist_active     (bist_active),
     .bist_en         (bist_en),
     .bist_we         (bist_we),
     .bist_re         (bist_re),
