@@ -26,8 +26,23 @@ module reset_sync (
     domain_stage <= {domain_stage[0], ~sync_stage[1]};
   end
 
-  // Scan takes the pin directly
-  assign rst   = test_mode ? ~rst_n_pin : domain_stage[1];
+  // Scan takes the pin directly. The bypass mux is one kit cell because synthesis otherwise added a
+  // redundant term from the raw pin beside the synchronized one. With test_mode at 0 the pin's AND term
+  // is off, so the pin reaches the domain only through the synchronizer.
+  logic pin_asserted;
+  logic function_mode;
+
+  assign pin_asserted  = ~rst_n_pin;
+  assign function_mode = ~test_mode;
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_asserted),
+    .B1 (function_mode),
+    .B2 (domain_stage[1]),
+    .Y  (rst)
+  );
+
   assign rst_n = ~rst;
 
 endmodule
