@@ -137,8 +137,9 @@ Second review
        clk and pclk flops can race when both pulse in one capture.
      - high
      - The test controller must pulse ``clk`` and ``pclk`` in separate
-       capture cycles (integration notes). A capture timing mode is not
-       built yet.
+       capture cycles (integration notes). The capture constraints
+       (``test_mode`` 1, ``scan_en`` 0, at the shift rate with hold checked)
+       are written but are not yet a mode of the sign-off configuration.
      - open, listed in ``signoff/pending``
    * - R3
      - The reset synchronizer's output falls at any phase of ``clk`` and

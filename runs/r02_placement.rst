@@ -47,3 +47,6 @@ an estimate from an even spread, not from a placement's power.
 ``signoff run --early`` on the placed DEF passed lock, placement (taps), sdc,
 constrained and exceptions in every mode and corner. The 105 short tracks of
 the global route estimate were not examined yet, and nothing was routed.
+
+The clean CI run of commit db151e5 placed the same RTL with the flow's later
+settings at 123,653 cells and a setup WNS of -1.1 ps.
