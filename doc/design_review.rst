@@ -136,11 +136,11 @@ Second review
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed in no mode, and
        clk and pclk flops can race when both pulse in one capture.
      - high
-     - The test controller must pulse ``clk`` and ``pclk`` in separate
-       capture cycles (integration notes). The capture constraints
-       (``test_mode`` 1, ``scan_en`` 0, at the shift rate with hold checked)
-       are written but are not yet a mode of the sign-off configuration.
-     - open, listed in ``signoff/pending``
+     - A fifth timing mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0, at
+       the shift rate with hold checked), and the test controller pulses
+       ``clk`` and ``pclk`` in separate capture cycles (integration notes).
+     - the early sign-off check in CI over all five modes; hold in capture
+       after the clock tree is not reached yet
    * - R3
      - The reset synchronizer's output falls at any phase of ``clk`` and
        reaches thousands of synchronous resets, so assertion can break setup

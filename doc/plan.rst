@@ -301,18 +301,20 @@ level into its edge detector, so a reset on one side alone creates no edge.
 Modes
 -----
 
-=========  ==========================  ==================================  =================================================
-mode       clocks                      case analysis                       what it times
-=========  ==========================  ==================================  =================================================
-``func``   clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0,     function, APB and TAP
-           tck 20 ns                   BIST select 0
-``shift``  clk 10 ns, pclk 10 ns,      ``test_mode`` 1, ``scan_en`` 1      scan chains, lockup latches, hold on scan paths
-           tck 20 ns
-``bist``   clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0,     BIST through the wrappers at speed
-           tck 20 ns                   BIST select 1
-``tap``    clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0      TAP instructions and data registers
-           tck 20 ns
-=========  ==========================  ==================================  =================================================
+===========  ==========================  ==================================  =================================================
+mode         clocks                      case analysis                       what it times
+===========  ==========================  ==================================  =================================================
+``func``     clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0,     function, APB and TAP
+             tck 20 ns                   BIST select 0
+``shift``    clk 10 ns, pclk 10 ns,      ``test_mode`` 1, ``scan_en`` 1      scan chains, lockup latches, hold on scan paths
+             tck 20 ns
+``bist``     clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0,     BIST through the wrappers at speed
+             tck 20 ns                   BIST select 1
+``tap``      clk 833.3 ps, pclk 10 ns,   ``test_mode`` 0, ``scan_en`` 0      TAP instructions and data registers
+             tck 20 ns
+``capture``  clk 10 ns, pclk 10 ns,      ``test_mode`` 1, ``scan_en`` 0      scan capture, hold of the bypass registers' paths
+             tck 20 ns
+===========  ==========================  ==================================  =================================================
 
 Test
 ----

@@ -23,6 +23,12 @@ sdc = ["constraints/maribo_cabac.bist.sdc"]
 name = "tap"
 sdc = ["constraints/maribo_cabac.tap.sdc"]
 
+# Scan capture, at the shift rate, so that paths used only in capture get
+# their hold checked
+[[mode]]
+name = "capture"
+sdc = ["constraints/maribo_cabac.capture.sdc"]
+
 # Macro models with the LEF's pins
 [[macro]]
 name = "fakeregfile_64x64"
@@ -127,3 +133,68 @@ scheme = "synchroniser"
 from = ["u_mbist.state[1]*", "u_mbist.state[3]*"]
 gated_by = ["trst_n"]
 reason = "BIST grant and done levels into the TAP's synchronizer, which trst_n clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.domain_stage[1]*"]
+reason = "the APB reset's state into the core, where it clears the core's register copies"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture"]
+reason = "in scan test mode the reset synchronizers are bypassed, so the tester's reset pins reach the flops directly and are held static during capture"
+
+# Scan capture: the specification gives no limits for this mode, so it takes
+# the shift clocks and the interfaces' own budgets
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "tck"
+modes = ["capture"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["capture"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["capture"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["capture"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 3.0]
