@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/infra/unit
 mkdir -p "$out"
-cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 
 rtl="$root/rtl/sync_bit.sv $root/rtl/sync_bit_clear.sv $root/rtl/reset_sync.sv \
 $root/rtl/clock_gate.sv $root/rtl/sram_regfile.sv $root/rtl/sram_buffer.sv \

@@ -7,10 +7,11 @@ rtl=${RTL_DIR:-$root/rtl}
 out=$root/build/integration/top
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells_ao=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   -j 2 --Mdir "$out/obj" --top-module top_smoke_tb -o top_smoke_tb \
-  "$rtl"/*.sv "$root/tb/models/fakeregfile_64x64.v" "$root/tb/models/fakeram_256x64.v" "$cells" \
+  "$rtl"/*.sv "$root/tb/models/fakeregfile_64x64.v" "$root/tb/models/fakeram_256x64.v" "$cells" "$cells_ao" \
   "$root/tb/unit/top/top_smoke_tb.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 status=0
