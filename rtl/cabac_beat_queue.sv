@@ -19,14 +19,12 @@ module cabac_beat_queue #(
   logic [WIDTH-1:0] entry1;
   logic             accept;
   logic             take;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
+  logic             valid1_next;
 
-  // A push is taken only with a free entry
+  // A push is taken only with a free entry, and ready is low while both are full
   assign accept = push && ready;
   assign take = pop && valid0;
-  assign count = {1'b0, valid0} + {1'b0, valid1};
-  assign count_next = count + {1'b0, accept} - {1'b0, take};
+  assign valid1_next = !take && (valid1 || (valid0 && accept));
 
   // Occupancy and ready
   always_ff @(posedge clk) begin
@@ -35,9 +33,9 @@ module cabac_beat_queue #(
       valid1 <= 1'b0;
       ready <= 1'b0;
     end else begin
-      valid0 <= count_next != 2'd0;
-      valid1 <= count_next == 2'd2;
-      ready <= count_next != 2'd2;
+      valid0 <= valid1 || accept || (valid0 && !take);
+      valid1 <= valid1_next;
+      ready <= !valid1_next;
     end
   end
 

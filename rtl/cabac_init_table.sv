@@ -1,7 +1,8 @@
 // Initial contexts of one word pair from the slice QP and initialization type.
 // The first stage looks up the initial value and window of the four contexts at
-// the word address and registers them. The second stage applies the linear QP
-// formula, so the pair for an address is on data0 and data1 one cycle later.
+// the word address and registers each with its QP slope term. The second stage
+// adds the offset and clips, so the pair for an address is on data0 and data1
+// one cycle later.
 module cabac_init_table (
   input  logic        clk,
   input  logic [5:0]  qp,
@@ -105,46 +106,54 @@ module cabac_init_table (
       return CLASS_UNUSED;
   endfunction
 
-  // Context from initial value, window and QP
-  function automatic logic [27:0] init_context(logic [9:0] value, logic [5:0] slice_qp);
+  // Slope term from the initial value and QP, halved as the formula does
+  function automatic logic [8:0] slope_term(logic [2:0] value_high, logic [5:0] slice_qp);
     logic signed [11:0] slope;
-    logic signed [11:0] offset;
     logic signed [11:0] qp_delta;
     logic signed [11:0] product;
-    logic signed [11:0] sum;
-    logic [6:0]         state;
-    slope = $signed({9'd0, value[5:3]}) - 12'sd4;
-    offset = $signed({5'd0, 7'd18 * {4'd0, value[2:0]}}) + 12'sd1;
+    slope = $signed({9'd0, value_high}) - 12'sd4;
     qp_delta = $signed({6'd0, slice_qp}) - 12'sd16;
     product = slope * qp_delta;
-    sum = (product >>> 1) + offset;
+    return 9'(product >>> 1);
+  endfunction
+
+  // Context from the slope term, offset and window
+  function automatic logic [27:0] init_context(logic [15:0] term);
+    logic signed [11:0] offset;
+    logic signed [11:0] sum;
+    logic [6:0]         state;
+    offset = $signed({5'd0, 7'd18 * {4'd0, term[2:0]}}) + 12'sd1;
+    sum = $signed({{3{term[15]}}, term[15:7]}) + offset;
     if (sum < 12'sd1)
       state = 7'd1;
     else if (sum > 12'sd127)
       state = 7'd127;
     else
       state = sum[6:0];
-    return {value[9:6], state, 7'd0, state, 3'd0};
+    return {term[6:3], state, 7'd0, state, 3'd0};
   endfunction
 
   // Type 3 is coded as type 2
   logic [1:0] type_index;
   assign type_index = (init_type == 2'd3) ? 2'd2 : init_type;
 
-  // Stage 1: class values of the four contexts
-  logic [9:0] value_q [4];
-  logic [5:0] qp_q;
+  // Stage 1: lookup and slope term of the four contexts, each kept as
+  // {slope term, window, offset index}
+  logic [9:0]  value [4];
+  logic [15:0] term_q [4];
+
+  assign value[0] = class_value(bank0_class(addr, 1'b0), type_index);
+  assign value[1] = class_value(bank0_class(addr, 1'b1), type_index);
+  assign value[2] = class_value(bank1_class(addr, 1'b0), type_index);
+  assign value[3] = class_value(bank1_class(addr, 1'b1), type_index);
 
   always_ff @(posedge clk) begin
-    value_q[0] <= class_value(bank0_class(addr, 1'b0), type_index);
-    value_q[1] <= class_value(bank0_class(addr, 1'b1), type_index);
-    value_q[2] <= class_value(bank1_class(addr, 1'b0), type_index);
-    value_q[3] <= class_value(bank1_class(addr, 1'b1), type_index);
-    qp_q <= qp;
+    for (int i = 0; i < 4; i++)
+      term_q[i] <= {slope_term(value[i][5:3], qp), value[i][9:6], value[i][2:0]};
   end
 
-  // Stage 2: formula
-  assign data0 = {8'd0, init_context(value_q[1], qp_q), init_context(value_q[0], qp_q)};
-  assign data1 = {8'd0, init_context(value_q[3], qp_q), init_context(value_q[2], qp_q)};
+  // Stage 2: offset and clip
+  assign data0 = {8'd0, init_context(term_q[1]), init_context(term_q[0])};
+  assign data1 = {8'd0, init_context(term_q[3]), init_context(term_q[2])};
 
 endmodule

@@ -75,9 +75,10 @@ module cabac_merger #(
   logic            open_valid [ENGINES];
   logic            open_ctx [ENGINES];
   segment_end_t    tag [ENGINES][TAGS];
-  logic [1:0]      tag_write [ENGINES];
-  logic [1:0]      tag_read [ENGINES];
-  logic [2:0]      tag_count [ENGINES];
+  logic [2:0]      tag_write [ENGINES];
+  logic [2:0]      tag_read [ENGINES];
+  logic            tag_empty [ENGINES];
+  logic            tag_full [ENGINES];
 
   // Collect register
   logic             collect_valid;
@@ -159,8 +160,16 @@ module cabac_merger #(
   segment_end_t read_head;
   logic         read_at_end;
 
-  assign read_has_tag = tag_count[read_pick] != 3'd0;
-  assign read_head = tag[read_pick][tag_read[read_pick]];
+  // Tag pointers carry a wrap bit, so full and empty need no count
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      tag_empty[e] = tag_write[e] == tag_read[e];
+      tag_full[e] = tag_write[e] == {!tag_read[e][2], tag_read[e][1:0]};
+    end
+  end
+
+  assign read_has_tag = !tag_empty[read_pick];
+  assign read_head = tag[read_pick][tag_read[read_pick][1:0]];
   assign read_at_end = read_has_tag && read_head.position == read_ptr[read_pick];
 
   // Collect arbitration
@@ -181,7 +190,7 @@ module cabac_merger #(
       logic [PTR:0] unread;
       unread = count[e] - ((do_read && read_pick == INDEX'(e)) ? (PTR+1)'(1) : (PTR+1)'(0));
       close_needed[e] = open_valid[e] && open_ctx[e] != word_ctx[e] && unread != '0;
-      candidate_ok[e] = word_valid[e] && count[e] != (PTR+1)'(DEPTH) && tag_count[e] != 3'(TAGS);
+      candidate_ok[e] = word_valid[e] && count[e] != (PTR+1)'(DEPTH) && !tag_full[e];
     end
   end
 
@@ -245,7 +254,6 @@ module cabac_merger #(
         open_ctx[e] <= 1'b0;
         tag_write[e] <= '0;
         tag_read[e] <= '0;
-        tag_count[e] <= '0;
       end
     end else begin
       if (do_read)
@@ -271,10 +279,9 @@ module cabac_merger #(
           open_valid[e] <= 1'b0;
         end
         if (pushed)
-          tag_write[e] <= tag_write[e] + 2'd1;
+          tag_write[e] <= tag_write[e] + 3'd1;
         if (popped)
-          tag_read[e] <= tag_read[e] + 2'd1;
-        tag_count[e] <= tag_count[e] + 3'(pushed) - 3'(popped);
+          tag_read[e] <= tag_read[e] + 3'd1;
       end
     end
   end
@@ -283,9 +290,9 @@ module cabac_merger #(
     for (int e = 0; e < ENGINES; e++) begin
       if (grant_valid && collect_free && grant == INDEX'(e)) begin
         if (close_needed[e])
-          tag[e][tag_write[e]] <= '{position: write_ptr[e] - PTR'(1), ctx: open_ctx[e], last: 1'b0, bytes: 4'd8};
+          tag[e][tag_write[e][1:0]] <= '{position: write_ptr[e] - PTR'(1), ctx: open_ctx[e], last: 1'b0, bytes: 4'd8};
         else if (word_last[e])
-          tag[e][tag_write[e]] <= '{position: write_ptr[e], ctx: word_ctx[e], last: 1'b1,
+          tag[e][tag_write[e][1:0]] <= '{position: write_ptr[e], ctx: word_ctx[e], last: 1'b1,
                                     bytes: word_ctx[e] ? 4'd8 : word_bytes[4*e +: 4]};
       end
     end
