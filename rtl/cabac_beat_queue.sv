@@ -1,4 +1,4 @@
-// Two-entry beat queue with the head in a fixed register and a registered ready.
+// Two-entry beat queue with a registered ready.
 module cabac_beat_queue #(
   parameter int WIDTH = 281
 ) (
@@ -13,44 +13,47 @@ module cabac_beat_queue #(
   input  logic             pop
 );
 
-  logic             valid0;
-  logic             valid1;
-  logic [WIDTH-1:0] entry0;
-  logic [WIDTH-1:0] entry1;
+  // Two entries in turn: a pop moves the read pointer only, so the late pop
+  // decode never reaches the entries' select.
+  logic             filled;
+  logic             full;
+  logic             write_ptr;
+  logic             read_ptr;
+  logic [WIDTH-1:0] entry [2];
   logic             accept;
   logic             take;
-  logic             valid1_next;
+  logic             full_next;
 
   // A push is taken only with a free entry, and ready is low while both are full
   assign accept = push && ready;
-  assign take = pop && valid0;
-  assign valid1_next = !take && (valid1 || (valid0 && accept));
+  assign take = pop && filled;
+  assign full_next = !take && (full || (filled && accept));
 
-  // Occupancy and ready
+  // Occupancy, pointers and ready
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid0 <= 1'b0;
-      valid1 <= 1'b0;
+      filled <= 1'b0;
+      full <= 1'b0;
       ready <= 1'b0;
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
     end else begin
-      valid0 <= valid1 || accept || (valid0 && !take);
-      valid1 <= valid1_next;
-      ready <= !valid1_next;
+      filled <= full || accept || (filled && !take);
+      full <= full_next;
+      ready <= !full_next;
+      write_ptr <= write_ptr ^ accept;
+      read_ptr <= read_ptr ^ take;
     end
   end
 
-  // A free entry takes any beat on the bus, so that the late push decode stays
-  // out of the entries' select. Only the count says whether it was ours.
+  // The free entry takes any beat on the bus, and only the push decides
+  // whether the write pointer moves past it.
   always_ff @(posedge clk) begin
-    if (take && valid1)
-      entry0 <= entry1;
-    else if (bus_valid && (take || !valid0))
-      entry0 <= push_data;
-    if (bus_valid && ((valid0 && !valid1 && !take) || (valid1 && take)))
-      entry1 <= push_data;
+    if (bus_valid && !full)
+      entry[write_ptr] <= push_data;
   end
 
-  assign head_valid = valid0;
-  assign head_data = entry0;
+  assign head_valid = filled;
+  assign head_data = entry[read_ptr];
 
 endmodule

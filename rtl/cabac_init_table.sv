@@ -106,16 +106,19 @@ module cabac_init_table (
       return CLASS_UNUSED;
   endfunction
 
-  // Slope term from the initial value and QP, halved as the formula does
-  function automatic logic [8:0] slope_term(logic [2:0] value_high, logic [5:0] slice_qp);
-    logic signed [11:0] slope;
+  // The eight possible slope terms of the QP, halved as the formula does. They
+  // depend on the QP alone, so they form beside the table lookup, not after it.
+  logic [8:0] slope_terms [8];
+
+  always_comb begin
     logic signed [11:0] qp_delta;
     logic signed [11:0] product;
-    slope = $signed({9'd0, value_high}) - 12'sd4;
-    qp_delta = $signed({6'd0, slice_qp}) - 12'sd16;
-    product = slope * qp_delta;
-    return 9'(product >>> 1);
-  endfunction
+    qp_delta = $signed({6'd0, qp}) - 12'sd16;
+    for (int k = 0; k < 8; k++) begin
+      product = 12'(k - 4) * qp_delta;
+      slope_terms[k] = 9'(product >>> 1);
+    end
+  end
 
   // Context from the slope term, offset and window
   function automatic logic [27:0] init_context(logic [15:0] term);
@@ -149,7 +152,7 @@ module cabac_init_table (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      term_q[i] <= {slope_term(value[i][5:3], qp), value[i][9:6], value[i][2:0]};
+      term_q[i] <= {slope_terms[value[i][5:3]], value[i][9:6], value[i][2:0]};
   end
 
   // Stage 2: offset and clip
