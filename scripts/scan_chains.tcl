@@ -1,0 +1,536 @@
+# Scan chain rules on a placed or routed DEF, and the chain description for
+# the test controller. Exits with 1 on any broken rule.
+
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(BUILD_DIR)/3_place.def"}]
+set description_file [expr {[info exists ::env(CHAIN_DESCRIPTION)] ? $::env(CHAIN_DESCRIPTION) : "$::env(BUILD_DIR)/scan_chains.json"}]
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
+  read_lef $lef
+}
+read_def $def
+
+set block [ord::get_db_block]
+set failures 0
+set checks 0
+proc rule {ok text} {
+  incr ::checks
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::failures
+  }
+}
+proc detail {text} {
+  puts "      $text"
+}
+
+# Netlist names, without the DEF's escapes
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc is_buffer {master} {
+  return [regexp {^(BUF|HB)} $master]
+}
+proc is_inverter {master} {
+  return [regexp {^(INV|CKINV)} $master]
+}
+
+# Clock of a register pin: back through buffers, inverters and clock gates
+# to a port. Returns the port and the number of inversions.
+proc clock_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set from [driver $net]
+    if {$from eq ""} {
+      return {}
+    }
+    set inst [$from getInst]
+    set master [master_of $inst]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $master] || [is_inverter $master]} {
+      if {[is_inverter $master]} {
+        incr inversions
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+proc domain_of {inst} {
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {[llength $source] == 0} {
+    return [list none 0]
+  }
+  return $source
+}
+
+# Scan loads of a net, through buffers and inverters: SI of a scan flop, D
+# of a lockup latch or a scan output. Each comes with its inversions.
+proc scan_sinks {net} {
+  set found {}
+  set stack [list [list $net 0 0]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net inversions depth
+    set stack [lrange $stack 0 end-1]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*} [$bterm getName]]} {
+        lappend found [list port $bterm $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [master_of $inst]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $inst $inversions]
+      } elseif {([is_buffer $master] || [is_inverter $master]) && $depth < 32} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend stack [list $next [expr {$inversions + [is_inverter $master]}] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register census. The TAP's flops and the reset synchronizers' stages are
+# DFFASRHQNx1, which has no scan twin, and stay out of the chains. A scan
+# flop may be left out only by a line here, with its reason.
+set excluded [dict create]
+set unscanned_reasons {
+  {u_tap.*}                "TAP, clocked by tck and cleared by trst_n"
+  {u_*_reset.sync_stage*}  "reset synchronizer stage, cleared by its pin and bypassed in test_mode"
+}
+set scan_flops {}
+set latches {}
+set unscanned [dict create]
+set strangers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[string match SDFH* [$master getName]]} {
+    lappend scan_flops $inst
+  } elseif {[string match DLL* [$master getName]]} {
+    lappend latches $inst
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set reason ""
+    foreach {pattern text} $unscanned_reasons {
+      if {[string match $pattern [plain $name]]} {
+        set reason $text
+        break
+      }
+    }
+    if {$reason eq ""} {
+      lappend strangers $inst
+    } else {
+      dict incr unscanned $reason
+    }
+  }
+}
+
+# Ports
+set chain_count 32
+set inputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+set outputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]]
+rule [expr {$inputs == $chain_count && $outputs == $chain_count}] \
+  "$chain_count scan inputs and outputs ($inputs in, $outputs out)"
+
+# Trace each chain from its input port
+set member_of [dict create]
+set chains {}
+set domains [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set cells {}
+  set lockups {}
+  set flops 0
+  set parity 0
+  set end ""
+  set out_parity ""
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    set end "no net on scan_in\[$chain\]"
+    set net NULL
+  } else {
+    set net [$input getNet]
+  }
+  set previous "scan_in\[$chain\]"
+  while {$net ne "NULL"} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] == 0} {
+      set end "open after $previous"
+      break
+    }
+    if {[llength $sinks] > 1} {
+      set names [lmap sink $sinks {expr {[lindex $sink 0] eq "port" ? [[lindex $sink 1] getName] : [plain [[lindex $sink 1] getName]]}}]
+      set end "forks after $previous into [join [lrange $names 0 3] {, }]"
+      break
+    }
+    lassign [lindex $sinks 0] kind object inversions
+    set parity [expr {($parity + $inversions) % 2}]
+    if {$kind eq "port"} {
+      set out_parity $parity
+      if {[$object getName] ne "scan_out\[$chain\]"} {
+        set end "reaches [$object getName]"
+      }
+      break
+    }
+    set name [plain [$object getName]]
+    if {[dict exists $member_of $name]} {
+      set end "runs into $name of chain [dict get $member_of $name]"
+      break
+    }
+    dict set member_of $name $chain
+    if {![dict exists $domains $name]} {
+      dict set domains $name [domain_of $object]
+    }
+    lassign [dict get $domains $name] domain clock_inversions
+    if {$kind eq "latch"} {
+      lappend lockups [list $flops $name $domain]
+      lappend cells [list $name lockup $domain $parity]
+      set net [[$object findITerm Q] getNet]
+    } else {
+      incr flops
+      lappend cells [list $name flop $domain $parity]
+      set net [[$object findITerm QN] getNet]
+      set parity [expr {1 - $parity}]
+    }
+    set previous $name
+    if {$net eq "NULL"} {
+      set end "open after $name"
+    }
+  }
+  lappend chains [dict create index $chain cells $cells lockups $lockups flops $flops end $end parity $out_parity]
+}
+
+foreach entry $chains {
+  dict with entry {
+    set text "scan_in\[$index\] reaches scan_out\[$index\] through $flops flops and [llength $lockups] lockup latches"
+    if {$end ne ""} {
+      set text "scan_in\[$index\] $end ($flops flops traced)"
+    }
+    rule [expr {$end eq "" && $flops > 0}] $text
+  }
+}
+
+# Every scan flop in exactly one chain
+set missing {}
+foreach inst $scan_flops {
+  set name [plain [$inst getName]]
+  if {![dict exists $member_of $name] && ![dict exists $excluded $name]} {
+    lappend missing $name
+  }
+}
+foreach name [lrange $missing 0 4] {
+  detail "$name is in no chain"
+}
+rule [expr {[llength $scan_flops] > 0 && [llength $missing] == 0}] \
+  "every scan flop in exactly one chain ([expr {[llength $scan_flops] - [llength $missing]}] of [llength $scan_flops], [dict size $excluded] excluded)"
+dict for {name reason} $excluded {
+  detail "excluded: $name, $reason"
+}
+foreach inst [lrange $strangers 0 4] {
+  detail "[plain [$inst getName]] ([master_of $inst]) is a register outside the chains"
+}
+set kept 0
+dict for {reason count} $unscanned {
+  detail "outside the chains: $count, $reason"
+  incr kept $count
+}
+rule [expr {[llength $strangers] == 0}] \
+  "every other register is the TAP's or a reset synchronizer's ($kept, [llength $strangers] others)"
+
+# Lengths within 1%
+set lengths [lsort -integer [lmap entry $chains {dict get $entry flops}]]
+set shortest [lindex $lengths 0]
+set longest [lindex $lengths end]
+rule [expr {$shortest > 0 && $longest <= 1.01 * $shortest}] "chain lengths $shortest to $longest, within 1%"
+
+# Clocks: rising edge of clk or pclk for every flop, and a lockup latch on
+# the launching flop's clock wherever the chain changes clock, nowhere else
+set off_clock 0
+set changes 0
+set placed_right 0
+set misplaced 0
+set in_chains 0
+foreach entry $chains {
+  set previous_domain ""
+  set pending ""
+  set position 0
+  foreach cell [dict get $entry cells] {
+    lassign $cell name kind domain
+    lassign [dict get $domains $name] source inversions
+    if {$kind eq "lockup"} {
+      incr in_chains
+      if {$pending ne "" || $previous_domain eq ""} {
+        incr misplaced
+        detail "$name stands at flop $position of chain [dict get $entry index], where no clock changes"
+      }
+      set pending $domain
+      continue
+    }
+    incr position
+    if {$source ni {clk pclk} || $inversions % 2} {
+      incr off_clock
+      if {$off_clock <= 5} {
+        detail "$name is clocked from '$source' with $inversions inversions"
+      }
+    }
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      incr changes
+      if {$pending eq $previous_domain} {
+        incr placed_right
+      } else {
+        detail "chain [dict get $entry index] changes from $previous_domain to $domain before flop $position without a lockup latch on $previous_domain"
+      }
+    } elseif {$pending ne ""} {
+      incr misplaced
+      detail "a lockup latch stands before flop $position of chain [dict get $entry index], where the clock stays $domain"
+    }
+    set pending ""
+    set previous_domain $domain
+  }
+  if {$pending ne ""} {
+    incr misplaced
+    detail "chain [dict get $entry index] ends on a lockup latch"
+  }
+}
+rule [expr {$off_clock == 0}] "every chain flop takes the rising edge of clk or pclk ($off_clock others)"
+rule [expr {$placed_right == $changes}] \
+  "a lockup latch on the launching clock at each of the $changes changes between clk and pclk ($placed_right)"
+rule [expr {$misplaced == 0 && $in_chains == [llength $latches]}] \
+  "no lockup latch elsewhere ($in_chains in the chains, [llength $latches] in the block, $misplaced misplaced)"
+
+# A synchronizer's first stage can go metastable in function, so no chain
+# ends on it
+set ends_on_sync 0
+foreach entry $chains {
+  set last [lindex [dict get $entry cells] end]
+  if {[llength $last] && [regexp {\.stage1(?![0-9A-Za-z_])} [lindex $last 0]]} {
+    incr ends_on_sync
+    detail "chain [dict get $entry index] ends on [lindex $last 0]"
+  }
+}
+rule [expr {$ends_on_sync == 0}] "no chain ends on a synchronizer's first stage ($ends_on_sync)"
+
+# Scan enable: every SE pin reaches the port through buffers (an even number
+# of inverters counts as one), and the tree built from it keeps each net to
+# 64 pins. 64 SE pins are 65 fF, and with some 10 fF of wire a BUFx4 then
+# stays at about 270 ps, under the 320 ps transition limit at the slow corner.
+set enable_limit 64
+set scan_enable [$block findBTerm scan_en]
+set enable_net [expr {$scan_enable eq "NULL" ? "NULL" : [$scan_enable getNet]}]
+set fed [dict create]
+proc enable_path {net} {
+  set inversions 0
+  set start $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[dict exists $::fed $net]} {
+      set result [dict get $::fed $net]
+      break
+    }
+    if {$net eq $::enable_net} {
+      set result 0
+      break
+    }
+    set from [driver $net]
+    if {$from eq ""} {
+      set result -1
+      break
+    }
+    set master [master_of [$from getInst]]
+    if {![is_buffer $master] && ![is_inverter $master]} {
+      set result -1
+      break
+    }
+    incr inversions [is_inverter $master]
+    set net [[[$from getInst] findITerm A] getNet]
+  }
+  if {![info exists result]} {
+    set result -1
+  }
+  set total [expr {$result < 0 ? -1 : ($result + $inversions) % 2}]
+  dict set ::fed $start $total
+  return $total
+}
+set se_pins 0
+set se_bad 0
+foreach inst [$block getInsts] {
+  set master [master_of $inst]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} {
+    continue
+  }
+  incr se_pins
+  set net [[$inst findITerm SE] getNet]
+  if {$enable_net eq "NULL" || $net eq "NULL" || [enable_path $net] != 0} {
+    incr se_bad
+    if {$se_bad <= 5} {
+      detail "SE of [plain [$inst getName]] does not reach scan_en through buffers"
+    }
+  }
+}
+rule [expr {$se_pins > 0 && $se_bad == 0}] "every SE pin of the scan flops and clock gates reaches scan_en through buffers ($se_pins pins, $se_bad not)"
+
+set tree_nets 0
+set widest 0
+set over 0
+set other_loads [dict create]
+set queue [expr {$enable_net eq "NULL" ? {} : [list $enable_net]}]
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  incr tree_nets
+  set pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr pins
+    set inst [$iterm getInst]
+    set master [master_of $inst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_buffer $master] || [is_inverter $master]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    } elseif {$pin ne "SE"} {
+      dict incr other_loads "[regsub {_ASAP7_75t_.*} $master {}] $pin"
+    }
+  }
+  set widest [expr {max($widest, $pins)}]
+  if {$pins > $enable_limit} {
+    incr over
+  }
+}
+dict for {load count} $other_loads {
+  detail "scan_en also drives $count $load"
+}
+rule [expr {$tree_nets > 1 && $over == 0}] \
+  "scan_en drives its loads through a tree of $tree_nets nets, none with more than $enable_limit pins (widest $widest)"
+
+# Memory BIST facts, from the Maribo-CABAC interface document, section
+# "Test access port": instruction codes, data register lengths, the RESULT
+# layout and the order of the macros' fail flags
+set macros {}
+set engines 0
+foreach inst [$block getInsts] {
+  set master [master_of $inst]
+  if {$master ni {fakeregfile_64x64 fakeram_256x64}} {
+    continue
+  }
+  set name [plain [$inst getName]]
+  if {[regexp {g_engine\[([0-9]+)\]} $name -> engine]} {
+    set engines [expr {max($engines, $engine + 1)}]
+  }
+  lappend macros [list $name $master]
+}
+set macro_bits {}
+foreach macro [lsort -index 0 $macros] {
+  lassign $macro name master
+  set bit -1
+  if {[regexp {g_engine\[([0-9]+)\].*\.bank0\.} $name -> engine]} {
+    set bit [expr {4 + 3 * $engine}]
+  } elseif {[regexp {g_engine\[([0-9]+)\].*\.bank1\.} $name -> engine]} {
+    set bit [expr {5 + 3 * $engine}]
+  } elseif {[regexp {g_engine\[([0-9]+)\].*\.u_magnitude\.} $name -> engine]} {
+    set bit [expr {6 + 3 * $engine}]
+  } elseif {$master eq "fakeram_256x64"} {
+    set bit [expr {4 + 3 * $engines}]
+  }
+  lappend macro_bits [list $name $master $bit]
+}
+set unmapped [llength [lsearch -all -index 2 $macro_bits -1]]
+rule [expr {[llength $macros] == 3 * $engines + 1 && $unmapped == 0}] \
+  "[llength $macros] macros for $engines engines, each with its fail flag in RESULT ($unmapped without)"
+
+# Chain description
+proc quoted {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+set out [open $description_file w]
+puts $out "\{\"generated\": [quoted "by scripts/scan_chains.tcl from [file tail $def], do not edit"],"
+puts $out " \"check\": [quoted [expr {$failures == 0 ? "pass" : "FAIL, $failures rules broken"}]],"
+puts $out " \"parity\": \"inversions from scan_in to the cell's data input (SI, or D of a lockup latch), modulo 2; a flop holds the scan_in bit XOR its parity; scan_out shows the bit XOR the chain's parity\","
+puts $out " \"lockup\": \"a lockup latch sits after the flop at its position (flops counted from 1 at scan_in) and adds no shift cycle\","
+puts $out " \"test_setup\": \{"
+puts $out "  \"shift\": \{\"scan_en\": 1, \"test_mode\": 1, \"clocks\": \[\"clk\", \"pclk\"\], \"frequency_mhz\": 100, \"phase\": \"clk and pclk rise together\", \"tck\": \"held\", \"resets\": \{\"rst_n\": 1, \"presetn\": 1, \"trst_n\": 1\}\},"
+puts $out "  \"capture\": \{\"scan_en\": 0, \"test_mode\": 1, \"clocks\": \[\"clk\", \"pclk\"\], \"frequency_mhz\": 100\}"
+puts $out " \},"
+puts $out " \"bist\": \{"
+puts $out "  \"instruction_length\": 4,"
+puts $out "  \"instructions\": \{\"IDCODE\": \{\"code\": \"0001\", \"data_length\": 32\}, \"BIST\": \{\"code\": \"1000\", \"data_length\": 1, \"action\": \"holds the BIST request while it is the instruction\"\}, \"RESULT\": \{\"code\": \"1001\", \"data_length\": 32, \"action\": \"captures the BIST result in Capture-DR\"\}, \"BYPASS\": \{\"code\": \"1111\", \"data_length\": 1\}\},"
+puts $out "  \"idcode\": \"0x0CABA001\","
+puts $out "  \"result_order\": \"least significant bit first\","
+puts $out "  \"result_fields\": \[\{\"bits\": \"0\", \"name\": \"done\"\}, \{\"bits\": \"1\", \"name\": \"pass\"\}, \{\"bits\": \"2\", \"name\": \"granted\"\}, \{\"bits\": \"3\", \"name\": \"zero\"\}, \{\"bits\": \"28:4\", \"name\": \"fail flags\"\}, \{\"bits\": \"31:29\", \"name\": \"zero\"\}\],"
+puts $out "  \"engines\": $engines,"
+puts $out "  \"macros\": \["
+set lines {}
+foreach macro [lsort -integer -index 2 $macro_bits] {
+  lassign $macro name master bit
+  lappend lines "   \{\"instance\": [quoted $name], \"master\": \"$master\", \"fail_bit\": $bit\}"
+}
+puts $out "[join $lines ",\n"]"
+puts $out "  \]"
+puts $out " \},"
+puts $out " \"chains\": \["
+set chain_lines {}
+foreach entry $chains {
+  dict with entry {
+    set cell_lines {}
+    foreach cell $cells {
+      lassign $cell name kind domain cell_parity
+      lappend cell_lines "    \[[quoted $name], \"$kind\", \"$domain\", $cell_parity\]"
+    }
+    set positions [lmap lockup $lockups {lindex $lockup 0}]
+    set text "  \{\"index\": $index, \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"length\": $flops,"
+    append text " \"scan_out_parity\": [expr {$parity eq "" ? "null" : $parity}], \"lockups_after\": \[[join $positions {, }]\],"
+    append text " \"complete\": [expr {$end eq "" ? "true" : "false"}],\n   \"cells\": \[\n[join $cell_lines ",\n"]\n   \]\}"
+    lappend chain_lines $text
+  }
+}
+puts $out "[join $chain_lines ",\n"]"
+puts $out " \],"
+puts $out " \"cell_fields\": \[\"instance\", \"kind\", \"clock\", \"parity\"\]"
+puts $out "\}"
+close $out
+puts "chain description: $description_file"
+
+puts "$checks rules, $failures broken"
+exit [expr {$failures == 0 && $checks > 0 ? 0 : 1}]
