@@ -1,0 +1,16 @@
+# Scan chain rules on the layout and the scan shift simulation of its netlist
+
+SCAN_STAGE         ?= $(if $(wildcard $(BUILD_DIR)/6_final.def),6_final,3_place)
+SCAN_DEF           ?= $(BUILD_DIR)/$(SCAN_STAGE).def
+SCAN_NETLIST       ?= $(if $(filter %/6_final.def,$(SCAN_DEF)),$(BUILD_DIR)/6_final.v,$(SCAN_DEF))
+CHAIN_DESCRIPTION  ?= $(BUILD_DIR)/scan_chains.json
+SCAN_SHIFT_TIMEOUT ?= 1800
+
+.PHONY: scan-chains scan-shift
+scan-chains: $(SCAN_DEF)
+	CHECK_DEF=$(SCAN_DEF) CHAIN_DESCRIPTION=$(CHAIN_DESCRIPTION) $(OPENROAD) scripts/scan_chains.tcl
+
+# The simulation expects what the chain check found in the same layout
+scan-shift: scan-chains
+	CHAIN_DESCRIPTION=$(CHAIN_DESCRIPTION) SCAN_SHIFT_TIMEOUT=$(SCAN_SHIFT_TIMEOUT) \
+	  tools/scan_shift.sh $(SCAN_NETLIST)
