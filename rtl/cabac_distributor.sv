@@ -23,6 +23,7 @@ module cabac_distributor #(
   // Beat bus
   output logic                 beat_any,
   output logic [ENGINES-1:0]   beat_valid,
+  output logic [ENGINES-1:0]   beat_waiting,
   output logic [255:0]         beat_data,
   output logic [23:0]          beat_user,
   output logic                 beat_last,
@@ -116,6 +117,14 @@ module cabac_distributor #(
   always_comb begin
     for (int e = 0; e < ENGINES; e++)
       beat_valid[e] = beat_any && bus_dest == 4'(e);
+  end
+
+  // A beat held for an engine, taken or not, from flops alone
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++)
+      beat_waiting[e] = (skid_valid[0] && skid_dest[0] == 4'(e))
+                     || (skid_valid[1] && skid_dest[1] == 4'(e))
+                     || (arrived_ok && port_dest == 4'(e));
   end
 
   assign beat_data = bus_beat[255:0];

@@ -14,6 +14,7 @@ module cabac_engine (
   // Beat bus
   input  logic        beat_any,
   input  logic        beat_valid,
+  input  logic        beat_waiting,
   input  logic [255:0] beat_data,
   input  logic [23:0] beat_user,
   input  logic        beat_last,
@@ -86,7 +87,10 @@ module cabac_engine (
     reset_tail <= {reset_tail[0], rst};
   end
 
-  assign gate_enable = !asleep || beat_valid || rst || reset_tail != 2'b00 || bist_en;
+  // A beat that waits for this engine opens the gate before its queue takes
+  // it. The queue's push depends on every engine's ready, which would make
+  // the gate's enable a path across the block to a clock pin near the root.
+  assign gate_enable = !asleep || beat_waiting || rst || reset_tail != 2'b00 || bist_en;
 
   clock_gate u_gate (
     .clk     (clk),

@@ -183,6 +183,7 @@ module maribo_cabac #(
   // Distributor
   logic                 beat_any;
   logic [ENGINES-1:0]   beat_valid;
+  logic [ENGINES-1:0]   beat_waiting;
   logic [255:0]         beat_data;
   logic [23:0]          beat_user;
   logic                 beat_last;
@@ -211,6 +212,7 @@ module maribo_cabac #(
     .bist_hold     (bist_hold),
     .beat_any      (beat_any),
     .beat_valid    (beat_valid),
+    .beat_waiting  (beat_waiting),
     .beat_data     (beat_data),
     .beat_user     (beat_user),
     .beat_last     (beat_last),
@@ -247,6 +249,7 @@ module maribo_cabac #(
       .scan_en      (scan_en),
       .beat_any     (beat_any),
       .beat_valid   (beat_valid[e]),
+      .beat_waiting (beat_waiting[e]),
       .beat_data    (beat_data),
       .beat_user    (beat_user),
       .beat_last    (beat_last),
