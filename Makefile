@@ -37,12 +37,15 @@ export SYNTH_DIR = $(BUILD_DIR)
 KIT_FILES  = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACRO) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 FLOW_SETUP = flow/setup.tcl flow/config.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route gds check-floorplan clean FORCE
 all: place
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_3_pdn.odb $(REPORT_DIR)/2_4_ir.rpt
 place:     $(BUILD_DIR)/3_place.def $(REPORT_DIR)/2_4_ir.rpt runs/$(DESIGN)_place.png
+cts:       $(BUILD_DIR)/4_cts.odb
+route:     $(BUILD_DIR)/5_2_detail_route.odb
+gds:       $(BUILD_DIR)/6_final.gds
 
 # A stage is redone only when the content of its inputs changes. Each stamp
 # holds the hashes of a stage's inputs and is rewritten only when they differ,
@@ -97,12 +100,67 @@ $(BUILD_DIR)/2_4_ir.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
 $(REPORT_DIR)/2_4_ir.rpt: $(BUILD_DIR)/2_4_ir.stamp
 	$(call run_step,$(LAYOUT) flow/ir.tcl,2_4_ir)
 
-# Placement
-$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
+# Global placement, scan stitching by location, then repair and legal placement
+$(BUILD_DIR)/3_1_global_place.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/global_place.tcl)
+
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/3_1_global_place.stamp
+	$(call run_step,$(LAYOUT) flow/global_place.tcl,3_1_global_place)
+
+$(BUILD_DIR)/3_2_scan_stitch.stamp: $(BUILD_DIR)/3_1_global_place.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/scan_stitch.tcl)
+
+$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_2_scan_stitch.stamp
+	$(call run_step,$(LAYOUT) flow/scan_stitch.tcl,3_2_scan_stitch)
+
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_2_scan_stitch.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/place.tcl)
 
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.stamp
 	$(call run_step,$(LAYOUT) flow/place.tcl,3_place)
+
+# Clock trees, then timing repair on the built trees
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.def FORCE
+	$(call stamp,$(BUILD_DIR)/3_place.odb $(FLOW_SDC) $(FLOW_SETUP) flow/cts.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	$(call run_step,$(LAYOUT) flow/cts.tcl,4_cts)
+
+# Global route with repair on its wires, then detailed route
+$(BUILD_DIR)/5_1_global_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/global_route.tcl)
+
+$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/5_1_global_route.stamp
+	$(call run_step,$(LAYOUT) flow/global_route.tcl,5_1_global_route)
+
+$(BUILD_DIR)/5_2_detail_route.stamp: $(BUILD_DIR)/5_1_global_route.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/detail_route.tcl)
+
+$(BUILD_DIR)/5_2_detail_route.odb: $(BUILD_DIR)/5_2_detail_route.stamp
+	$(call run_step,$(LAYOUT) flow/detail_route.tcl,5_2_detail_route)
+
+# Fill, the final netlist and the timing on extracted wires
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_detail_route.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/finish.tcl)
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.stamp
+	$(call run_step,$(LAYOUT) flow/finish.tcl,6_final)
+
+# GDS: the routed DEF merged with the cells' layouts. The SRAMs have no
+# layout in the platform, so they stay empty cells.
+KLAYOUT_TECH = $(BUILD_DIR)/klayout.lyt
+CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(KLAYOUT_TECH)
+	$(call run_step,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 
 # Picture of the placed block, drawn from the DEF
 runs/$(DESIGN)_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl

@@ -6,6 +6,11 @@ set tap_cell      TAPCELL_ASAP7_75t_R
 set corners       {slow fast}
 set supply        {slow 0.63 fast 0.77 typical 0.70}
 
+# Cells that layout repairs never pick, as the platform bars them: the
+# smallest drive strengths, and scan flops and clock gates, which only the
+# netlist and the scan swap place
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* *DFFLQx4*}
+
 # Floorplan: outline
 set target_utilization 0.63
 set aspect_ratio       1.5
@@ -71,3 +76,16 @@ set drop_limit_pct 2.4
 set place_density      0.70
 set routing_adjustment 0.25
 set slvt_share         0.32
+
+# Clock tree. LVT buffers keep the insertion delay under the specification's
+# 380 ps at SS. The skew bound stops the tree builder from spending skew on
+# data paths, which would move the port registers' mean arrival.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew    40
+set hold_margin       10
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Fill after routing, in the threshold of each gap's neighbours. Only filler cells, which carry the rails alone:
+# decap cells placed after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

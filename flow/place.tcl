@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 2_3_pdn
+load_stage 3_2_scan_stitch
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Global placement, then repair on placement wires
-global_placement -timing_driven -density $place_density
+# Port buffers, then repair on placement wires
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -94,9 +94,9 @@ note "setup WNS slow   [format %.1f [worst_slack -max -corner slow]] ps"
 note "setup TNS slow   [format %.1f [total_negative_slack -max -corner slow]] ps"
 note "hold WNS fast    [format %.1f [worst_slack -min -corner fast]] ps"
 
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $report_dir/3_place_setup.rpt
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} >> $report_dir/3_place_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $report_dir/3_place_hold.rpt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -format end > $report_dir/3_place_setup.rpt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 3 -fields {slew cap fanout} >> $report_dir/3_place_setup.rpt
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 -format end > $report_dir/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_checks.rpt
 flow_hook place_reports
 

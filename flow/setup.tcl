@@ -58,6 +58,7 @@ proc load_stage {stage} {
   read_libraries
   read_db $::build_dir/$stage.odb
   read_sdc $::env(FLOW_SDC)
+  set_dont_use $::dont_use_cells
   set_wire_values
   flow_hook setup
 }
