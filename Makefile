@@ -37,7 +37,7 @@ export SYNTH_DIR = $(BUILD_DIR)
 KIT_FILES  = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACRO) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 FLOW_SETUP = flow/setup.tcl flow/config.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place cts route gds check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route gds check-floorplan check-route clean FORCE
 all: place
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -45,7 +45,7 @@ floorplan: $(BUILD_DIR)/2_3_pdn.odb $(REPORT_DIR)/2_4_ir.rpt
 place:     $(BUILD_DIR)/3_place.def $(REPORT_DIR)/2_4_ir.rpt runs/$(DESIGN)_place.png
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_2_detail_route.odb
-gds:       $(BUILD_DIR)/6_final.gds
+gds:       $(BUILD_DIR)/6_final.gds runs/$(DESIGN)_route.png
 
 # A stage is redone only when the content of its inputs changes. Each stamp
 # holds the hashes of a stage's inputs and is rewritten only when they differ,
@@ -139,8 +139,15 @@ $(BUILD_DIR)/5_2_detail_route.stamp: $(BUILD_DIR)/5_1_global_route.odb FORCE
 $(BUILD_DIR)/5_2_detail_route.odb: $(BUILD_DIR)/5_2_detail_route.stamp
 	$(call run_step,$(LAYOUT) flow/detail_route.tcl,5_2_detail_route)
 
+# Timing repair on the routed wires, as an ECO that reroutes what it changed
+$(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_2_detail_route.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/eco.tcl)
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
+	$(call run_step,$(LAYOUT) flow/eco.tcl,5_3_eco)
+
 # Fill, the final netlist and the timing on extracted wires
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_detail_route.odb FORCE
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) $(FLOW_SETUP) flow/finish.tcl)
 
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.stamp
@@ -162,6 +169,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(KLAYOUT_TECH)
 	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 
+runs/$(DESIGN)_route.png: $(BUILD_DIR)/6_final.def flow/picture_route.tcl
+	$(call run_step,$(OPENROAD) flow/picture_route.tcl,6_picture)
+
 # Picture of the placed block, drawn from the DEF
 runs/$(DESIGN)_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
 	$(call run_step,$(OPENROAD) flow/picture.tcl,3_picture)
@@ -170,13 +180,25 @@ runs/$(DESIGN)_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
 check-floorplan: $(BUILD_DIR)/3_place.def
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+# Routing rules and slack on the final layout
+check-route: $(BUILD_DIR)/6_final.def
+	$(OPENROAD) scripts/check_route.tcl
+
+include tools/scan.mk
+include tools/equiv.mk
+
+# The last netlist of the flow against the RTL
+.PHONY: equiv-final
+equiv-final: $(BUILD_DIR)/6_final.def
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/6_final.v
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 # Checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CHECK_DIR      = build/checks
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model-test function early four-state ci
 test: ci
@@ -195,7 +217,7 @@ four-state:
 	$(FOUR_STATE)
 
 # Every check runs, even after one fails, and the last line counts them
-CI_STEPS = model-test function place early check-floorplan four-state
+CI_STEPS = model-test function place early check-floorplan gds check-route scan-shift equiv-final four-state
 
 ci:
 	@passed=0; failed=0; failures=""; \

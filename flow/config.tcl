@@ -84,6 +84,11 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew    40
 set hold_margin       10
+
+# Setup margin of the repairs before routing: extracted wires came out
+# about 40 ps slower than the estimates at the clock tree step
+set setup_margin      20
+set eco_setup_margin  5
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Fill after routing, in the threshold of each gap's neighbours. Only filler cells, which carry the rails alone:

@@ -125,7 +125,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing repair on the tree, then hold with a margin for the routed wires
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -1,12 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 5_2_detail_route
+load_stage 5_3_eco
 
 set block [ord::get_db_block]
 
 # Fill every gap in the rows, and tie the new cells to the grid
 filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
 check_placement -verbose
 
 save_stage 6_final

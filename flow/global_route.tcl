@@ -10,7 +10,7 @@ global_route -guide_file $build_dir/5_1_global_route.guide \
   -congestion_report_file $report_dir/5_1_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -5,8 +5,16 @@ load_stage 3_2_scan_stitch
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Port buffers, then repair on placement wires
+# Port buffers, then repair on placement wires. The nets between the ports
+# and their buffers are kept as they are, so that later repairs can't put
+# logic straight on a port again.
 buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk tck}} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -166,6 +166,8 @@ foreach members $chains {
       [$latch findITerm Q] connect $latch_net
       $latch setLocation {*}[lrange [center $previous_inst] 0 1]
       $latch setPlacementStatus PLACED
+      [$latch findITerm VDD] connect [$block findNet VDD]
+      [$latch findITerm VSS] connect [$block findNet VSS]
       $latch setDoNotTouch 1
       set previous_net $latch_net
       incr lockups
