@@ -95,7 +95,7 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
 
   set name "clkbuf_macro_$macro_buffers"
   set buffer [odb::dbInst_create $block $macro_clock_master $name]
-  set buffered [odb::dbNet_create $block $name]
+  set buffered [odb::dbNet_create $block "${name}_clk"]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $buffered
