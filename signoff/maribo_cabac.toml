@@ -1,10 +1,11 @@
-include = "signoff/maribo_cabac.limits.toml"
+include = ["signoff/maribo_cabac.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/maribo_cabac/1_synth.v"
-def = "build/maribo_cabac/3_place.def"
+def = "build/maribo_cabac/6_final.def"
+gds = "build/maribo_cabac/6_final.gds"
 
 # Modes
 [[mode]]
@@ -38,12 +39,18 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# Scan ports exist in the RTL with scan_out tied low until the chains are stitched.
+# Scan ports exist in the RTL with scan_out tied low; layout swaps in the
+# scan flops and stitches the chains, so function is compared with scan off
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and pclk flops, transparent while the launching clock is low"
 
 # Port drivers and loads, and the budgets of ports that the locked limits
 # leave out of shift mode
