@@ -327,6 +327,39 @@ TAP's request into the core is held at 0, so no chain output can go unknown.
 The BIST compare reads after the bypass mux. The TAP's flops stay out of the
 chains.
 
+The chains are stitched after the first global placement. The core is cut
+into 64 columns, and the order runs down one column and up the next from
+the west edge, so each chain covers about two columns. The 153 APB flops go
+in as one group after the core flop nearest their centre, and a DLLx1 lockup
+latch on the launching flop's clock stands at each change between ``clk``
+and ``pclk`` flops (two in chain 15). The order is cut into 32 chains of 692
+and 693 flops, chain N from ``scan_in[N]`` to ``scan_out[N]``, and a chain
+that would end on a synchronizer's first stage swaps its last two flops.
+Each SDFHx flop has only QN, so the bit inverts at every flop.
+
+Scan checks
+~~~~~~~~~~~
+
+``make scan-chains`` traces the 32 chains of the routed DEF (or of the placed
+one before routing) from ``scan_in[N]`` to ``scan_out[N]`` and checks that
+every scan flop sits in exactly one chain, that the lengths lie within 1%,
+that a lockup latch on the launching clock stands at each change between
+``clk`` and ``pclk`` and nowhere else, that no chain ends on a synchronizer's
+first stage, and that every SE pin reaches ``scan_en`` through a buffer tree
+of at most 64 pins a net. It writes the chain and BIST description
+``scan_chains.json`` for the chip's test controller. ``make scan-shift`` then
+simulates a flush and an LFSR load and unload on the netlist, at 100 MHz with
+``test_mode`` and ``scan_en`` at 1, and compares every scan output bit with
+the description.
+
+A copy of the placed DEF in which flop 300 of chain 5 takes its SI from flop
+100 of chain 20 breaks four chain rules (chain 5 open, chain 20 forked, 986
+flops in no chain, lengths 100 to 693), and its shift simulation ends with
+SCAN SHIFT FAIL (chain 5 matches no length, 724 bits wrong). The simulation
+runs without delays, so a missing lockup latch, hold on the scan paths and an
+SE pin on the wrong static net are left to the chain check and the shift
+mode's timing.
+
 Sizes
 -----
 
@@ -350,6 +383,21 @@ first synthesis, the core must hold ``A`` plus the macros at 63%, and the
 The plan's estimate of 10,000 um2 of cells gives a core of about 197 um by
 131 um. The figures of the first synthesis and the outline derived from
 them are in the runs table.
+
+Die area at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the five-engine block was frozen at commit 9fcfb36. Its synthesis
+gives 116,118 cells. With every flop counted at the size of its scan twin the
+cells take 17,514 um2, the taps 191 um2, the 16 macros 4,213 um2 and their
+halos 1,189 um2, so
+
+``core area = 23,107 um2 / 0.63 = 36,678 um2``, ``width = sqrt(1.5 x 36,678) = 234.6 um``,
+``height = 156.6 um``.
+
+The core is snapped to 580 rows of 4,344 sites (234.576 um by 156.600 um),
+and a margin of 1.08 um on each side gives a die of 236.736 um by 158.760 um,
+or 37,584 um2.
 
 Floorplan
 ---------
@@ -393,11 +441,25 @@ Clock tree
 ----------
 
 One tree for ``clk`` starts at its south pin and carries every flop and the
-clock pins of all 25 macros, with insertion delay of at most 380 ps at every
+clock pins of all the macros, with insertion delay of at most 380 ps at every
 corner, because the neighbours balance their trees to this block. The macros'
 clock pins join the register tree rather than a separate macro tree, so the
 macro paths see the same latency as the flops around them. ``pclk`` and
 ``tck`` are small trees near the south edge.
+
+The tree builder would put the macros on a macro tree of their own, so their
+clock pins are taken off before the tree is built. Afterwards each macro gets
+one BUFx8 beside its clock pins, fed from the net that feeds the nearest leaf
+buffer of its old clock net. A macro hung straight on a leaf net of
+registers saw a slow edge (173 ps) and 146 ps more delay than the flops
+around it, which cost the read paths 97 ps. The tree is built from LVT
+buffers with its wires estimated on M5, where it is routed, and with its skew
+bounded to 40 ps so that the port registers' mean arrival stays put.
+
+Engine clock gates sit near the root of the tree, about 220 ps ahead of the
+registers that they clock, so their enable must come from flops. Each engine's
+gate opens on a beat that waits for the engine in the distributor's registers,
+whether or not its queue takes the beat in that cycle.
 
 Power
 -----

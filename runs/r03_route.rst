@@ -1,0 +1,111 @@
+First pass to GDS
+=================
+
+The five-engine block at the frozen RTL (commit 9fcfb36) was taken from
+synthesis through scan stitching, the clock trees, global and detailed
+routing, a timing ECO on the routed database, fill and the GDS merge with
+``make gds`` on 8 threads. The whole flow takes about five minutes. The
+figures below are from the flow's own reports on extracted wires (commit
+072cc8b); the sign-off run is recorded further down.
+
+Scan
+----
+
+22,158 scan flops (22,005 on ``clk``, 153 on ``pclk``) were stitched into 32
+chains of 692 and 693 flops, with two lockup latches where chain 15 enters
+and leaves the APB flops. The first stitch sorted each column by x before y,
+which sent every chain back and forth across its column: the global route
+estimate grew from 1.06 to 2.61 million um and 274,966 tracks short. Sorting
+along the column gave 1.13 million um and 135 tracks short.
+
+Clock tree
+----------
+
+The first tree hung each SRAM's clock pins on the nearest leaf net of
+registers. Those pins then saw a 173 ps edge and 440 ps of latency against
+293 ps at the flops, and the read paths out of the context banks missed by
+97 ps::
+
+  g_engine[0].u_engine.u_coder.bank1.u_macro/rclk  439.88 ps  slew 173.11 ps
+  ...range_renorm0[5]$_DFF_P_/D                    -96.52 ps  (after the tree, SS)
+
+Each SRAM now has a BUFx8 of its own, fed from the net that feeds the
+nearest leaf buffer, and setup after the tree went to +6.8 ps. The tree
+builder reports 323 to 341 ps of latency on ``clk`` with 18 ps of skew, 900
+buffers, 76 ps on ``pclk`` and 97 to 99 ps on ``tck``. Those are its own
+estimates; the latency on extracted wires is larger (see below).
+
+Routing and the ECO
+-------------------
+
+The first routed layout missed setup by 124.7 ps on extracted wires. The
+worst path ran from engine 4's queue ready through the distributor to the
+enable of engine 0's clock gate, which sits near the root of the tree::
+
+  g_engine[4].u_engine.u_queue.ready$_SDFF_PP0_/CLK   462.43 ps
+  g_engine[0].u_engine.u_gate.u_cell/CLK             111.29 ps
+  g_engine[0].u_engine.u_gate.u_cell/ENA            -124.68 ps  (slack, SS)
+
+The RTL now opens each engine's gate on a beat that waits for it in the
+distributor's registers, which come from flops alone (commit 9fcfb36). The
+same layout read -114.6 ps in sign-off's own timing, so the flow's
+extraction reads about 10 ps more pessimistic there.
+
+Extracted wires came out about 40 ps slower than the estimates at the tree,
+so the repairs before routing aim at a 20 ps margin, and a timing ECO on the
+routed database repairs setup and hold on extracted wires and reroutes what
+it changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - setup WNS, SS (ps)
+     - setup TNS, SS (ps)
+     - hold WNS, FF (ps)
+   * - placement
+     - 126,379
+     - -22.7
+     - -933.8
+     - 5.0 (before the tree)
+   * - clock tree
+     - 135,674
+     - 1.6
+     - 0
+     - 10.0
+   * - global route
+     - 136,446
+     - -32.4
+     - -2,848.7
+     - 10.2
+   * - detailed route, extracted
+     -
+     - -74.2
+     -
+     - 0.5
+   * - after the ECO, extracted
+     -
+     - 4.4
+     - 0
+     - 8.8
+
+The ECO added 1,993 hold buffers, on top of 3,426 after the tree. The
+router ends with no violation, in 16 s on 8 threads, with 880,962 um of
+wire. Global routing left 135 gcell edges over their adjusted capacity by
+140 tracks, all with free tracks left. SLVT is 13.6% of the cells after
+placement, and utilization 61.9%.
+
+Checks of the project
+---------------------
+
+``make check-route`` on the final DEF found 877,044 open supply pins on the
+first try: the fillers' VDD and VSS. The placement step had marked every
+port's net as not to be touched, the supply nets among them, so
+``global_connect`` passed them by. Only signal nets are marked now, and the
+check passes: 138,367 signal nets routed, every supply pin on its net, no
+router violation, and no negative slack.
+
+The scan chain check and the shift simulation pass on the routed netlist (43
+rules, 2,102 shift cycles with no wrong or unknown bit). Equivalence checking
+of the final netlist against the RTL runs in CI (``make equiv-final``).
