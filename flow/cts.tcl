@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_clocks]"
 
-# Trees for clk, pclk and tck, built from the large buffers, with the
-# wires estimated on M5 where the tree runs
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# Trees for clk, pclk and tck, with the wires estimated on M5 where the
+# tree runs
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
 flow_hook after_cts
 
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from
