@@ -216,16 +216,41 @@ early: $(BUILD_DIR)/3_place.def
 four-state:
 	$(FOUR_STATE)
 
-# Every check runs, even after one fails, and the last line counts them
-CI_STEPS = model-test function place early check-floorplan gds check-route scan-shift equiv-final four-state
+# Targets that sign-off does not measure, on the final layout
+.PHONY: check-clock check-targets signoff-run signoff
+check-clock: $(BUILD_DIR)/6_final.def
+	timeout 1500 $(OPENROAD) scripts/clock_insertion.tcl
 
-ci:
+check-targets: $(BUILD_DIR)/6_final.def
+	timeout 600 $(OPENROAD) scripts/check_targets.tcl
+
+# Feed points of the drop analysis, from the bumps over the routed grid
+signoff/power_sources.toml: scripts/power_sources.tcl flow/config.tcl | $(BUILD_DIR)/6_final.def
+	timeout 600 $(OPENROAD) scripts/power_sources.tcl
+
+# The whole sign-off on four cores, since every mode at three corners of
+# the routed block takes most of the machine's memory
+signoff-run: $(BUILD_DIR)/6_final.gds signoff/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+# Every check runs, even after one fails, and the last line counts them
+define run_steps
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(2): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+CI_STEPS = model-test function place early check-floorplan gds check-route check-targets scan-shift equiv-final four-state
+SIGNOFF_STEPS = model-test gds signoff-run check-floorplan check-route scan-shift four-state check-targets check-clock
+
+ci:
+	$(call run_steps,$(CI_STEPS),ci)
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),signoff)
