@@ -128,7 +128,8 @@ asynchronous.
      - in
      - 1 each
      - pclk
-     - APB control
+     - APB control; ``apb_penable`` is not read, since every transfer starts
+       from ``apb_psel`` and is answered once
    * - ``apb_pwdata``
      - in
      - 32
@@ -261,7 +262,9 @@ Kinds 5 to 7 are reserved. A reserved beat is accepted, dropped and sets
 Level ``k`` of the group (0 to 15) is ``s_axis_tdata[16k+15:16k]``, a two's
 complement value in -32767 to 32767, at position ``x = k % 4``, ``y = k / 4``
 inside the group (raster order, not scan order). ``s_axis_tlast`` is 1 on the
-group at ``group_x = group_y = 0`` and 0 on every other group.
+group at ``group_x = group_y = 0`` and 0 on every other group. The quantizer
+sends ``s_axis_tlast`` as stated here, but the block does not read it,
+because the beat kinds already frame groups, context sets and substreams.
 
 ``START`` carries the slice QP in ``s_axis_tdata[5:0]``, the initialization
 type (0 to 2) in ``s_axis_tdata[7:6]`` and the dependent quantization enable

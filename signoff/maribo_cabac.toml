@@ -52,6 +52,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and pclk flops, transparent while the launching clock is low"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte lane bits of the address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "every transfer starts from psel and is answered once, so the access phase needs no decode of penable"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[17]", "s_axis_tuser[18]", "s_axis_tuser[19]", "s_axis_tuser[20]", "s_axis_tuser[21]", "s_axis_tuser[22]", "s_axis_tuser[23]"]
+reason = "reserved bits of the group metadata, sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "the beat kinds in s_axis_tuser[2:0] frame groups, context sets and substreams, so tlast carries nothing that the block needs"
+
 # Port drivers and loads, and the budgets of ports that the locked limits
 # leave out of shift mode
 [[timing.port]]
