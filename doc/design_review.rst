@@ -65,7 +65,8 @@ First review
        registered, the loop kept to two select, subtract and renormalize
        steps, budgeted in SLVT.
      - placed timing of the range registers at SS in the trial run
-       (``runs/``), and the early sign-off check in CI
+       (``runs/``), routed setup and hold in every mode and corner in the
+       sign-off run of r03, and the early sign-off check in CI
    * - DR6
      - Toggle handshakes broke when one side reset alone. A core reset after
        an odd number of BIST starts started the March in function.
@@ -82,8 +83,9 @@ First review
      - TAP flops cleared asynchronously by ``trst_n``, TAP outputs into the
        core forced to constants in ``test_mode``, BIST compare after the
        bypass mux.
-     - bench run ``test=dr7``; gate simulation from all ones and the scan
-       capture simulation are not built yet
+     - bench run ``test=dr7``, also in gate simulation of the synthesized
+       and final netlists from three random starts and from all ones (r03);
+       a scan capture simulation is not built yet
    * - DR8
      - ``tap_tdo`` launched on the falling edge had 0 ns against a 10 ns
        output delay to the next rising edge.
@@ -100,7 +102,9 @@ First review
      - Each rail's bumps on a 50 um grid of its own, VSS offset by 25 um, M8
        and M9 straps sized for 3.5 W/mm2, drop estimated at the floorplan.
      - IR estimate at the floorplan (``make floorplan``, recorded in
-       ``runs/``)
+       ``runs/``); the sign-off drop of r03 with the bumps as feed points
+       reads 3.5% on VDD and 3.9% on VSS at the west-edge SRAMs, listed as
+       open
    * - DR10
      - The size ceiling of 164,000 cells lets synthesis reach 246,000 before
        the size check fails.
@@ -139,8 +143,8 @@ Second review
      - A fifth timing mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0, at
        the shift rate with hold checked), and the test controller pulses
        ``clk`` and ``pclk`` in separate capture cycles (integration notes).
-     - the early sign-off check in CI over all five modes; hold in capture
-       after the clock tree is not reached yet
+     - the early sign-off check in CI over all five modes, and setup and
+       hold in capture at SS, TT and FF in the sign-off run of r03
    * - R3
      - The reset synchronizer's output falls at any phase of ``clk`` and
        reaches thousands of synchronous resets, so assertion can break setup

@@ -53,6 +53,39 @@ One row for each run that decided something. Times are at the SS corner
      - not routed
      - 124,190 cells, core 36,743 um2, 60.1%
 
+   * - r03 first routed layout, LVT tree
+     - b15f330
+     - GDS
+     - -114.6 (sign-off)
+     -
+     -
+     - 135 edges over adjusted capacity
+     - 0
+     - first ECO-less layout
+   * - r03 routed, ECO, LVT tree
+     - 4ab4e0e
+     - GDS, whole sign-off run
+     - +4.4
+     - 0
+     - +8.8 (FF)
+     - 135 edges over adjusted capacity
+     - 0
+     - 133,202 cells, core 36,735 um2, 63.8%
+   * - r03 routed, ECO, SLVT tree
+     - 96d0f4a
+     - GDS, sign-off timing
+     - +4.7
+     - 0
+     - +11.6 (FF)
+     - over adjusted capacity, all with free tracks
+     - 0
+     - 63.8%, clk insertion 393 ps (flow)
+
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
-decision), ``r02_placement.rst`` (floorplan and placed timing). The picture
-``maribo_cabac_place.png`` shows the placement density of r02.
+decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
+(scan, clock tree, routing, ECO, GDS and the whole sign-off run). The
+picture ``maribo_cabac_place.png`` shows the placement density, and
+``maribo_cabac_route.png`` the routed layout of r03.
+
+RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
+158.760 um (37,584 um2).

@@ -109,3 +109,88 @@ router violation, and no negative slack.
 The scan chain check and the shift simulation pass on the routed netlist (43
 rules, 2,102 shift cycles with no wrong or unknown bit). Equivalence checking
 of the final netlist against the RTL runs in CI (``make equiv-final``).
+
+The whole sign-off run
+----------------------
+
+One whole ``signoff run signoff/maribo_cabac.toml -j 4`` ran on the routed
+layout of commit 4ab4e0e (LVT clock tree), in all five modes at SS, TT and
+FF, in about 75 minutes. Lines from its report::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 48 of 69031 compare points rest on 20000 random cycles
+  PASS  lvs          7 of 7 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  slack        105 of 105 items passed
+  PASS  electrical   31 of 31 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 77 of the die's 384 windows; --seed draws others
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  FAIL  structure    6 of 7 items passed
+        fail unread_input: 11 unread inputs not listed under [[allow]] what = "unread_input"
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 3.501 % (at most 2.4), 24.5 mV at g_engine[3].u_engine.u_coder.bank0.u_macro
+        fail drop/VSS: 3.9233 % (at most 2.4), 27.5 mV at g_engine[0].u_engine.u_coder.bank0.u_macro
+
+Gate simulation ran every bench run, the BIST pass and the BIST with an
+injected fault among them, on the synthesized and the final netlists. The
+DRC deck ran on a fifth of the die's windows, as sign-off does for a die of
+this size, so the other windows were not checked.
+
+The unread inputs are the byte lane bits of the APB address, ``apb_penable``,
+the reserved ``s_axis_tuser[23:17]`` and ``s_axis_tlast``, which the
+specification now states the block does not read. They are listed under
+``[[allow]]`` with their reasons; this was not run again.
+
+The drop misses at the SRAMs on the west edge. The first VDD bump column is
+20 um and the first VSS column 45 um from that edge, and each SRAM reaches
+the grid only through the thin M5 straps over its M4 pins. The estimate at
+the floorplan spread the power evenly and read 1.73%. A macro grid of wider
+straps over the SRAMs is the next fix.
+
+A first sign-off run of the earlier layout (commit b15f330) had also found
+``rst_n`` driving logic without its port buffer, after a repair had rebuilt
+the buffer; the nets between ports and their buffers are now kept.
+
+Clock insertion
+---------------
+
+``make check-clock`` on the LVT tree read, at every register and SRAM clock
+pin on ``clk``, with 5% late derate::
+
+  clk  SS  22039 sinks  min 160.1  mean 438.4  max 469.4 ps  FAIL
+  clk  TT  22039 sinks  min 121.6  mean 310.1  max 330.3 ps
+  clk  FF  22039 sinks  min  99.6  mean 239.0  max 256.8 ps
+
+Three trials of the tree followed, each through the whole flow, and the
+flow's clock report (latest register, SS, derated) read:
+
+=====================================  ==========  =============
+tree                                   insertion   setup at SS
+=====================================  ==========  =============
+LVT, leaves at 37.5 ps                 458 ps      +4.4 ps
+SLVT, leaves at 37.5 ps                422 ps      +4.5 ps
+SLVT, clock routing on M6 and M7 only  429 ps      -63.5 ps
+SLVT, leaves at 55 ps                  393 ps      +4.7 ps
+SLVT, leaves at 65 ps                  420 ps      +4.8 ps
+=====================================  ==========  =============
+
+The flow now builds the SLVT tree with leaves at 55 ps (commit 96d0f4a). On
+that layout sign-off's slack, electrical and routing checks pass in every
+mode and corner (105 of 105 slack items). The insertion delay still misses
+380 ps and stays listed; a tree of fewer levels from the south pin to the
+north SRAMs is the next step.
+
+Mutant survivors
+----------------
+
+Four mutants survived, within the bars. Survivor 16 inverts a bit of the
+engine number that engine 4's gate enable compares with the first skid
+entry. A beat for an engine only waits in the skid while that engine's
+queue is full, so the engine is awake and its gate open through the other
+term, and no test can reach the difference. The term stays so that the
+enable does not rest on that rule of the queue. Survivors 9, 10 and 104
+(the group read's tag, the coder's first bank read of a pair, and the
+configuration request's start) have no better test yet and are open.
