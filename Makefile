@@ -219,14 +219,14 @@ four-state:
 # Targets that sign-off does not measure, on the final layout
 .PHONY: check-clock check-targets signoff-run signoff
 check-clock: $(BUILD_DIR)/6_final.def
-	timeout 1500 $(OPENROAD) scripts/clock_insertion.tcl
+	timeout 1500 env $(OPENROAD) scripts/clock_insertion.tcl
 
 check-targets: $(BUILD_DIR)/6_final.def
-	timeout 600 $(OPENROAD) scripts/check_targets.tcl
+	timeout 600 env $(OPENROAD) scripts/check_targets.tcl
 
 # Feed points of the drop analysis, from the bumps over the routed grid
 signoff/power_sources.toml: scripts/power_sources.tcl flow/config.tcl | $(BUILD_DIR)/6_final.def
-	timeout 600 $(OPENROAD) scripts/power_sources.tcl
+	timeout 600 env $(OPENROAD) scripts/power_sources.tcl
 
 # The whole sign-off on four cores, since every mode at three corners of
 # the routed block takes most of the machine's memory
