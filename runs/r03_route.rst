@@ -179,7 +179,14 @@ SLVT, leaves at 65 ps                  420 ps      +4.8 ps
 
 The flow now builds the SLVT tree with leaves at 55 ps (commit 96d0f4a). On
 that layout sign-off's slack, electrical and routing checks pass in every
-mode and corner (105 of 105 slack items). The insertion delay still misses
+mode and corner (105 of 105 slack items), and ``make check-clock`` reads::
+
+  clk  SS  22039 sinks  max 412.2 ps  FAIL
+  clk  TT  22039 sinks  min 104.1  mean 271.9  max 294.5 ps
+  clk  FF  22039 sinks  min  88.2  mean 215.9  max 232.5 ps
+
+Sign-off's clocks check on that layout had not finished when its run was
+stopped, so it is not recorded. The insertion delay still misses
 380 ps and stays listed; a tree of fewer levels from the south pin to the
 north SRAMs is the next step.
 
