@@ -193,11 +193,72 @@ north SRAMs is the next step.
 Mutant survivors
 ----------------
 
-Four mutants survived, within the bars. Survivor 16 inverts a bit of the
-engine number that engine 4's gate enable compares with the first skid
-entry. A beat for an engine only waits in the skid while that engine's
-queue is full, so the engine is awake and its gate open through the other
-term, and no test can reach the difference. The term stays so that the
-enable does not rest on that rule of the queue. Survivors 9, 10 and 104
-(the group read's tag, the coder's first bank read of a pair, and the
-configuration request's start) have no better test yet and are open.
+The mutant check (``signoff run signoff/maribo_cabac.toml --only mutants
+-j 4``) ran at commit 1faaed5 and again at commit 1cb47ec, which added two
+bench sequences. From the second run's report::
+
+  PASS  mutants      2 of 2 items passed, 487 s
+        all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+        control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - 1faaed5
+     - 1cb47ec
+   * - 9
+     - engine 4's ``s4_tag`` inverted (group read)
+     - survived
+     - survived
+   * - 10
+     - ``op_pair && !op_ctx1[0]`` stuck at 1 in engine 4's ``read0`` (coder)
+     - survived
+     - survived
+   * - 16
+     - bit 0 of the engine number compared with ``skid_dest[0]`` in engine
+       4's ``beat_waiting`` (distributor)
+     - survived
+     - caught by run ``wavefront``
+   * - 104
+     - ``~config_req & ~config_ack_sync`` stuck at 1 in ``config_start``
+       (registers)
+     - survived
+     - caught by run ``dr6``
+
+Survivor 16 was argued unreachable before, because a beat was thought to
+wait in the skid buffer only while its engine's queue is full. That was
+wrong. A beat that reaches the port in the cycle that the only skid entry
+leaves is kept there for one cycle although its own queue has room, and its
+engine may be asleep. With the mutant, engine 4 then stays gated while its
+queue takes the beat, and the beat is lost. The wavefront run now sends a
+``START`` to each engine in turn in the middle of another engine's context
+set, which pops a beat every two cycles and so keeps the skid buffer in
+that pattern. On the mutant the run stops with no progress on ``tdest`` 4.
+
+Survivor 104 starts a configuration handshake on the write alone, so a core
+register write that follows another with no idle cycle raises its request
+while the first acknowledge is still on its way back. The dr6 run now sends
+two such writes and requires the second to wait longer than a write from
+idle. In that run the RTL takes 3 wait states from idle and 4 for the
+second write, and the mutant 3 for both. The core still takes the value in
+both, so only the wait shows the difference.
+
+Survivors 9 and 10 stay, and we know of no input that shows them. The tag
+of survivor 9 only tells apart the two groups that the bypass generator and
+the scheduler may hold at once. Every later copy of it comes from
+``s4_tag``, and each use compares two copies or picks one of the two
+per-tag counters, which reset to the same values. The mutant swaps the
+roles of the two counters and changes no output in any cycle. Survivor 10
+makes engine 4's coder read bank 0, and write the word back two cycles
+later, for every context-coded op, also when both bins sit in bank 1. Such
+an op changes nothing in its bank 0 word, and the forwarding from the two
+ops ahead covers the extra writes as well, so the word goes back as the
+bank holds it. Only bits 63:56 are written as 0, and nothing reads them
+(``SAVE`` sends them as 0). The check proves neither within its time and
+sets aside extra reads but not extra writes, so both remain listed.
+
+At commit 1cb47ec the bench's eleven runs take 4.0 s together (3.7 s at
+1faaed5), and coverage (``--only coverage``) reads 98.3% of lines and 98.0%
+of branches. Gate simulation was not run again with the new sequences.
