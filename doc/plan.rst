@@ -127,7 +127,8 @@ Every unit is one SystemVerilog module in ``rtl/``, in a file of its name.
      - ``fakeram_256x64`` wrapper with test bypass and BIST compare
    * - ``clock_gate``
      - per gated group
-     - ``ICGx1_ASAP7_75t_R`` wrapper, test enable on ``scan_en``
+     - ``ICGx1_ASAP7_75t_R`` wrapper, test enable on ``scan_en``; layout
+       resizes the gate
    * - ``sync_bit``
      - per crossing bit
      - two-stage synchronizer
@@ -452,9 +453,17 @@ clock pins are taken off before the tree is built. Afterwards each macro gets
 one BUFx8 beside its clock pins, fed from the net that feeds the nearest leaf
 buffer of its old clock net. A macro hung straight on a leaf net of
 registers saw a slow edge (173 ps) and 146 ps more delay than the flops
-around it, which cost the read paths 97 ps. The tree is built from LVT
-buffers with its wires estimated on M5, where it is routed, and with its skew
-bounded to 40 ps so that the port registers' mean arrival stays put.
+around it, which cost the read paths 97 ps. The tree is built from SLVT
+buffers with its wires estimated on M5, where it is routed, leaves aimed at
+a 55 ps edge at SS, and its skew bounded to 40 ps so that the port
+registers' mean arrival stays put.
+
+The RTL's clock gate wrapper holds the smallest gate. Behind an engine's gate
+the tree builder puts a root buffer that fans out to the whole engine, and
+the smallest gate drove it with a 236 ps edge and 121 ps of delay at SS. The
+layout therefore resizes every clock gate to ``ICGx4_ASAP7_75t_SL`` before
+the tree is built, so that the gated branches are balanced with their final
+delay.
 
 Engine clock gates sit near the root of the tree, about 220 ps ahead of the
 registers that they clock, so their enable must come from flops. Each engine's
@@ -478,3 +487,12 @@ analysis each 64x64 macro draws 1.2 mW and the 256x64 macro 3.5 mW. At the 3
 to 4 W/mm2 that a block of this density reaches, straps as wide as ASAP7's
 stock grid read near the limit, so the M8 and M9 straps are sized for
 3.5 W/mm2 and the drop is estimated at the floorplan before placement.
+
+The M8 and M9 straps are 2.0 um wide, the widest that M8 allows, in pairs
+every 6.25 um. That leaves 1.125 um between a VDD and a VSS strap, above the
+1.0 um that wires of this width need, and each net covers 32% of both
+layers. The pitch divides the bump pitch, so every 16 um pad covers two or
+three straps of its own net. The first layout, with 1.6 um straps every
+10 um, dropped 3.5% on VDD and 3.9% on VSS at the macros in the north-west
+and south-west corners, and its cells along the north and south edges
+dropped 16 to 24 mV, against 3 to 7 mV near the middle bump rows (run r04).

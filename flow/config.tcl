@@ -56,8 +56,8 @@ set straps {
   M5 {0.12  5.4   0.300}
   M6 {0.288 5.4   0.513}
   M7 {0.544 10.8  2.0}
-  M8 {1.6   10.0}
-  M9 {1.6   10.0}
+  M8 {2.0   6.25}
+  M9 {2.0   6.25}
 }
 
 # Power grid: M8 and M9 have no resistance in the technology LEF
@@ -85,6 +85,7 @@ set slvt_share         0.32
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew    40
+set clock_gate_cell   ICGx4_ASAP7_75t_SL
 set clock_max_slew    55
 set hold_margin       10
 

@@ -25,6 +25,21 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_clocks]"
 
+# Clock gates: the RTL's wrapper instantiates the smallest gate, which
+# drove an engine's subtree with a 236 ps edge and 121 ps of delay at SS.
+# Each gate takes the stronger SLVT gate before the tree is built, so that
+# the tree builder balances the gated branches with their final delay.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+detailed_placement
+puts "clock gates resized to $clock_gate_cell: $gates"
+
 # Trees for clk, pclk and tck, with the wires estimated on M5 where the
 # tree runs
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \

@@ -27,9 +27,10 @@ proc strap_offset {layer} {
 }
 
 # Core grid: rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps
-# that carry power alone. The M8 and M9 pairs are half a bump pitch's
-# divisor apart, so that each VDD and each VSS bump column has a strap of
-# its own net under it.
+# that carry power alone. The M8 and M9 straps are as wide as M8 allows,
+# and their pitch divides the bump pitch, so that every bump's pad covers
+# two or three straps of its own net. With 1.6 um straps every 10 um the
+# cells along the north and south edges dropped 3.4% (run r04).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins

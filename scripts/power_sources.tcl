@@ -56,7 +56,8 @@ foreach net {VDD VSS} {
   rule [expr {[llength $straps] > 0}] "$net has [llength $straps] $layer straps"
 
   # Bumps on the rail's own grid. A strap under a pad is fed on the pad's
-  # centre line, or at the strap's end where it stops inside the pad.
+  # centre line, or at the strap's end where it stops inside the pad. A
+  # strap that the pad only partly covers is fed at the pad's edge.
   lassign [dict get $bump_origin $net] origin_x origin_y
   set bumps 0
   set bare {}
@@ -71,9 +72,11 @@ foreach net {VDD VSS} {
           continue
         }
         if {$top - $bottom >= $right - $left} {
-          set point [list [expr {($left + $right) / 2.0}] [expr {min(max($y, $bottom), $top)}]]
+          set across [expr {min(max(($left + $right) / 2.0, $x - $half_pad), $x + $half_pad)}]
+          set point [list $across [expr {min(max($y, $bottom), $top)}]]
         } else {
-          set point [list [expr {min(max($x, $left), $right)}] [expr {($bottom + $top) / 2.0}]]
+          set across [expr {min(max(($bottom + $top) / 2.0, $y - $half_pad), $y + $half_pad)}]
+          set point [list [expr {min(max($x, $left), $right)}] $across]
         }
         lappend points [lmap value $point {format %.3f $value}]
         incr fed
