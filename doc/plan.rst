@@ -465,6 +465,15 @@ layout therefore resizes every clock gate to ``ICGx4_ASAP7_75t_SL`` before
 the tree is built, so that the gated branches are balanced with their final
 delay.
 
+The stream ports' budgets count from the mean clock arrival of all
+registers, and the registers on those ports must arrive within 5% of the
+period (41.7 ps) of that mean. Most registers sit behind a clock gate, the
+361 port registers (the distributor's input beat and the merger's output
+registers) behind none, so after the tree they arrived 28 ps early on
+average and up to 37 ps early at SS. Each leaf net that clocks port
+registers therefore gets one more BUFx4 in front of them, which puts them
+0 to 17 ps after the mean (run r04).
+
 Engine clock gates sit near the root of the tree, about 220 ps ahead of the
 registers that they clock, so their enable must come from flops. Each engine's
 gate opens on a beat that waits for the engine in the distributor's registers,

@@ -86,6 +86,11 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew    40
 set clock_gate_cell   ICGx4_ASAP7_75t_SL
+
+# Port registers of clk get one more clock buffer, which takes them from
+# about 30 ps ahead of the mean register arrival to near it at SS
+set port_register_prefixes {s_axis_ m_axis_}
+set port_clock_buffer      BUFx4_ASAP7_75t_SL
 set clock_max_slew    55
 set hold_margin       10
 

@@ -134,6 +134,75 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
 detailed_placement
 puts "SRAM clock buffers: $macro_buffers"
 
+# Port registers. Sign-off counts the stream ports' budgets from the mean
+# clock arrival of all registers, and holds the registers on port paths
+# within 5% of the period of that mean. Most registers sit behind a clock
+# gate and the port registers behind none, so they arrive about 30 ps early
+# at SS. Each leaf net gets one more buffer in front of its port registers.
+proc port_registers {prefixes} {
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    set matched [lsearch [lmap prefix $prefixes {string match $prefix* $name}] 1]
+    if {$net eq "NULL" || $matched < 0} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {![string match ICG* [$master getName]]} {
+            dict set registers [$inst getName] $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [$other getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+set leaf_pins [dict create]
+foreach inst [port_registers $port_register_prefixes] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend leaf_pins [[$clock_pin getNet] getName] "[$inst getName]/CLK"
+}
+set port_buffers 0
+dict for {net pins} $leaf_pins {
+  insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $pins] \
+    -buffer_name clkbuf_port_$port_buffers -net_name clkbuf_port_${port_buffers}_clk
+  incr port_buffers
+}
+detailed_placement
+puts "port registers: [llength [concat {*}[dict values $leaf_pins]]] on $port_buffers leaf nets, each behind a $port_clock_buffer"
+
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
