@@ -37,7 +37,7 @@ export SYNTH_DIR = $(BUILD_DIR)
 KIT_FILES  = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACRO) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 FLOW_SETUP = flow/setup.tcl flow/config.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place cts route gds check-floorplan check-route clean FORCE
+.PHONY: all synth floorplan place cts route gds handoff check-floorplan check-route check-handoff clean FORCE
 all: place
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -171,6 +171,55 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(KLAYOUT_TECH)
 
 runs/$(DESIGN)_route.png: $(BUILD_DIR)/6_final.def flow/picture_route.tcl
 	$(call run_step,$(OPENROAD) flow/picture_route.tcl,6_picture)
+
+# Hand-off views of the routed block
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_SDC     = $(BUILD_DIR)/handoff_func.sdc
+LIB_TYPICAL     = $(call corner_libs,TT)
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef .sdc .lef _pins.csv \
+                    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+                  $(HANDOFF_DIR)/scan_chains.json
+export HANDOFF_DIR HANDOFF_SDC LIB_TYPICAL
+
+# The functional constraints without the input drivers, which the timing
+# model would add to every arc from the clock port
+$(HANDOFF_SDC): constraints/$(DESIGN).func.sdc $(wildcard constraints/*.tcl)
+	@mkdir -p $(@D)
+	! grep -l set_driving_cell $(filter-out constraints/ports.tcl,$^)
+	grep -v set_driving_cell constraints/ports.tcl > $(BUILD_DIR)/handoff_ports.tcl
+	sed 's|constraints/ports.tcl|$(BUILD_DIR)/handoff_ports.tcl|' $< > $@
+	grep -q handoff_ports.tcl $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.def $(HANDOFF_SDC) $(FLOW_SETUP) flow/handoff.tcl
+	$(call run_step,env HANDOFF_VIEW=$* $(LAYOUT) flow/handoff.tcl,7_handoff_$*)
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_pins.csv &: $(BUILD_DIR)/6_final.def $(FLOW_SETUP) flow/handoff.tcl
+	$(call run_step,env HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl,7_handoff_abstract)
+
+# Written by the final step with the DEF
+$(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.def ;
+
+$(HANDOFF_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(filter-out %/scan_chains.json,$(HANDOFF_VIEWS))
+	$(MAKE) --no-print-directory scan-chains SCAN_STAGE=6_final CHAIN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.json
+	@$(MAKE) --no-print-directory check-handoff
+
+# Every view present and not empty, and the abstract with the layout's pins
+check-handoff:
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $$view ]; then printf '%12d  %s\n' $$(stat -c %s $$view) $$view; \
+	  else echo "missing or empty: $$view"; missing=1; fi; \
+	done; \
+	[ $$missing -eq 0 ]
+	@def_pins=$$(awk '$$1 == "PINS" { print $$2; exit }' $(BUILD_DIR)/6_final.def); \
+	lef_pins=$$(grep -c '^ *PIN ' $(HANDOFF_DIR)/$(DESIGN).lef); \
+	echo "pins: $$lef_pins in the LEF, $$def_pins in the DEF"; \
+	[ -n "$$def_pins" ] && [ "$$lef_pins" -eq "$$def_pins" ]
 
 # Picture of the placed block, drawn from the DEF
 runs/$(DESIGN)_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
