@@ -81,8 +81,49 @@ the core is held at 0. The TAP's own flops are outside the chains.
 Hand-off views
 --------------
 
-The hand-off will contain the GDS, the final netlist, the SDC of each mode,
-the LEF abstract, Liberty views at the slow, typical and fast corners, SPEF,
-the pin order and the chain and BIST description. The flow reaches placement
-so far, so none of these views is built yet, and the README lists what is
-open.
+``make handoff`` writes the views of the routed block into ``handoff/`` in
+the build folder and then checks them. Every view must be there and not
+empty, and the LEF must have exactly as many pins as the routed DEF (526,
+with ``VDD`` and ``VSS``), or the target fails.
+
+=========================  ====================================================
+file                       contents
+=========================  ====================================================
+``maribo_cabac.gds``       layout, with the SRAMs as empty cells
+``maribo_cabac.lef``       abstract with the outline, the pins and every layer
+                           in use blocked over the whole die
+``maribo_cabac_SS.lib``    timing model at SS (0.63 V, 100 C)
+``maribo_cabac_TT.lib``    timing model at TT (0.70 V, 25 C)
+``maribo_cabac_FF.lib``    timing model at FF (0.77 V, 0 C)
+``maribo_cabac.v``         final netlist
+``maribo_cabac.spef``      extracted wires
+``maribo_cabac.sdc``       the constraints that the layout was timed with
+``maribo_cabac_pins.csv``  signal pins with their edge, layer and centre in um
+``scan_chains.json``       chain and BIST description of the final layout
+=========================  ====================================================
+
+The abstract leaves the top no routing over the block. Its supplies are the
+M9 straps, which the top joins from its own grid.
+
+Each timing model is written from the final database in a session that
+loads only its own corner's libraries. With several corners loaded, the
+fast model would take the slow clock-to-output and hide hold misses at the
+top. The models use the functional constraints (``test_mode``, ``scan_en``
+and the BIST off) with the clock trees propagated, so the clock pins carry
+the insertion delay. They are written without the input drivers, because
+the model would otherwise add the clock port's driver to every arc, and the
+top brings its own. All three read the same SPEF, because the kit's
+extraction rules have one RC corner.
+
+The model leaves out the crossing bounds between ``clk``, ``pclk`` and
+``tck``, because they name the receiving clock. A top that times a port
+path through such a crossing sees a single-cycle check, which is too tight.
+
+The SRAM macros have a typical view only, which is read at every corner
+with twice the on-chip derate. Timing through them, inside the block and in
+the models at SS and FF, is therefore an estimate.
+
+The SDC in the hand-off is the flow's, with ``scan_en`` and ``test_mode``
+free, written out flat by the final step. Its driving cells name the slow
+library. The constraints of the sign-off modes are not part of the
+hand-off.
