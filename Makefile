@@ -296,7 +296,7 @@ define run_steps
 endef
 
 CI_STEPS = model-test function place early check-floorplan gds check-route check-targets scan-shift equiv-final four-state
-SIGNOFF_STEPS = model-test gds signoff-run check-floorplan check-route scan-shift four-state check-targets check-clock
+SIGNOFF_STEPS = model-test gds signoff-run handoff check-floorplan check-route scan-shift four-state check-targets check-clock
 
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
