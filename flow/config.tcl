@@ -90,7 +90,7 @@ set clock_gate_cell   ICGx4_ASAP7_75t_SL
 # Port registers of clk get one more clock buffer, which takes them from
 # about 30 ps ahead of the mean register arrival to near it at SS
 set port_register_prefixes {s_axis_ m_axis_}
-set port_clock_buffer      BUFx4_ASAP7_75t_SL
+set port_clock_buffer      BUFx12f_ASAP7_75t_SL
 set clock_max_slew    55
 set hold_margin       10
 
