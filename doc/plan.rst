@@ -471,8 +471,8 @@ period (41.7 ps) of that mean. Most registers sit behind a clock gate, the
 361 port registers (the distributor's input beat and the merger's output
 registers) behind none, so after the tree they arrived 28 ps early on
 average and up to 37 ps early at SS. Each leaf net that clocks port
-registers therefore gets one more BUFx12f in front of them, which puts them
-0 to 17 ps after the mean (run r04).
+registers therefore gets one more BUFx12f in front of them, which brings
+them within 23 ps of the mean at SS (run r04).
 
 Engine clock gates sit near the root of the tree, about 220 ps ahead of the
 registers that they clock, so their enable must come from flops. Each engine's

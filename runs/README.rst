@@ -81,11 +81,32 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 63.8%, clk insertion 393 ps (flow)
 
+   * - r04 clock gates and top straps
+     - 2eced02
+     - GDS, sign-off power and drop
+     - +5.1
+     - 0
+     - +6.3 (FF)
+     - over adjusted capacity, all with free tracks
+     - 0
+     - 63.2%, clk insertion 322 ps (check)
+   * - r04 port registers behind a buffer
+     - 876f233
+     - GDS, whole sign-off run
+     - +4.8
+     - 0
+     - +10.0 (FF)
+     - 144 edges over adjusted capacity, all with free tracks
+     - 0
+     - 131,026 cells, core 36,735 um2, 63.2%
+
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
 decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
-(scan, clock tree, routing, ECO, GDS and the whole sign-off run). The
+(scan, clock tree, routing, ECO, GDS and the first whole sign-off run),
+``r04_clock_gates_grid.rst`` (clock gates, top straps, port registers and
+the second whole sign-off run). The
 picture ``maribo_cabac_place.png`` shows the placement density, and
-``maribo_cabac_route.png`` the routed layout of r03.
+``maribo_cabac_route.png`` the routed layout of r04.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2).
