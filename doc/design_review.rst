@@ -102,9 +102,9 @@ First review
      - Each rail's bumps on a 50 um grid of its own, VSS offset by 25 um, M8
        and M9 straps sized for 3.5 W/mm2, drop estimated at the floorplan.
      - IR estimate at the floorplan (``make floorplan``, recorded in
-       ``runs/``); the sign-off drop of r03 with the bumps as feed points
-       reads 3.5% on VDD and 3.9% on VSS at the west-edge SRAMs, listed as
-       open
+       ``runs/``); sign-off's drop with the bumps as feed points read 3.5%
+       on VDD and 3.9% on VSS in r03, and 2.08% and 2.31% in r04 after the
+       M8 and M9 straps were widened to 2.0 um every 6.25 um
    * - DR10
      - The size ceiling of 164,000 cells lets synthesis reach 246,000 before
        the size check fails.
