@@ -162,6 +162,9 @@ which renews those checks' figures in ``runs/signoff.csv``::
   PASS  electrical   31 of 31 items passed
   PASS  slack        105 of 105 items passed
   PASS  routing      6 of 6 items passed
+  PASS  clocks       55 of 55 items passed
+  pass slew/func/TT 39.828 ps (at most 60), g_engine[3].u_engine.u_binarizer.u_template.s6_gtx[24]$_DFF_P_/CLK; 0 of 22234 pins over
+  pass port_skew/func/SS/clk 0.02022 ns (at most 0.041665), u_merger.count[1][3]$_SDFF_PP0_/CLK at 0.2623, mean 0.2825; 0 of 425 port registers over
 
 The drop is unchanged at 2.08% on VDD and 2.31% on VSS. The project's own
 checks on that layout:
