@@ -2,7 +2,6 @@
   "top": "maribo_cabac",
   "files": [
     "rtl/cabac_beat_queue.sv",
-    "rtl/cabac_bin_list.sv",
     "rtl/cabac_binarizer.sv",
     "rtl/cabac_bypass.sv",
     "rtl/cabac_coder.sv",
@@ -13,6 +12,7 @@
     "rtl/cabac_engine.sv",
     "rtl/cabac_group_read.sv",
     "rtl/cabac_init_table.sv",
+    "rtl/cabac_last_position.sv",
     "rtl/cabac_low.sv",
     "rtl/cabac_lps_table.sv",
     "rtl/cabac_mbist.sv",
@@ -21,7 +21,6 @@
     "rtl/cabac_range_step.sv",
     "rtl/cabac_scheduler.sv",
     "rtl/cabac_tap.sv",
-    "rtl/cabac_template.sv",
     "rtl/clock_gate.sv",
     "rtl/maribo_cabac.sv",
     "rtl/reset_sync.sv",

@@ -1,23 +1,27 @@
 // Bypass generator: turns the remainders of pass 2, the absolute levels of pass 3
-// and the packed signs of the group in the bin-list register into one bit stream.
-// Positions are taken from the highest down, one a cycle, and go through three
-// stages (selection, value, codeword) into a 64-bit ring from which the scheduler
-// takes up to eight bins an op. Bits are counted per group so that the generator can
-// work one group ahead of the scheduler.
+// and the packed signs of the group in the group register into one bit stream.
+// Positions with a codeword are taken from the highest down, one a cycle, and go
+// through three stages (selection with the Rice parameter, value, codeword) into a
+// 64-bit ring from which the walker takes up to eight bins an op. The next group
+// can move into the group register once the selection is done and the walker is
+// past pass 1, so bits are counted per group, by a tag that alternates.
 module cabac_bypass (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         s6_valid,
-  input  logic         s6_load,
-  input  logic         s6_tag,
-  input  logic [239:0] s6_abs,
-  input  logic [31:0]  s6_rice,
-  input  logic [15:0]  s6_zhigh,
-  input  logic [15:0]  s6_pass1,
-  input  logic [15:0]  s6_codeword,
-  input  logic [15:0]  s6_signs,
-  input  logic [4:0]   s6_nsign,
+  input  logic         g_valid,
+  input  logic         load,
+  input  logic         g_first,
+  input  logic         g_skip,
+  input  logic [3:0]   g_last,
+  input  logic [239:0] g_abs,
+  input  logic [31:0]  g_state,
+  input  logic [15:0]  g_pass1,
+  input  logic [47:0]  g_right,
+  input  logic [53:0]  g_below,
+  input  logic [15:0]  g_signs,
+  input  logic [4:0]   g_nsign,
+  input  logic         g_tag,
   output logic         gen_finished,
   input  logic         cur_tag,
   input  logic         pop,
@@ -28,10 +32,84 @@ module cabac_bypass (
   output logic [7:0]   window
 );
 
+  function automatic int scan_x(input int n);
+    case (n)
+      0, 1, 3, 6: return 0;
+      2, 4, 7, 10: return 1;
+      5, 8, 11, 13: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int scan_y(input int n);
+    case (n)
+      0, 2, 5, 9: return 0;
+      1, 4, 8, 12: return 1;
+      3, 7, 11, 14: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int raster_scan(input int k);
+    case (k)
+      0: return 0;
+      1: return 2;
+      2: return 5;
+      3: return 9;
+      4: return 1;
+      5: return 4;
+      6: return 8;
+      7: return 12;
+      8: return 3;
+      9: return 7;
+      10: return 11;
+      11: return 14;
+      12: return 6;
+      13: return 10;
+      14: return 13;
+      default: return 15;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] clip_magnitude(input logic [14:0] a);
+    if (a > 15'd49)
+      return {5'b11001, a[0]};
+    return a[5:0];
+  endfunction
+
+  // clipped magnitude at (x, y) of the neighbourhood, x and y from 0 to 5
+  function automatic logic [5:0] magnitude_at(input int x, input int y, input logic [95:0] own,
+                                              input logic [47:0] right, input logic [53:0] below);
+    if (x < 4 && y < 4)
+      return own[6*raster_scan(4*y + x) +: 6];
+    if (y < 4)
+      return right[6*(2*y + x - 4) +: 6];
+    if (x < 4)
+      return below[6*(4*(y - 4) + x) +: 6];
+    return below[53:48];
+  endfunction
+
   localparam int RING = 64;
   localparam int LONGEST = 35;
 
-  // selection from the bin-list register
+  // Positions with a remainder or an absolute level in bypass. A group that
+  // codes no level has none.
+  logic [15:0]  codeword;
+  logic [95:0]  own_clipped;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      if (g_skip)
+        codeword[n] = 1'b0;
+      else if (g_pass1[n])
+        codeword[n] = (g_abs[15*n +: 15] > 15'd3);
+      else
+        codeword[n] = !g_first || (4'(n) <= g_last);
+      own_clipped[6*n +: 6] = clip_magnitude(g_abs[15*n +: 15]);
+    end
+  end
+
+  // selection from the group register
   logic [15:0]  taken;
   logic         signs_taken;
   logic [15:0]  remaining;
@@ -41,11 +119,11 @@ module cabac_bypass (
   logic         g1_free;
   logic         g1_take;
 
-  assign remaining = s6_codeword & ~taken;
+  assign remaining = codeword & ~taken;
   assign select_any = (remaining != 16'd0);
-  assign select_signs = !select_any && !signs_taken && (s6_nsign != 5'd0);
-  assign gen_finished = !select_any && (signs_taken || s6_nsign == 5'd0);
-  assign g1_take = s6_valid && g1_free && (select_any || select_signs);
+  assign select_signs = !select_any && !signs_taken && (g_nsign != 5'd0);
+  assign gen_finished = !select_any && (signs_taken || g_nsign == 5'd0);
+  assign g1_take = g_valid && g1_free && (select_any || select_signs);
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
@@ -54,7 +132,7 @@ module cabac_bypass (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || s6_load) begin
+    if (rst || load) begin
       taken <= 16'd0;
       signs_taken <= 1'b0;
     end else if (g1_take) begin
@@ -63,22 +141,41 @@ module cabac_bypass (
     end
   end
 
+  // Template unit of the selected position: the neighbours are selected first,
+  // then added once.
   logic [14:0]  select_abs;
   logic [1:0]   select_rice;
   logic         select_zhigh;
   logic         select_pass2;
 
   always_comb begin
+    logic [5:0] e [5];
+    logic [7:0] sum_abs;
     select_abs = 15'd0;
-    select_rice = 2'd0;
     select_zhigh = 1'b0;
     select_pass2 = 1'b0;
-    for (int n = 0; n < 16; n++) begin
-      select_abs = select_abs | (select[n] ? s6_abs[15*n +: 15] : 15'd0);
-      select_rice = select_rice | (select[n] ? s6_rice[2*n +: 2] : 2'd0);
-      select_zhigh = select_zhigh | (select[n] && s6_zhigh[n]);
-      select_pass2 = select_pass2 | (select[n] && s6_pass1[n]);
+    for (int i = 0; i < 5; i++) begin
+      e[i] = 6'd0;
     end
+    for (int n = 0; n < 16; n++) begin
+      if (select[n]) begin
+        select_abs = g_abs[15*n +: 15];
+        select_zhigh = g_state[2*n+1];
+        select_pass2 = g_pass1[n];
+        e[0] = magnitude_at(scan_x(n) + 1, scan_y(n), own_clipped, g_right, g_below);
+        e[1] = magnitude_at(scan_x(n) + 2, scan_y(n), own_clipped, g_right, g_below);
+        e[2] = magnitude_at(scan_x(n), scan_y(n) + 1, own_clipped, g_right, g_below);
+        e[3] = magnitude_at(scan_x(n), scan_y(n) + 2, own_clipped, g_right, g_below);
+        e[4] = magnitude_at(scan_x(n) + 1, scan_y(n) + 1, own_clipped, g_right, g_below);
+      end
+    end
+    sum_abs = {2'b00, e[0]} + {2'b00, e[1]} + {2'b00, e[2]} + {2'b00, e[3]} + {2'b00, e[4]};
+
+    // Rice parameter, base 4 in pass 2 and 0 in pass 3
+    if (select_pass2)
+      select_rice = (sum_abs > 8'd47) ? 2'd3 : ((sum_abs > 8'd33) ? 2'd2 : ((sum_abs > 8'd26) ? 2'd1 : 2'd0));
+    else
+      select_rice = (sum_abs > 8'd27) ? 2'd3 : ((sum_abs > 8'd13) ? 2'd2 : ((sum_abs > 8'd6) ? 2'd1 : 2'd0));
   end
 
   // stage 1: value to binarize
@@ -116,15 +213,17 @@ module cabac_bypass (
     .gclk    (g1_clk)
   );
 
+  // The group register may take the next group while the last codewords are in
+  // flight, so the stages keep their own copy of the signs.
   always_ff @(posedge g1_clk) begin
-    g1_tag <= s6_tag;
+    g1_tag <= g_tag;
+    g1_chunk <= g_signs;
+    g1_nsign <= g_nsign;
     g1_signs <= select_signs;
     g1_pass2 <= select_pass2;
     g1_zhigh <= select_zhigh;
     g1_rice <= select_rice;
     g1_abs <= select_abs;
-    g1_chunk <= s6_signs;
-    g1_nsign <= s6_nsign;
   end
 
   logic [14:0]  g1_value;
@@ -194,12 +293,12 @@ module cabac_bypass (
 
   always_ff @(posedge g2_clk) begin
     g2_tag <= g1_tag;
+    g2_chunk <= g1_chunk;
+    g2_nsign <= g1_nsign;
     g2_signs <= g1_signs;
     g2_escape <= g1_escape;
     g2_rice <= g1_rice;
     g2_value <= g1_value;
-    g2_chunk <= g1_chunk;
-    g2_nsign <= g1_nsign;
   end
 
   logic [LONGEST-1:0] g2_code;

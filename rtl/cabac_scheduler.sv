@@ -1,54 +1,45 @@
-// Scheduler: issues one group's bins in coding order as registered ops. The header
-// bins, the last position suffixes, pass 1 and the bypass bins are walked in turn,
-// and two neighbouring context-coded bins share an op unless they need different
-// words of one bank. Bypass ops carry up to eight bins from the bypass generator.
-// The next group is loaded on the edge that issues the last op of the current one.
+// Walker: issues the group in the group register in coding order as registered
+// ops. The header bins, the last position suffix, the coded_sub_block_flag,
+// pass 1 and the bypass bins are walked in turn, and two neighbouring
+// context-coded bins share an op unless they need different words of one bank.
+// Two template units fill in the context fields of the group two positions a
+// cycle ahead of the walk. Bypass ops carry up to eight bins from the bypass
+// generator. The next group can move into the group register once the walker is
+// past pass 1 and the generator has selected its last codeword, and the walker
+// starts it when the group before is finished.
 module cabac_scheduler (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
-  input  logic         s6_valid,
-  input  logic         s6_release,
-  input  logic         s6_tag,
-  input  logic         s6_first,
-  input  logic         s6_dc,
-  input  logic         s6_chroma,
-  input  logic [31:0]  s6_sigset,
-  input  logic [63:0]  s6_sigoff,
-  input  logic [79:0]  s6_gtx,
-  input  logic [15:0]  in_nz,
-  input  logic [15:0]  in_gt1,
-  input  logic [15:0]  in_par,
-  input  logic [15:0]  in_gt3,
-  input  logic [15:0]  in_inferred,
-  input  logic [15:0]  in_pair_sig,
-  input  logic [15:0]  in_pair_next,
-  input  logic [15:0]  in_pass1_end,
-  input  logic [15:0]  in_start_position,
-  input  logic         in_start_slot,
-  input  logic [3:0]   in_prefix_x,
-  input  logic [3:0]   in_prefix_y,
-  input  logic [3:0]   in_length_x,
-  input  logic [3:0]   in_length_y,
-  input  logic [4:0]   in_last_offset,
-  input  logic [1:0]   in_last_shift,
-  input  logic [5:0]   in_suffix_bits,
-  input  logic [2:0]   in_suffix_length,
-  input  logic [7:0]   in_csbf_ctx,
-  input  logic         in_csbf_value,
-  input  logic         in_csbf_pair,
-  input  logic         in_has_bypass,
+  input  logic         load,
+  input  logic         load_first,
+  input  logic [3:0]   load_last,
+  input  logic         g_valid,
+  input  logic         g_tag,
+  input  logic [2:0]   g_gx,
+  input  logic [2:0]   g_gy,
+  input  logic [1:0]   g_size,
+  input  logic         g_chroma,
+  input  logic         g_first,
+  input  logic         g_skip,
+  input  logic         g_dc,
+  input  logic [3:0]   g_last,
+  input  logic         g_csbf_near,
+  input  logic [239:0] g_abs,
+  input  logic [31:0]  g_state,
+  input  logic [15:0]  g_pass1,
+  input  logic [47:0]  g_right,
+  input  logic [53:0]  g_below,
   input  logic         upstream_busy,
-  output logic         cur_load,
-  output logic         s6_taken,
-  output logic         cur_busy,
+  output logic         release_group,
+  input  logic         gen_finished,
   output logic         cur_tag,
+  output logic         group_finish,
+  output logic         walking,
   input  logic [6:0]   bypass_count,
   input  logic         bypass_done,
   input  logic [7:0]   bypass_window,
   output logic         bypass_pop,
   output logic [3:0]   bypass_pop_count,
-  output logic         group_finish,
   input  logic         op_hold,
   input  logic         term_req,
   output logic         term_ack,
@@ -110,41 +101,76 @@ module cabac_scheduler (
     return 2'd3;
   endfunction
 
-  // group register
+  function automatic int scan_x(input int n);
+    case (n)
+      0, 1, 3, 6: return 0;
+      2, 4, 7, 10: return 1;
+      5, 8, 11, 13: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int scan_y(input int n);
+    case (n)
+      0, 2, 5, 9: return 0;
+      1, 4, 8, 12: return 1;
+      3, 7, 11, 14: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int raster_scan(input int k);
+    case (k)
+      0: return 0;
+      1: return 2;
+      2: return 5;
+      3: return 9;
+      4: return 1;
+      5: return 4;
+      6: return 8;
+      7: return 12;
+      8: return 3;
+      9: return 7;
+      10: return 11;
+      11: return 14;
+      12: return 6;
+      13: return 10;
+      14: return 13;
+      default: return 15;
+    endcase
+  endfunction
+
+  // pass-1 value of a magnitude: itself below 4, else 4 or 5 by parity
+  function automatic logic [2:0] pass1_value(input logic [14:0] a);
+    if (a < 15'd4)
+      return a[2:0];
+    return {2'b10, a[0]};
+  endfunction
+
+  // pass-1 value at (x, y) of the neighbourhood, x and y from 0 to 5
+  function automatic logic [2:0] value_at(input int x, input int y, input logic [47:0] own,
+                                          input logic [23:0] right, input logic [26:0] below);
+    if (x < 4 && y < 4)
+      return own[3*raster_scan(4*y + x) +: 3];
+    if (y < 4)
+      return right[3*(2*y + x - 4) +: 3];
+    if (x < 4)
+      return below[3*(4*(y - 4) + x) +: 3];
+    return below[26:24];
+  endfunction
+
+  // walker state
   logic         cur_valid;
   logic [2:0]   phase;
-  logic         chroma;
-  logic [31:0]  sigset;
-  logic [63:0]  sigoff;
-  logic [79:0]  gtx;
-  logic [15:0]  nz;
-  logic [15:0]  gt1;
-  logic [15:0]  par;
-  logic [15:0]  gt3;
-  logic [15:0]  inferred;
-  logic [15:0]  pair_sig;
-  logic [15:0]  pair_next;
-  logic [15:0]  pass1_end;
   logic [15:0]  position;
   logic [1:0]   slot;
   logic [3:0]   index_x;
   logic [3:0]   index_y;
-  logic [3:0]   prefix_x;
-  logic [3:0]   prefix_y;
-  logic [3:0]   length_x;
-  logic [3:0]   length_y;
-  logic [4:0]   last_offset;
-  logic [1:0]   last_shift;
-  logic [5:0]   suffix_bits;
-  logic [2:0]   suffix_length;
-  logic [7:0]   csbf_ctx;
-  logic         csbf_value;
-  logic         csbf_pair;
-  logic         has_bypass;
 
   logic         issue;
   logic         finish;
-  logic         next_valid;
+  logic         started;
+  logic         walker_start;
   logic         term_issue;
 
   logic [2:0]   phase_next;
@@ -163,21 +189,375 @@ module cabac_scheduler (
   logic [3:0]   emit_count;
   logic [7:0]   emit_bits;
 
-  assign next_valid = s6_valid && !s6_taken;
-  assign cur_load = next_valid && (!cur_valid || finish);
-  assign cur_busy = cur_valid;
+  // The walker starts the group in the register when the one before is finished,
+  // and gives the register up once it needs nothing more from it.
+  assign walker_start = g_valid && !started && (!cur_valid || finish);
   assign issue = cur_valid && !op_hold;
   assign group_finish = finish;
+  assign walking = cur_valid;
+  assign release_group = g_valid && started && gen_finished
+                       && (finish || phase == PHASE_BYPASS || (issue && phase_next == PHASE_BYPASS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s6_taken <= 1'b0;
-    end else if (s6_release) begin
-      s6_taken <= 1'b0;
-    end else if (cur_load) begin
-      s6_taken <= 1'b1;
+      cur_valid <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      if (walker_start)
+        cur_valid <= 1'b1;
+      else if (finish)
+        cur_valid <= 1'b0;
+      if (load)
+        started <= 1'b0;
+      else if (walker_start)
+        started <= 1'b1;
     end
   end
+
+  // neighbourhood of the group as pass-1 values
+  logic [47:0]  own_value;
+  logic [23:0]  right_value;
+  logic [26:0]  below_value;
+  logic [15:0]  nz;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      own_value[3*n +: 3] = pass1_value(g_abs[15*n +: 15]);
+      nz[n] = (g_abs[15*n +: 15] != 15'd0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      right_value[3*i +: 3] = pass1_value({9'd0, g_right[6*i +: 6]});
+    end
+    for (int i = 0; i < 9; i++) begin
+      below_value[3*i +: 3] = pass1_value({9'd0, g_below[6*i +: 6]});
+    end
+  end
+
+  // Template unit: the neighbours of one position are selected first and the
+  // sums and contexts worked out once, so each unit is one adder tree.
+  typedef struct packed {
+    logic       exists;
+    logic [1:0] set;
+    logic [3:0] offset;
+    logic [4:0] gtx;
+    logic       nz;
+    logic       gt1;
+    logic       par;
+    logic       gt3;
+    logic       pass1;
+    logic       inferred;
+  } position_t;
+
+  logic [3:0]   group_diagonal;
+  logic         dc_inferred;
+
+  assign group_diagonal = {1'b0, g_gx} + {1'b0, g_gy};
+  assign dc_inferred = !g_dc && (g_abs[239:15] == 225'd0);
+
+  function automatic position_t unit(input logic [3:0] index, input logic exists, input logic [47:0] own,
+                                     input logic [23:0] right, input logic [26:0] below,
+                                     input logic [239:0] abs_level, input logic [31:0] states,
+                                     input logic [15:0] pass1, input logic [3:0] diagonal,
+                                     input logic chroma, input logic first, input logic [3:0] last,
+                                     input logic dc_infer);
+    position_t  result;
+    logic [2:0] e [5];
+    logic [2:0] xy;
+    logic [14:0] a;
+    logic [1:0] state;
+    logic [4:0] sum;
+    logic [2:0] nonzero;
+    logic [2:0] sig_sum;
+    logic [4:0] gtx_sum;
+    logic [4:0] gtx_offset;
+    logic       d_zero;
+    logic       d_below2;
+    logic       d_below3;
+    logic       d_below5;
+    logic       d_below10;
+    for (int i = 0; i < 5; i++) begin
+      e[i] = 3'd0;
+    end
+    xy = 3'd0;
+    a = 15'd0;
+    state = 2'd0;
+    result.pass1 = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      if (index == 4'(n)) begin
+        e[0] = value_at(scan_x(n) + 1, scan_y(n), own, right, below);
+        e[1] = value_at(scan_x(n) + 2, scan_y(n), own, right, below);
+        e[2] = value_at(scan_x(n), scan_y(n) + 1, own, right, below);
+        e[3] = value_at(scan_x(n), scan_y(n) + 2, own, right, below);
+        e[4] = value_at(scan_x(n) + 1, scan_y(n) + 1, own, right, below);
+        xy = 3'(scan_x(n) + scan_y(n));
+        a = abs_level[15*n +: 15];
+        state = states[2*n +: 2];
+        result.pass1 = pass1[n];
+      end
+    end
+    sum = {2'b00, e[0]} + {2'b00, e[1]} + {2'b00, e[2]} + {2'b00, e[3]} + {2'b00, e[4]};
+    nonzero = {2'b00, e[0] != 3'd0} + {2'b00, e[1] != 3'd0} + {2'b00, e[2] != 3'd0}
+            + {2'b00, e[3] != 3'd0} + {2'b00, e[4] != 3'd0};
+
+    d_zero = (diagonal == 4'd0) && (xy == 3'd0);
+    d_below2 = (diagonal == 4'd0) && (xy < 3'd2);
+    d_below3 = (diagonal == 4'd0) && (xy < 3'd3);
+    d_below5 = ((diagonal == 4'd0) && (xy < 3'd5)) || ((diagonal == 4'd1) && (xy == 3'd0));
+    d_below10 = (diagonal == 4'd0) || ((diagonal == 4'd1) && (xy < 3'd6)) || ((diagonal == 4'd2) && (xy < 3'd2));
+
+    // sig_coeff_flag
+    if (sum > 5'd4)
+      sig_sum = 3'd3;
+    else
+      sig_sum = 3'((sum + 5'd1) >> 1);
+    if (chroma)
+      result.offset = {1'b0, sig_sum} + (d_below2 ? 4'd4 : 4'd0);
+    else
+      result.offset = {1'b0, sig_sum} + (d_below2 ? 4'd8 : (d_below5 ? 4'd4 : 4'd0));
+    result.set = {state[1] && state[0], state[1] && !state[0]};
+
+    // gt1, par and gt3 share one index
+    gtx_sum = sum - {2'b00, nonzero};
+    gtx_offset = (gtx_sum > 5'd4) ? 5'd4 : gtx_sum;
+    if (first && index == last)
+      result.gtx = chroma ? 5'd21 : 5'd0;
+    else if (chroma)
+      result.gtx = 5'd22 + gtx_offset + (d_zero ? 5'd5 : 5'd0);
+    else
+      result.gtx = 5'd1 + gtx_offset + (d_zero ? 5'd15 : (d_below3 ? 5'd10 : (d_below10 ? 5'd5 : 5'd0)));
+
+    result.nz = (a != 15'd0);
+    result.gt1 = (a > 15'd1);
+    result.par = a[0];
+    result.gt3 = (a > 15'd3);
+    if (first)
+      result.inferred = (index == last);
+    else
+      result.inferred = (index == 4'd0) && dc_infer;
+
+    // a position past the end of the group has no bins
+    result.exists = exists;
+    if (!exists)
+      result = '0;
+    return result;
+  endfunction
+
+  // Pre-pass: the two template units fill in the context fields of two positions
+  // a cycle, from the group's first position down, starting in the cycle after
+  // the load. The walker, which moves at most two positions a cycle, starts the
+  // group a cycle after the load at the earliest and never overtakes it. Without
+  // this register the units would sit inside the walker's position loop.
+  logic [3:0]   fill_index;
+  logic         fill_active;
+  position_t    fill_a;
+  position_t    fill_b;
+  logic [31:0]  ctx_set;
+  logic [63:0]  ctx_offset;
+  logic [79:0]  ctx_gtx;
+
+  assign fill_a = unit(fill_index, 1'b1, own_value, right_value, below_value, g_abs, g_state, g_pass1,
+                       group_diagonal, g_chroma, g_first, g_last, dc_inferred);
+  assign fill_b = unit(fill_index - 4'd1, fill_index != 4'd0, own_value, right_value, below_value, g_abs,
+                       g_state, g_pass1, group_diagonal, g_chroma, g_first, g_last, dc_inferred);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_active <= 1'b0;
+    end else begin
+      if (load) begin
+        fill_active <= 1'b1;
+      end else if (fill_active && fill_index < 4'd2) begin
+        fill_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load)
+      fill_index <= load_first ? load_last : 4'd15;
+    else if (fill_active)
+      fill_index <= fill_index - 4'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 16; n++) begin
+      if (fill_active && fill_index == 4'(n)) begin
+        ctx_set[2*n +: 2] <= fill_a.set;
+        ctx_offset[4*n +: 4] <= fill_a.offset;
+        ctx_gtx[5*n +: 5] <= fill_a.gtx;
+      end else if (fill_active && fill_index != 4'd0 && fill_index - 4'd1 == 4'(n)) begin
+        ctx_set[2*n +: 2] <= fill_b.set;
+        ctx_offset[4*n +: 4] <= fill_b.offset;
+        ctx_gtx[5*n +: 5] <= fill_b.gtx;
+      end
+    end
+  end
+
+  // current position a, the next one b and the one after it c
+  logic [3:0]   index_a;
+  position_t    field_a;
+  position_t    field_b;
+  logic         inferred_c;
+  logic         pass1_c;
+  logic [15:0]  gt1;
+  logic [15:0]  par;
+  logic [15:0]  gt3;
+  logic [15:0]  inferred;
+
+  always_comb begin
+    index_a = 4'd0;
+    for (int n = 0; n < 16; n++) begin
+      if (position[n])
+        index_a = index_a | 4'(n);
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      gt1[n] = (g_abs[15*n +: 15] > 15'd1);
+      par[n] = g_abs[15*n];
+      gt3[n] = (g_abs[15*n +: 15] > 15'd3);
+      if (g_first)
+        inferred[n] = (g_last == 4'(n));
+      else
+        inferred[n] = (n == 0) && dc_inferred;
+    end
+  end
+
+  function automatic position_t field_at(input logic [15:0] at, input logic [31:0] set, input logic [63:0] offset,
+                                         input logic [79:0] gtx, input logic [15:0] bin_nz, input logic [15:0] bin_gt1,
+                                         input logic [15:0] bin_par, input logic [15:0] bin_gt3,
+                                         input logic [15:0] pass1, input logic [15:0] bin_inferred);
+    position_t result;
+    result = '0;
+    result.exists = (at != 16'd0);
+    for (int n = 0; n < 16; n++) begin
+      result.set = result.set | (at[n] ? set[2*n +: 2] : 2'd0);
+      result.offset = result.offset | (at[n] ? offset[4*n +: 4] : 4'd0);
+      result.gtx = result.gtx | (at[n] ? gtx[5*n +: 5] : 5'd0);
+      result.nz = result.nz | (at[n] && bin_nz[n]);
+      result.gt1 = result.gt1 | (at[n] && bin_gt1[n]);
+      result.par = result.par | (at[n] && bin_par[n]);
+      result.gt3 = result.gt3 | (at[n] && bin_gt3[n]);
+      result.pass1 = result.pass1 | (at[n] && pass1[n]);
+      result.inferred = result.inferred | (at[n] && bin_inferred[n]);
+    end
+    return result;
+  endfunction
+
+  assign field_a = field_at(position, ctx_set, ctx_offset, ctx_gtx, nz, gt1, par, gt3, g_pass1, inferred);
+  assign field_b = field_at(position >> 1, ctx_set, ctx_offset, ctx_gtx, nz, gt1, par, gt3, g_pass1, inferred);
+
+  always_comb begin
+    pass1_c = 1'b0;
+    inferred_c = 1'b0;
+    for (int n = 0; n < 14; n++) begin
+      pass1_c = pass1_c | (position[n+2] && g_pass1[n]);
+      inferred_c = inferred_c | (position[n+2] && inferred[n]);
+    end
+  end
+
+  // pairing of a's last bin with b's first, from the bin-list rules
+  logic [7:0]   sig_a;
+  logic [7:0]   sig_b;
+  logic [1:0]   set_a;
+  logic [3:0]   offset_a;
+  logic [4:0]   j_a;
+  logic         nz_a;
+  logic         gt1_a;
+  logic         par_a;
+  logic         gt3_a;
+  logic         pair_sig_a;
+  logic         pair_next_a;
+  logic         end_a;
+  logic [4:0]   j_b;
+  logic         nz_b;
+  logic         gt1_b;
+  logic         inferred_b;
+  logic         end_b;
+
+  always_comb begin
+    logic bank_a;
+    logic bank_b;
+    logic same_sig_word;
+    logic ends_sig;
+    logic ends_gt1;
+    set_a = field_a.set;
+    offset_a = field_a.offset;
+    j_a = field_a.gtx;
+    nz_a = field_a.nz;
+    gt1_a = field_a.gt1;
+    par_a = field_a.par;
+    gt3_a = field_a.gt3;
+    j_b = field_b.gtx;
+    nz_b = field_b.nz;
+    gt1_b = field_b.gt1;
+    inferred_b = field_b.inferred;
+    sig_a = sig_ctx(g_chroma, field_a.set, field_a.offset);
+    sig_b = sig_ctx(g_chroma, field_b.set, field_b.offset);
+
+    // Significance contexts are in bank 1 only in set 1.
+    bank_a = (field_a.set == 2'd1);
+    bank_b = (field_b.set == 2'd1);
+    pair_sig_a = field_a.exists && !bank_a;
+    same_sig_word = (field_a.set == field_b.set) && (field_a.offset[3:1] == field_b.offset[3:1]);
+    ends_sig = !field_a.nz;
+    ends_gt1 = field_a.nz && !field_a.gt1;
+    if (!field_b.exists)
+      pair_next_a = 1'b0;
+    else if (ends_sig && !field_b.inferred)
+      pair_next_a = (bank_a != bank_b) || same_sig_word;
+    else if (ends_sig)
+      pair_next_a = !bank_a;
+    else if (ends_gt1 && !field_b.inferred)
+      pair_next_a = !bank_b;
+    else if (ends_gt1)
+      pair_next_a = (field_a.gtx == field_b.gtx);
+    else if (!field_b.inferred)
+      pair_next_a = bank_b;
+    else
+      pair_next_a = 1'b1;
+    if (!field_a.exists)
+      pair_next_a = 1'b0;
+
+    end_a = field_a.pass1 && !field_b.pass1;
+    end_b = field_b.pass1 && !pass1_c;
+  end
+
+  // header fields of a first group and the coded_sub_block_flag
+  logic [3:0]   prefix_x;
+  logic [3:0]   prefix_y;
+  logic [3:0]   length_x;
+  logic [3:0]   length_y;
+  logic [4:0]   last_offset;
+  logic [1:0]   last_shift;
+  logic [5:0]   suffix_bits;
+  logic [2:0]   suffix_length;
+  logic [7:0]   csbf_ctx;
+  logic         csbf_value;
+  logic         csbf_pair;
+  logic         has_bypass;
+
+  cabac_last_position u_last (
+    .gx            (g_gx),
+    .gy            (g_gy),
+    .size          (g_size),
+    .chroma        (g_chroma),
+    .last          (g_last),
+    .prefix_x      (prefix_x),
+    .prefix_y      (prefix_y),
+    .length_x      (length_x),
+    .length_y      (length_y),
+    .last_offset   (last_offset),
+    .last_shift    (last_shift),
+    .suffix_bits   (suffix_bits),
+    .suffix_length (suffix_length)
+  );
+
+  assign csbf_ctx = 8'd144 + {5'd0, g_chroma, 2'b00} + {6'd0, g_csbf_near, 1'b0};
+  assign csbf_value = !g_skip;
+  assign csbf_pair = !g_skip && (field_a.set == 2'd1);
+  assign has_bypass = (nz != 16'd0);
 
   // header bins
   logic [4:0]   header_m0;
@@ -192,75 +572,11 @@ module cabac_scheduler (
     header_m1 = last_offset + {1'b0, header_b >> last_shift};
   end
 
-  // pass-1 walker: fields of the position, the next one and the one after
   logic [15:0]  position_b;
   logic [15:0]  position_c;
-  logic [1:0]   set_a;
-  logic [3:0]   offset_a;
-  logic [1:0]   set_b;
-  logic [3:0]   offset_b;
-  logic [7:0]   sig_a;
-  logic [4:0]   j_a;
-  logic         nz_a;
-  logic         gt1_a;
-  logic         par_a;
-  logic         gt3_a;
-  logic         pair_sig_a;
-  logic         pair_next_a;
-  logic         end_a;
-  logic [7:0]   sig_b;
-  logic [4:0]   j_b;
-  logic         nz_b;
-  logic         gt1_b;
-  logic         inferred_b;
-  logic         end_b;
-  logic         inferred_c;
 
   assign position_b = position >> 1;
   assign position_c = position >> 2;
-
-  always_comb begin
-    j_a = 5'd0;
-    nz_a = 1'b0;
-    gt1_a = 1'b0;
-    par_a = 1'b0;
-    gt3_a = 1'b0;
-    pair_sig_a = 1'b0;
-    pair_next_a = 1'b0;
-    end_a = 1'b0;
-    j_b = 5'd0;
-    nz_b = 1'b0;
-    gt1_b = 1'b0;
-    inferred_b = 1'b0;
-    end_b = 1'b0;
-    inferred_c = 1'b0;
-    set_a = 2'd0;
-    offset_a = 4'd0;
-    set_b = 2'd0;
-    offset_b = 4'd0;
-    for (int n = 0; n < 16; n++) begin
-      set_a = set_a | (position[n] ? sigset[2*n +: 2] : 2'd0);
-      offset_a = offset_a | (position[n] ? sigoff[4*n +: 4] : 4'd0);
-      j_a = j_a | (position[n] ? gtx[5*n +: 5] : 5'd0);
-      nz_a = nz_a | (position[n] && nz[n]);
-      gt1_a = gt1_a | (position[n] && gt1[n]);
-      par_a = par_a | (position[n] && par[n]);
-      gt3_a = gt3_a | (position[n] && gt3[n]);
-      pair_sig_a = pair_sig_a | (position[n] && pair_sig[n]);
-      pair_next_a = pair_next_a | (position[n] && pair_next[n]);
-      end_a = end_a | (position[n] && pass1_end[n]);
-      set_b = set_b | (position_b[n] ? sigset[2*n +: 2] : 2'd0);
-      offset_b = offset_b | (position_b[n] ? sigoff[4*n +: 4] : 4'd0);
-      j_b = j_b | (position_b[n] ? gtx[5*n +: 5] : 5'd0);
-      nz_b = nz_b | (position_b[n] && nz[n]);
-      gt1_b = gt1_b | (position_b[n] && gt1[n]);
-      inferred_b = inferred_b | (position_b[n] && inferred[n]);
-      end_b = end_b | (position_b[n] && pass1_end[n]);
-      inferred_c = inferred_c | (position_c[n] && inferred[n]);
-    end
-    sig_a = sig_ctx(chroma, set_a, offset_a);
-    sig_b = sig_ctx(chroma, set_b, offset_b);
-  end
 
   // next state and op
   always_comb begin
@@ -346,13 +662,13 @@ module cabac_scheduler (
           emit_ctx0 = csbf_ctx;
           emit_bin0 = csbf_value;
           emit_pair = csbf_pair;
-          emit_ctx1 = sig_ctx(chroma, sigset[31:30], sigoff[63:60]);
-          emit_bin1 = nz[15];
+          emit_ctx1 = sig_a;
+          emit_bin1 = nz_a;
           phase_next = PHASE_PASS1;
           if (!csbf_value) begin
             finish = 1'b1;
           end else if (csbf_pair) begin
-            if (nz[15]) begin
+            if (nz_a) begin
               slot_next = 2'd1;
             end else begin
               position_next = position_b;
@@ -434,63 +750,18 @@ module cabac_scheduler (
     end
   end
 
-  // group register loads
+  // walker state: a first group starts at its last position with the
+  // significance flag inferred, any other at position 15
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cur_valid <= 1'b0;
-    end else if (cur_load) begin
-      cur_valid <= 1'b1;
-    end else if (finish) begin
-      cur_valid <= 1'b0;
-    end
-  end
-
-  logic cur_clk;
-
-  clock_gate u_cur_gate (
-    .clk     (clk),
-    .enable  (cur_load),
-    .scan_en (scan_en),
-    .gclk    (cur_clk)
-  );
-
-  always_ff @(posedge cur_clk) begin
-    cur_tag <= s6_tag;
-    chroma <= s6_chroma;
-    sigset <= s6_sigset;
-    sigoff <= s6_sigoff;
-    gtx <= s6_gtx;
-    nz <= in_nz;
-    gt1 <= in_gt1;
-    par <= in_par;
-    gt3 <= in_gt3;
-    inferred <= in_inferred;
-    pair_sig <= in_pair_sig;
-    pair_next <= in_pair_next;
-    pass1_end <= in_pass1_end;
-    prefix_x <= in_prefix_x;
-    prefix_y <= in_prefix_y;
-    length_x <= in_length_x;
-    length_y <= in_length_y;
-    last_offset <= in_last_offset;
-    last_shift <= in_last_shift;
-    suffix_bits <= in_suffix_bits;
-    suffix_length <= in_suffix_length;
-    csbf_ctx <= in_csbf_ctx;
-    csbf_value <= in_csbf_value;
-    csbf_pair <= in_csbf_pair;
-    has_bypass <= in_has_bypass;
-  end
-
-  always_ff @(posedge clk) begin
-    if (cur_load) begin
-      position <= in_start_position;
-      slot <= {1'b0, in_start_slot};
+    if (walker_start) begin
+      cur_tag <= g_tag;
+      position <= 16'd1 << (g_first ? g_last : 4'd15);
+      slot <= {1'b0, g_first};
       index_x <= 4'd0;
       index_y <= 4'd0;
-      if (s6_first)
+      if (g_first)
         phase <= PHASE_X;
-      else if (!s6_dc)
+      else if (!g_dc)
         phase <= PHASE_CSBF;
       else
         phase <= PHASE_PASS1;
@@ -504,7 +775,7 @@ module cabac_scheduler (
   end
 
   // terminating op once everything ahead of it is out
-  assign term_issue = term_req && !term_ack && !op_hold && !cur_valid && !s6_valid && !upstream_busy;
+  assign term_issue = term_req && !term_ack && !op_hold && !cur_valid && !g_valid && !upstream_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
