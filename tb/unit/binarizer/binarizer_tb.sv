@@ -5,7 +5,10 @@ module binarizer_tb;
 
   localparam int MAX_BEATS = 16384;
   localparam int MAX_BINS = 1 << 21;
-  localparam int FIRST_OP_DELAY = 6;
+  // First op after the group is presented to an idle binarizer. A group that
+  // codes no level needs no below word and moves one cycle earlier.
+  localparam int FIRST_OP_DELAY = 5;
+  localparam int FIRST_OP_DELAY_SKIP = 4;
 
   localparam int FLAG_DQ = 0;
   localparam int FLAG_START = 1;
@@ -97,6 +100,14 @@ module binarizer_tb;
   // latency probe of a group accepted by an idle binarizer
   bit           probe_armed = 1'b0;
   longint       probe_cycle = 0;
+  int           probe_delay = FIRST_OP_DELAY;
+
+  // The ready depends on op_hold, which this bench changes on the falling edge,
+  // so acceptance is taken at the rising edge.
+  bit           accepted = 1'b0;
+
+  always @(posedge clk)
+    accepted <= grp_valid && grp_ready;
   int           probes = 0;
 
   // measured section
@@ -137,10 +148,10 @@ module binarizer_tb;
         if (probe_armed) begin
           probe_armed = 1'b0;
           probes++;
-          if (cycle - probe_cycle != longint'(FIRST_OP_DELAY)) begin
+          if (cycle - probe_cycle != longint'(probe_delay)) begin
             errors++;
             $display("ERROR cycle %0d: first op %0d cycles after acceptance, expected %0d",
-                     cycle, cycle - probe_cycle, FIRST_OP_DELAY);
+                     cycle, cycle - probe_cycle, probe_delay);
           end
         end
         if (measuring && op_kind != 2'd2) begin
@@ -195,9 +206,9 @@ module binarizer_tb;
     if (cycle - last_progress > 20000) begin
       $display("ERROR cycle %0d: no op for 20000 cycles, bin %0d of %0d, busy %0b ready %0b valid %0b",
                cycle, bin_index, bin_count, busy, grp_ready, grp_valid);
-      $display("  stages s3 %0b s4 %0b s5 %0b s6 %0b taken %0b current %0b phase %0d, generator finished %0b, bins %0d done %0b",
-               dut.u_read.s3_valid, dut.u_read.s4_valid, dut.s5_valid, dut.s6_valid, dut.s6_taken, dut.cur_busy,
-               dut.u_scheduler.phase, dut.gen_finished, dut.bypass_count, dut.bypass_done);
+      $display("  read step %0d, group %0b, phase %0d, generator finished %0b, bins %0d done %0b",
+               dut.u_read.step, dut.g_valid, dut.u_scheduler.phase, dut.gen_finished, dut.bypass_count,
+               dut.bypass_done);
       $display("  generator g1 %0b g2 %0b g3 %0b total %0d remaining %h signs %0b",
                dut.u_bypass.g1_valid, dut.u_bypass.g2_valid, dut.u_bypass.g3_valid, dut.u_bypass.total,
                dut.u_bypass.remaining, dut.u_bypass.signs_taken);
@@ -275,15 +286,19 @@ module binarizer_tb;
       grp_user = beats[b][279:256];
       grp_data = beats[b][255:0];
       grp_last = (grp_user[13:8] == 6'd0);
-      while (!grp_ready) begin
-        idle = 1'b0;
-        @(negedge clk);
-      end
+      // latency counts from the cycle the group is presented to an idle binarizer
       if (idle && !probe_armed && !flags[FLAG_MEASURE]) begin
         probe_armed = 1'b1;
         probe_cycle = cycle;
+        if (!grp_user[3] && grp_user[13:8] != 6'd0 && grp_data == 256'd0)
+          probe_delay = FIRST_OP_DELAY_SKIP;
+        else
+          probe_delay = FIRST_OP_DELAY;
       end
       @(negedge clk);
+      while (!accepted) begin
+        @(negedge clk);
+      end
       grp_valid = 1'b0;
 
       if (flags[FLAG_TERM])

@@ -12,7 +12,7 @@ python3 "$here/generate.py" --out "$build/vectors" --seed "$seed" --measured "$m
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module binarizer_tb -Mdir "$build/obj" \
   -o binarizer_tb \
   "$here/binarizer_tb.sv" "$here/sram_regfile.sv" \
-  "$root/rtl/cabac_binarizer.sv" "$root/rtl/cabac_group_read.sv" "$root/rtl/cabac_template.sv" \
-  "$root/rtl/cabac_bin_list.sv" "$root/rtl/cabac_scheduler.sv" "$root/rtl/cabac_bypass.sv" \
+  "$root/rtl/cabac_binarizer.sv" "$root/rtl/cabac_group_read.sv" "$root/rtl/cabac_last_position.sv" \
+  "$root/rtl/cabac_scheduler.sv" "$root/rtl/cabac_bypass.sv" \
   "$root/rtl/clock_gate.sv" "$cells" > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 "$build/obj/binarizer_tb" +vectors="$build/vectors" +label="$measured" +verilator+seed+"$seed"
