@@ -168,3 +168,84 @@ Second review
        engine, the merger and the output register are empty. A substream
        open at the grant is reported as lost.
      - bench run ``test=dr6`` (BIST request during the workload)
+
+Review of the binarizer at the coder's rate
+-------------------------------------------
+
+The new engine front end (plan, "Binarizer at the coder's rate") was given to
+one reviewer with the requirements and the plan only, before its RTL was run
+at the top level. Findings F2 and F5 to F8 asked for behaviour that the
+block already had and the plan did not state, so their fix is in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - A sparse group (levels 1 at positions 9 and 4) waits for the bypass
+       generator, which was read as taking every position from 15 down, one
+       a cycle, so its two sign bins leave in cycle 23 and the engine falls
+       to about 1.1 bins a cycle.
+     - high
+     - The generator takes only positions with a codeword. It now also
+       starts on the next group while the walker takes the last bypass bins
+       of the one before, with per-group bit counts.
+     - binarizer unit bench, sparse blocks: 2.192 bins a cycle, against
+       2.190 before the change; bench run ``test=workload``
+   * - F2
+     - An all-zero group's row word carries the right group's (0, 0). If one
+       flag both marked a slot valid and gave the
+       ``coded_sub_block_flag`` context, one of the two would be wrong.
+     - high
+     - The corner's validity is the flag of the group that it belongs to,
+       not of the group that stored it, and an all-zero group still writes
+       its row word. Stated in the plan.
+     - case ``dr4`` and random blocks in the unit bench, against the model
+   * - F3
+     - The estimate of about 17,000 cells an engine gives 143,900 cells for
+       eight engines, against the budget of 13,500 cells an engine.
+     - high
+     - Not fixed. Measured at 19,701 cells an engine; five engines remain
+       the largest count that fits. Further attempts are open.
+     - synthesis at eight and five engines, run record r05
+   * - F4
+     - With two queue entries and the group register, one long group of an
+       engine fills its queue and stalls the stream for the other engines.
+     - medium
+     - Measured: the workload gives 11.43 bins a cycle on five engines
+       (11.57 before) and 17.22 on eight (17.47 before). Queue depth stays
+       two.
+     - bench run ``test=workload`` at five and at eight engines, run record
+       r05
+   * - F5
+     - A group behind a ``START`` could be walked while the table is still
+       being written into the banks.
+     - medium
+     - The control passes no group to the binarizer until the initialization
+       is done, and the 12-cycle limit applies to groups accepted while the
+       engine is idle (interface document). Stated in the plan.
+     - bench runs ``test=wavefront`` and ``test=extreme``
+   * - F6
+     - The right column word is replaced at the memory output by the second
+       read and would be lost while the group waits.
+     - low
+     - A 48-bit register holds it; the below word stays at the output since
+       no read comes before the group moves. Stated in the plan.
+     - assertion in ``cabac_group_read`` that no read comes between the
+       second read and the move
+   * - F7
+     - An engine's gated clock would not pass a reset to an idle engine.
+     - medium
+     - The gate's enable already holds the reset and two cycles after it.
+     - four-state check after reset, bench run ``test=resets``
+   * - F8
+     - A BIST granted with groups waiting would overwrite their words.
+     - medium
+     - Already fixed by R5: the input closes and the grant waits for every
+       engine to drain.
+     - bench run ``test=dr6``

@@ -31,21 +31,111 @@ Cycles count from the acceptance of a beat on an idle engine.
 cycle  stage               work
 =====  ==================  ==================================================
 1      distributor         input register slice, engine select
-2      queue               two-entry beat queue in the engine
-3      template read       below group's row word from the magnitude memory
-4      template read       right group's column word
-5      template            template sums, Rice parameters, quantization states
-6      bin list            pass 1 bins within the budget, bypass codewords
-7      schedule            two context-coded bins or up to eight bypass bins
-8      context read        one word from each context bank
-9      state               forwarding, both bins' updates, LPS ranges
-10     range               range update for both bins in series
-11     low                 low register, outstanding bits, bit emission
+2      queue, read         two-entry beat queue; right group's column word read
+3      read                below group's row word read, own column word written
+4      move                own row word written; the group, its neighbour
+                           words, quantization states, pass-1 flags and signs
+                           move into the group register
+5      fill                template units fill the contexts of the first two
+                           positions; the walker starts the group
+6      walk                two context-coded bins or up to eight bypass bins;
+                           op registered
+7      context read        one word from each context bank
+8      state               forwarding, both bins' updates, LPS ranges
+9      range               range update for both bins in series
+10     low                 low register, outstanding bits, bit emission
 =====  ==================  ==================================================
 
-The first bin of a group leaves the coder in cycle 11, one cycle inside the
+The first bin of a group leaves the coder in cycle 10, two cycles inside the
 limit of 12. The engine codes two context-coded bins or up to eight bypass
 bins a cycle, never both in one cycle.
+
+Binarizer at the coder's rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coder takes at most two context-coded bins or eight bypass bins a cycle,
+so the binarizer only has to find that many. It keeps one group in a group
+register and walks it, instead of working out every position of every group
+in flight. A group stays at the head of the beat queue while its neighbour
+words are read and its own are written (cycles 2 to 4). The right word is
+held in a 48-bit register, because the second read replaces it at the
+memory output, and the below word stays at the output, since no other read
+comes before the group moves. The group then moves into the group register
+and its queue entry is freed. A group that codes no level needs no below
+word and is ready a cycle earlier.
+
+The group register holds the magnitudes (15 bits) and signs of the 16
+levels, the right group's column word and the below group's row word, the
+quantization state in front of every position, the pass-1 flag of every
+position, the packed signs and the group's header fields. The states, the
+flags and the packed signs depend only on the group's own levels and on the
+state that the previous group left, so they are computed from the queue head
+as the group moves.
+
+Two template units fill in the context fields of the group (significance
+set and offset, and the gt1, par and gt3 index, 11 bits a position) two
+positions a cycle, from the group's first position down, starting in the
+cycle after the move. Each unit selects the five template neighbours of its
+position from the group register first and then adds their pass-1 values
+once. The walker keeps the scan position ``a`` and the bin slot, and takes
+the fields of ``a`` and ``a - 1`` from that register by a one-hot select. It
+issues the header bins, the last position suffix, the
+``coded_sub_block_flag`` and pass 1 as before, two bins an op wherever the
+pairing rule allows, so its ops are the model's pairing schedule. It starts
+a group a cycle after the move at the earliest and moves at most two
+positions a cycle, so it never overtakes the fill. With the units inside
+the walker's position loop the loop took 1.34 ns at SS in synthesis.
+
+Bypass bins come from a generator that runs beside the walker from the move
+of the group. It takes one position with a codeword a cycle, from the
+highest down, and skips positions without one. A third template unit adds
+the five neighbours' clipped magnitudes of the selected position for its
+Rice parameter. The value and codeword stages and the 64-bit ring are as
+before, and the walker takes up to eight bins an op from the ring once
+pass 1 is done. The group register is given up as soon as the walker is past
+pass 1 and the generator has selected its last codeword, so the next group
+moves in, and its fill and its generator start, while the walker still takes
+the last bypass bins of the group before. Bits are therefore counted for two
+groups, by a tag that alternates.
+
+The beat queue, the group register
+and the walker hold three groups of an engine, against five or more before,
+which is one reason the workload rate fell from 11.57 to 11.43 bins a cycle
+on five engines.
+
+Size after the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The sizes of one engine at SS, per module as one instance, before the change
+(synthesis of commit 920b5b6, five engines) and after it (eight engines) are:
+
+==========================  ============  =========  ============  =========
+part                        before cells  registers  after cells   registers
+==========================  ============  =========  ============  =========
+beat queue                  1,123         551        1,138         551
+group read and register     1,105         458        2,164         549
+template                    4,333         966        (removed)
+bin list                    1,028         0          (removed)
+scheduler and walker        2,186         414        2,419         248
+bypass generator            1,862         245        2,310         245
+binarizer top               (in bin list)            721           0
+coder with its low stage    4,871         555        5,041         555
+packer                      2,855         583        2,693         583
+three SRAM wrappers         1,053         207        1,059         207
+control and clock gate      1,146         24         2,156         24
+engine                      21,562        4,003      19,701        2,962
+==========================  ============  =========  ============  =========
+
+The registers fell by a quarter, but the template units, the one-hot
+selects and the fill cost nearly as much logic as the 16 parallel template
+sums that they replace, because a 16-way select of five neighbours is no
+smaller than the adders of every position. Synthesis also moves part of the
+units' logic up into the engine's own cells. Eight engines synthesize to
+167,359 cells, far beyond the 110,000 that one sign-off level fits. The
+coder, packer, SRAM wrappers and control are about 11,000 cells of the
+engine on their own, so the budget of 13,500 cells is out of reach by the
+front end alone, and five engines remain the largest count that fits: they
+synthesize to 106,342 cells.
 
 Two reads per group are enough. Position (3, 3) of a group needs (0, 0) of
 the group below and to the right. That group was coded before the group
@@ -100,10 +190,10 @@ Every unit is one SystemVerilog module in ``rtl/``, in a file of its name.
      - two-entry beat queue
    * - ``cabac_binarizer``
      - ENGINES
-     - template read, template, bin list and schedule (cycles 3 to 7)
+     - neighbour words, group register, walker and bypass generator (cycles 2 to 6)
    * - ``cabac_coder``
      - ENGINES
-     - context banks, state, range and low stages (cycles 8 to 11)
+     - context banks, state, range and low stages (cycles 7 to 10)
    * - ``cabac_packer``
      - ENGINES
      - bits into 64-bit words, byte alignment, word FIFO
@@ -166,7 +256,7 @@ signal                 dir  meaning
 entry and no beat for it is on the bus. The distributor sends at most one
 beat a cycle. It serves one initialization at a time, in engine order.
 
-Binarizer to coder (the op, registered at the end of cycle 7):
+Binarizer to coder (the op, registered at the end of cycle 6):
 
 ======================  ===================================================
 signal                  meaning
@@ -204,7 +294,7 @@ signal                     dir  meaning
 ``ctx_word_data[63:0]``    in   the word
 ``ctx_word_last``          in   the 128th word
 ``ctx_word_ready``         out  the FIFO takes the word
-``busy``                   out  an op is in cycles 8 to 11 or bits wait in the packer's input
+``busy``                   out  an op is in cycles 7 to 10 or bits wait in the packer's input
 ``bins_coded[3:0]``        out  bins coded this cycle
 ``word_valid``             out  a word for the merger
 ``word_data[63:0]``        out  eight bytes, first byte in bits 7:0
