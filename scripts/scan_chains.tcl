@@ -445,70 +445,270 @@ dict for {load count} $other_loads {
 rule [expr {$tree_nets > 1 && $over == 0}] \
   "scan_en drives its loads through a tree of $tree_nets nets, none with more than $enable_limit pins (widest $widest)"
 
-# Memory BIST facts, from the Maribo-CABAC interface document, section
-# "Test access port": instruction codes, data register lengths, the RESULT
-# layout and the order of the macros' fail flags
-set macros {}
-set engines 0
+# RTL sources, for the BIST facts that the netlist does not name
+proc rtl_module {module} {
+  set files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [glob -nocomplain rtl/*.sv]}]
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp "\\mmodule\\s+$module\\M" $text]} {
+      return $text
+    }
+  }
+  return ""
+}
+proc declared_width {text name} {
+  if {[regexp "logic\\s*\\\[(\\d+):(\\d+)\\\]\\s*$name\\s*\[;,\]" $text -> high low]} {
+    return [expr {abs($high - $low) + 1}]
+  }
+  if {[regexp "logic\\s+$name\\s*\[;,\]" $text]} {
+    return 1
+  }
+  return 0
+}
+
+# Fields of an assigned concatenation, least significant first: name, low
+# bit and width. A literal counts by its size, an expression by its first name.
+proc concat_fields {text target} {
+  if {![regexp "assign\\s+$target\\s*=\\s*\\{(\[^;\]*)\\};" $text -> body]} {
+    return {}
+  }
+  set fields {}
+  set low 0
+  foreach part [lreverse [split $body ,]] {
+    set part [string trim $part]
+    if {[regexp {^(\d+)'[bdh][0-9a-fA-F_]+$} $part -> width]} {
+      set name zero
+    } elseif {[regexp {^\d+'\(} $part]} {
+      return {}
+    } else {
+      regexp {[A-Za-z_][A-Za-z0-9_]*} $part name
+      set width [declared_width $text $name]
+    }
+    if {$width == 0} {
+      return {}
+    }
+    lappend fields [list $name $low $width]
+    incr low $width
+  }
+  return $fields
+}
+proc field_bits {low width} {
+  return [expr {$width == 1 ? "$low" : "[expr {$low + $width - 1}]:$low"}]
+}
+
+# TAP: instruction codes and data register lengths
+set tap_rtl [rtl_module cabac_tap]
+set mbist_rtl [rtl_module cabac_mbist]
+set csr_rtl [rtl_module cabac_csr]
+set instruction_length [declared_width $tap_rtl instruction_shift]
+set data_length [declared_width $tap_rtl data_shift]
+set instructions [dict create]
+foreach {-> name code} [regexp -all -inline {localparam\s+logic\s*\[\d+:0\]\s*INSTR_([A-Z]+)\s*=\s*\d+'b([01]+)} $tap_rtl] {
+  dict set instructions $name $code
+}
+regexp {assign\s+wide_selected\s*=([^;]*);} $tap_rtl -> wide_text
+set wide [regexp -all -inline {INSTR_([A-Z]+)} [expr {[info exists wide_text] ? $wide_text : ""}]]
+set idcode ""
+if {[regexp {IDCODE_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)} $tap_rtl -> value]} {
+  set idcode "0x[string toupper [string map {_ {}} $value]]"
+}
+set captured_ir ""
+regexp {CAPTURE_IR\)\s*begin\s*instruction_shift\s*<=\s*\d+'b([01]+)} $tap_rtl -> captured_ir
+set lsb_first [regexp {tdo\s*<=\s*wide_selected\s*\?\s*data_shift\[0\]} $tap_rtl]
+set result_fields [concat_fields $tap_rtl result_word]
+rule [expr {$instruction_length > 0 && $data_length > 0 && [dict exists $instructions BIST]
+            && [dict exists $instructions RESULT] && [dict exists $instructions IDCODE] && [llength $wide] > 0
+            && $idcode ne "" && $captured_ir ne "" && $lsb_first && [llength $result_fields] > 0}] \
+  "TAP codes and register lengths read from the RTL (IR $instruction_length bits, [dict size $instructions] instructions, data register $data_length bits)"
+
+# Register access to start the BIST, and its status bit
+set control_address ""
+if {[regexp {ADDR_CONTROL\s*=\s*\d+'h([0-9A-Fa-f]+)} $csr_rtl -> word]} {
+  set control_address [format 0x%03X [expr {4 * "0x$word"}]]
+}
+set allow_bit ""
+regexp {send_allow\s*<=\s*word_address\s*==\s*ADDR_CONTROL\s*\?\s*apb_pwdata\[(\d+)\]} $csr_rtl -> allow_bit
+set status_address ""
+if {[regexp {ADDR_STATUS\s*=\s*\d+'h([0-9A-Fa-f]+)} $csr_rtl -> word]} {
+  set status_address [format 0x%03X [expr {4 * "0x$word"}]]
+}
+set active_bit ""
+if {[regexp {ADDR_STATUS:\s*read_value\s*=\s*\{([^;]*)\};} $csr_rtl -> body]} {
+  set status_fields [concat_fields "$csr_rtl\nassign status_word = {$body};" status_word]
+  foreach field $status_fields {
+    if {[lindex $field 0] eq "active_copy"} {
+      set active_bit [lindex $field 1]
+    }
+  }
+}
+rule [expr {$control_address ne "" && $allow_bit ne "" && $status_address ne "" && $active_bit ne ""}] \
+  "BIST_ALLOW and BIST_ACTIVE read from the RTL (CONTROL $control_address bit $allow_bit, STATUS $status_address bit $active_bit)"
+
+# March length: every element's operations at every address
+set words 0
+if {[regexp {output\s+logic\s*\[(\d+):0\]\s*bist_addr} $mbist_rtl -> high]} {
+  set words [expr {1 << ($high + 1)}]
+}
+set elements {}
+if {[regexp {March C- elements:([^\n]*(\n\s*//[^\n]*)*)} $mbist_rtl -> list_text]} {
+  set elements [regexp -all -inline {(?:up|down)\([rw01,]+\)} $list_text]
+}
+set operations 0
+foreach element $elements {
+  incr operations [llength [split [regsub {^.*\((.*)\)$} $element {\1}] ,]]
+}
+set march_cycles [expr {$words * $operations}]
+rule [expr {$words > 0 && [llength $elements] == 6}] \
+  "March C- read from the RTL ([llength $elements] elements, $operations operations a word, $words words, $march_cycles clk cycles)"
+
+# Fail flag order: each wrapper's fail flop is traced forward through logic
+# to the TAP's result register, so the order is the netlist's own
+proc fail_flops {wrapper} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [plain [$inst getName]]
+    if {[string first "$wrapper.bist_fail" $name] == 0 && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc result_flag_of {flop} {
+  set seen [dict create]
+  set queue [list [list [output_net $flop] 0]]
+  set hits {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 8} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [plain [$inst getName]]
+      if {[regexp {^u_tap\.result_fail\[(\d+)\]} $name -> index]} {
+        lappend hits $index
+      } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend queue [list [output_net $inst] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique -integer $hits]
+}
+set fail_offset -1
+foreach field $result_fields {
+  if {[lindex $field 0] eq "result_field" && [regexp {assign\s+result_field\s*=\s*\d+'\(result_fail\)} $tap_rtl]} {
+    set fail_offset [lindex $field 1]
+  }
+}
+set macro_bits {}
+set unmapped 0
 foreach inst [$block getInsts] {
   set master [master_of $inst]
-  if {$master ni {fakeregfile_64x64 fakeram_256x64}} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   set name [plain [$inst getName]]
-  if {[regexp {g_engine\[([0-9]+)\]} $name -> engine]} {
-    set engines [expr {max($engines, $engine + 1)}]
+  set wrapper [regsub {\.u_macro$} $name {}]
+  set flops [fail_flops $wrapper]
+  set index [expr {[llength $flops] == 1 ? [result_flag_of [lindex $flops 0]] : {}}]
+  if {[llength $index] != 1 || $fail_offset < 0} {
+    incr unmapped
+    detail "$name: fail flop [llength $flops] found, reaches result flags {$index}"
+    continue
   }
-  lappend macros [list $name $master]
+  lappend macro_bits [list $name $master [expr {$fail_offset + $index}]]
 }
-set macro_bits {}
-foreach macro [lsort -index 0 $macros] {
-  lassign $macro name master
-  set bit -1
-  if {[regexp {g_engine\[([0-9]+)\].*\.bank0\.} $name -> engine]} {
-    set bit [expr {4 + 3 * $engine}]
-  } elseif {[regexp {g_engine\[([0-9]+)\].*\.bank1\.} $name -> engine]} {
-    set bit [expr {5 + 3 * $engine}]
-  } elseif {[regexp {g_engine\[([0-9]+)\].*\.u_magnitude\.} $name -> engine]} {
-    set bit [expr {6 + 3 * $engine}]
-  } elseif {$master eq "fakeram_256x64"} {
-    set bit [expr {4 + 3 * $engines}]
-  }
-  lappend macro_bits [list $name $master $bit]
-}
-set unmapped [llength [lsearch -all -index 2 $macro_bits -1]]
-rule [expr {[llength $macros] == 3 * $engines + 1 && $unmapped == 0}] \
-  "[llength $macros] macros for $engines engines, each with its fail flag in RESULT ($unmapped without)"
+set bits [lsort -unique [lmap macro $macro_bits {lindex $macro 2}]]
+rule [expr {[llength $macro_bits] > 0 && $unmapped == 0 && [llength $bits] == [llength $macro_bits]}] \
+  "[llength $macro_bits] macros, each wrapper's fail flop traced to its own RESULT bit ($unmapped without)"
 
 # Chain description
+package require json::write
+json::write indented 0
 proc quoted {text} {
-  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+  return [json::write string $text]
 }
+proc object {args} {
+  return [json::write object {*}$args]
+}
+proc strings {args} {
+  return [json::write array {*}[lmap text $args {json::write string $text}]]
+}
+
+set setup [json::write array \
+  [object step [quoted "test mode"] \
+     drive [object test_mode 1 scan_en 1 clk 0 pclk 0 tck 0 tap_tms 1 rst_n 1 presetn 1 trst_n 0 "other inputs" 0]] \
+  [object step [quoted "reset pulse"] drive [object rst_n 0 presetn 0] ns 40 \
+     note [quoted "clears the reset synchronizers' first stages, which are outside the chains; the clocks stay low, so every chain flop stays unknown until it is loaded"]] \
+  [object step [quoted "release"] drive [object rst_n 1 presetn 1] ns 40 \
+     note [quoted "trst_n stays low for the whole test and holds the TAP, whose flops are outside the chains, in reset"]]]
+set held [object test_mode 1 rst_n 1 presetn 1 trst_n 0 tck 0 tap_tms 1 "other inputs" 0]
+set test_setup [object \
+  setup $setup \
+  held $held \
+  shift [object scan_en 1 test_mode 1 clocks [strings clk pclk] frequency_mhz 100 \
+           phase [quoted "clk and pclk rise together"] \
+           scan_in [quoted "changes while the clocks are low"] \
+           scan_out [quoted "sampled before each rising edge"]] \
+  capture [object scan_en 0 test_mode 1 pulses [strings clk pclk] frequency_mhz 100 \
+           rule [quoted "one pulse of clk, then one of pclk in a later cycle, never both in one cycle, because the two trees are not balanced to each other"]] \
+  in_test_mode [strings \
+    "clock gates transparent while scan_en is 1 (test enable SE of each ICG)" \
+    "SRAM read data from the bypass register of each wrapper, which takes the write data" \
+    "reset synchronizers bypassed, so rst_n and presetn reach their domains directly and must stay high in shift and capture" \
+    "BIST request from the TAP held at 0"]]
+
+set instruction_list {}
+foreach {name code} $instructions {
+  set length [expr {$name in $wide ? $data_length : 1}]
+  lappend instruction_list [object name [quoted $name] code [quoted $code] data_length $length]
+}
+lappend instruction_list [object name [quoted BYPASS] code [quoted [string repeat 1 $instruction_length]] data_length 1 \
+  note [quoted "every other code selects the bypass register as well"]]
+set field_list {}
+foreach field $result_fields {
+  lassign $field name low width
+  set label [dict get {result_done done result_pass pass result_granted granted zero zero result_field "fail flags"} $name]
+  lappend field_list [object bits [quoted [field_bits $low $width]] name [quoted $label]]
+}
+set sequence [strings \
+  "write CONTROL ($control_address) over APB with bit $allow_bit (BIST_ALLOW) set" \
+  "load instruction [dict get $instructions BIST] (BIST); the request stays high while it is the instruction" \
+  "poll STATUS ($status_address) over APB until bit $active_bit (BIST_ACTIVE) is 1: the core has drained its datapath and granted the macros" \
+  "wait at least the March's clk cycles, and some margin, with the instruction unchanged" \
+  "load instruction [dict get $instructions RESULT] (RESULT) and shift its $data_length bits out through Capture-DR and Shift-DR, least significant bit first" \
+  "done 1 and pass 1 is a pass; done 1 with pass 0 names the failing macros in the fail flags; done 0 means the request fell before the end, which aborts the March, so the BIST must be requested again" \
+  "load any other instruction; the core reopens its input and every engine waits for a START"]
+set macro_list {}
+foreach macro [lsort -integer -index 2 $macro_bits] {
+  lassign $macro name master bit
+  lappend macro_list [object fail_bit $bit instance [quoted $name] master [quoted $master]]
+}
+set bist [object \
+  instruction_length $instruction_length \
+  instruction_capture [quoted $captured_ir] \
+  reset_instruction [quoted IDCODE] \
+  instructions [json::write array {*}$instruction_list] \
+  idcode [quoted $idcode] \
+  result [object length $data_length order [quoted "least significant bit first"] fields [json::write array {*}$field_list]] \
+  sequence $sequence \
+  march [object algorithm [quoted "March C-"] elements [strings {*}$elements] words $words clk_cycles $march_cycles] \
+  macros [json::write array {*}$macro_list]]
+
 set out [open $description_file w]
-puts $out "\{\"generated\": [quoted "by scripts/scan_chains.tcl from [file tail $def], do not edit"],"
+puts $out "\{\"generated\": [quoted "by scripts/scan_chains.tcl from [file tail $def] and the RTL, do not edit"],"
 puts $out " \"check\": [quoted [expr {$failures == 0 ? "pass" : "FAIL, $failures rules broken"}]],"
 puts $out " \"parity\": \"inversions from scan_in to the cell's data input (SI, or D of a lockup latch), modulo 2; a flop holds the scan_in bit XOR its parity; scan_out shows the bit XOR the chain's parity\","
 puts $out " \"lockup\": \"a lockup latch sits after the flop at its position (flops counted from 1 at scan_in) and adds no shift cycle\","
-puts $out " \"test_setup\": \{"
-puts $out "  \"shift\": \{\"scan_en\": 1, \"test_mode\": 1, \"clocks\": \[\"clk\", \"pclk\"\], \"frequency_mhz\": 100, \"phase\": \"clk and pclk rise together\", \"tck\": \"held\", \"resets\": \{\"rst_n\": 1, \"presetn\": 1, \"trst_n\": 1\}\},"
-puts $out "  \"capture\": \{\"scan_en\": 0, \"test_mode\": 1, \"clocks\": \[\"clk\", \"pclk\"\], \"frequency_mhz\": 100\}"
-puts $out " \},"
-puts $out " \"bist\": \{"
-puts $out "  \"instruction_length\": 4,"
-puts $out "  \"instructions\": \{\"IDCODE\": \{\"code\": \"0001\", \"data_length\": 32\}, \"BIST\": \{\"code\": \"1000\", \"data_length\": 1, \"action\": \"holds the BIST request while it is the instruction\"\}, \"RESULT\": \{\"code\": \"1001\", \"data_length\": 32, \"action\": \"captures the BIST result in Capture-DR\"\}, \"BYPASS\": \{\"code\": \"1111\", \"data_length\": 1\}\},"
-puts $out "  \"idcode\": \"0x0CABA001\","
-puts $out "  \"result_order\": \"least significant bit first\","
-puts $out "  \"result_fields\": \[\{\"bits\": \"0\", \"name\": \"done\"\}, \{\"bits\": \"1\", \"name\": \"pass\"\}, \{\"bits\": \"2\", \"name\": \"granted\"\}, \{\"bits\": \"3\", \"name\": \"zero\"\}, \{\"bits\": \"28:4\", \"name\": \"fail flags\"\}, \{\"bits\": \"31:29\", \"name\": \"zero\"\}\],"
-puts $out "  \"engines\": $engines,"
-puts $out "  \"macros\": \["
-set lines {}
-foreach macro [lsort -integer -index 2 $macro_bits] {
-  lassign $macro name master bit
-  lappend lines "   \{\"instance\": [quoted $name], \"master\": \"$master\", \"fail_bit\": $bit\}"
-}
-puts $out "[join $lines ",\n"]"
-puts $out "  \]"
-puts $out " \},"
+puts $out " \"test_setup\": $test_setup,"
+puts $out " \"bist\": $bist,"
 puts $out " \"chains\": \["
 set chain_lines {}
 foreach entry $chains {
