@@ -205,7 +205,7 @@ $(HANDOFF_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.%
 	cp $< $@
 
 handoff: $(filter-out %/scan_chains.json,$(HANDOFF_VIEWS))
-	$(MAKE) --no-print-directory scan-chains SCAN_STAGE=6_final CHAIN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.json
+	$(MAKE) --no-print-directory scan-capture CHAIN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.json
 	@$(MAKE) --no-print-directory check-handoff
 
 # Every view present and not empty, and the abstract with the layout's pins
@@ -296,7 +296,7 @@ define run_steps
 endef
 
 CI_STEPS = model-test function place early check-floorplan gds check-route check-targets scan-shift equiv-final four-state
-SIGNOFF_STEPS = model-test gds signoff-run handoff check-floorplan check-route scan-shift four-state check-targets check-clock
+SIGNOFF_STEPS = model-test gds signoff-run handoff check-floorplan check-route scan-shift scan-capture four-state check-targets check-clock
 
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
