@@ -42,41 +42,150 @@ for a ``START``, and the open substreams are lost, so the slice packer must be
 reset or told to drop them. APB keeps its values across a core reset and
 sends them to the core again.
 
-Memory BIST
------------
+Test controller
+---------------
 
-The BIST is run from the chip's test controller through the TAP:
-
-1. Set ``CONTROL.BIST_ALLOW`` over APB. Without it a request waits.
-2. Load the ``BIST`` instruction. The core closes its input, waits for its
-   datapath to drain and runs March C- over all 25 macros, about 2,600
-   ``clk`` cycles.
-3. Load ``RESULT`` and shift it out. Repeat until the done bit is 1, then read
-   the pass bit and the fail flags.
-4. Load any other instruction. The core clears done, reopens its input, and
-   every engine waits for a ``START``.
-
-Request the BIST only between slices. A substream that is open at the grant is
-lost and sets ``STATUS.LOST``.
+The chip's test controller reaches the block through the scan ports, the
+resets and clocks, APB and the TAP. Everything that it needs to know about
+the block is in the chain and BIST description ``scan_chains.json``, which
+``make scan-chains`` writes from the routed DEF and the RTL and which the
+hand-off carries. It is generated again for every layout, so chain lengths,
+lockup positions and the fail flag order follow the build and are not
+repeated here.
 
 Scan test
----------
+~~~~~~~~~
 
-The block has 32 scan chains between ``scan_in`` and ``scan_out``, shifted at
-100 MHz with ``test_mode`` and ``scan_en`` at 1. Chains cross between ``clk``
-and ``pclk`` flops through lockup latches. ASAP7's scan flops have only an
-inverting output, so each chain has a recorded polarity. The chain list, each
-chain's length, polarity and lockup positions are generated from the
-stitched layout for the test controller.
+The block has 32 scan chains from ``scan_in[N]`` to ``scan_out[N]``,
+stitched by placement, of 692 and 693 flops on the current layout. ASAP7's
+scan flop has only an inverting output, so every flop inverts the bit, and
+each chain has a recorded parity from its input to its output. Where a chain
+passes between ``clk`` and ``pclk`` flops, a lockup latch on the launching
+clock holds the bit for half a cycle. It adds no shift cycle.
 
-The test controller must pulse ``clk`` and ``pclk`` in separate capture
-cycles. The two trees are not balanced to each other, so a capture that
-pulses both at once can catch a crossing path's old or new value depending on
+In ``test_mode`` the block is made fully controllable from the chains:
+
+* every clock gate is transparent while ``scan_en`` is 1, through the test
+  enable of its ICG cell,
+* each SRAM wrapper returns its bypass register instead of the macro's read
+  data, and the bypass register takes the wrapper's write data,
+* the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` reach
+  their domains directly and must stay high during shift and capture,
+* the BIST request from the TAP is held at 0.
+
+The TAP's flops and the first stages of the two reset synchronizers are
+outside the chains. The setup clears them before the first shift and keeps
+the TAP in reset for the rest of the test:
+
+1. Drive ``test_mode`` and ``scan_en`` to 1, ``tap_tms`` to 1, ``trst_n``
+   to 0 and every other input to 0, with all clocks low.
+2. Pulse ``rst_n`` and ``presetn`` low for 40 ns with the clocks stopped.
+   The chain flops keep whatever state they had.
+3. Release them and wait 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``scan_en``
+     - clocks
+     - rule
+   * - shift
+     - 1
+     - ``clk`` and ``pclk`` together, 100 MHz
+     - ``scan_in`` changes while the clocks are low, ``scan_out`` is
+       sampled before each rising edge
+   * - capture
+     - 0
+     - one pulse of ``clk``, then one of ``pclk`` in a later cycle
+     - never both clocks in one cycle
+
+The two trees are not balanced to each other. A capture that pulses both
+clocks at once would catch a crossing path's old or new value depending on
 the skew, and good chips would give different signatures.
 
-In ``test_mode`` the SRAM read data comes from a bypass register in each
-wrapper, the reset pins reach the flops directly, and the TAP's request into
-the core is held at 0. The TAP's own flops are outside the chains.
+Pseudo-random test
+~~~~~~~~~~~~~~~~~~
+
+The test controller loads all 32 chains in parallel from a pseudo-random
+generator with bit-flip correction and compacts the unloaded bits in a
+signature register (A Test compaction and test pattern matching method to
+reduce the number of bit-flips on BAST, section 2). That scheme assumes that
+the circuit under test unloads no unknown bit, and the bypass registers and
+the setup above are what make this block meet it.
+
+The description carries one example signature from the scan capture
+simulation of the final netlist (``make scan-capture``, run r05). Its
+generator is a plain LFSR without bit flips, so the controller can reproduce
+the example with its correction switched off:
+
+=====================  =========================================================
+item                   value
+=====================  =========================================================
+generator              32-bit Galois LFSR, x^32 + x^22 + x^2 + x + 1, shifting
+                       toward bit 0, seed ``0x9E3779B9``
+chain inputs           ``scan_in[N]`` takes bit N of the state in each shift
+                       cycle, then the state steps once
+load                   twice the longest chain (1,386 shift cycles)
+capture                one ``clk`` pulse, then one ``pclk`` pulse
+unload                 the longest chain (693 shift cycles), with the generator
+                       running on
+signature register     32-bit, same polynomial, starting at 0; before each
+                       unload shift edge it steps once and bit N takes the XOR
+                       with ``scan_out[N]``
+signature              ``0x2727C746`` on the five-engine layout
+=====================  =========================================================
+
+The signature belongs to one netlist. The description written with each
+layout carries that layout's own value.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- over all 25 macros at the core clock. It is started
+and read through the TAP, whose 4-bit instruction register resets to
+``IDCODE``. The codes, data register lengths, the RESULT layout and the
+register addresses below are read from the RTL by the generator and stand in
+the description's ``bist`` section:
+
+==========  =======  ====================
+code        name     data register
+==========  =======  ====================
+``0001``    IDCODE   32 bits
+``1000``    BIST     1 bit (bypass)
+``1001``    RESULT   32 bits
+``1111``    BYPASS   1 bit
+others      BYPASS   1 bit
+==========  =======  ====================
+
+The controller runs it as follows:
+
+1. Write ``CONTROL`` (byte address 0x004) with bit 0 (``BIST_ALLOW``) set.
+   Without it a request waits.
+2. Load the ``BIST`` instruction. The request into the core is high as long
+   as ``BIST`` stays the instruction.
+3. Poll ``STATUS`` (0x008) until bit 9 (``BIST_ACTIVE``) is 1. The core has
+   then closed its input, drained the datapath and granted the macros.
+4. Wait at least 2,600 ``clk`` cycles without touching the instruction. The
+   March itself takes 2,560 cycles (10 operations on each of 256 words), and
+   the unit testbench measured 2,566 from the grant to done.
+5. Load ``RESULT`` and shift its 32 bits out, least significant bit first.
+6. Load any other instruction. The core reopens its input, and every engine
+   waits for a ``START``.
+
+RESULT holds done in bit 0, pass in bit 1 and granted in bit 2, and the fail
+flags from bit 4 up, one for each macro in the order of the description's
+``macros`` list. On the five-engine layout bit ``4 + 3e`` is engine ``e``'s
+context bank 0, ``5 + 3e`` its context bank 1, ``6 + 3e`` its magnitude
+memory, and bit 19 the substream buffer. The generator finds this order by
+tracing each wrapper's fail flop to the TAP's result register in the
+netlist.
+
+Loading ``RESULT`` drops the request, and a request that falls during the
+March aborts it. RESULT can therefore not be polled. A read that shows done
+at 0 means the March was cut short, and the BIST has to be requested again
+with a longer wait. Request the BIST only between slices. A substream that is
+open at the grant is lost and sets ``STATUS.LOST``.
 
 Hand-off views
 --------------

@@ -333,9 +333,10 @@ into 64 columns, and the order runs down one column and up the next from
 the west edge, so each chain covers about two columns. The 153 APB flops go
 in as one group after the core flop nearest their centre, and a DLLx1 lockup
 latch on the launching flop's clock stands at each change between ``clk``
-and ``pclk`` flops (two in chain 15). The order is cut into 32 chains of 692
-and 693 flops, chain N from ``scan_in[N]`` to ``scan_out[N]``, and a chain
-that would end on a synchronizer's first stage swaps its last two flops.
+and ``pclk`` flops (two in chain 16 on the five-engine layout). The order
+is cut into 32 chains of 692 and 693 flops, chain N from ``scan_in[N]`` to
+``scan_out[N]``, and a chain that would end on a synchronizer's first stage
+swaps its last two flops.
 Each SDFHx flop has only QN, so the bit inverts at every flop.
 
 Scan checks
@@ -348,7 +349,11 @@ that a lockup latch on the launching clock stands at each change between
 ``clk`` and ``pclk`` and nowhere else, that no chain ends on a synchronizer's
 first stage, and that every SE pin reaches ``scan_en`` through a buffer tree
 of at most 64 pins a net. It writes the chain and BIST description
-``scan_chains.json`` for the chip's test controller. ``make scan-shift`` then
+``scan_chains.json`` for the chip's test controller. The chains come from
+the DEF. The TAP's codes and register lengths, the BIST register bits and
+the March length are read from the RTL, and the fail flag order is found by
+tracing each SRAM wrapper's fail flop to the TAP's result register, so
+nothing in it depends on the engine count. ``make scan-shift`` then
 simulates a flush and an LFSR load and unload on the netlist, at 100 MHz with
 ``test_mode`` and ``scan_en`` at 1, and compares every scan output bit with
 the description.
@@ -360,6 +365,24 @@ SCAN SHIFT FAIL (chain 5 matches no length, 724 bits wrong). The simulation
 runs without delays, so a missing lockup latch, hold on the scan paths and an
 SE pin on the wrong static net are left to the chain check and the shift
 mode's timing.
+
+``make scan-capture`` simulates one pseudo-random pattern on the final
+netlist in four states. After the setup sequence of the description every
+chain flop is unknown. All 32 chains are loaded in parallel from a 32-bit
+LFSR (x^32 + x^22 + x^2 + x + 1, seed ``0x9E3779B9``) for twice the longest
+chain, and every output bit of the second half must equal the bit loaded
+one chain length earlier with the chain's parity. Then ``scan_en`` falls and
+``clk`` and ``pclk`` each capture once, in separate cycles, and all chains
+are unloaded into a 32-bit signature register with the same polynomial. The
+run fails on any unknown unloaded bit, on a chain that does not shift its
+load through unchanged, and when a capture pulse changes no flop of its
+clock. The signature of a passing run goes into the description. The
+chip's controller corrects chosen bits of its generator, which the
+simulation leaves out.
+
+A copy of the netlist in which the bypass register of one SRAM wrapper no
+longer reaches the read data (``SCAN_CAPTURE_CUT=u_merger.u_buffer``) ends
+with SCAN CAPTURE FAIL, with 66 unknown bits in chains 19 and 30 (run r05).
 
 Sizes
 -----

@@ -99,12 +99,22 @@ One row for each run that decided something. Times are at the SS corner
      - 144 edges over adjusted capacity, all with free tracks
      - 0
      - 131,026 cells, core 36,735 um2, 63.2%
+   * - r05 scan capture on the final netlist
+     - ac722f5
+     - simulation of the routed netlist
+     -
+     -
+     -
+     -
+     -
+     - 22,158 chain flops, signature 0x2727C746
 
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
 decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
 (scan, clock tree, routing, ECO, GDS and the first whole sign-off run),
 ``r04_clock_gates_grid.rst`` (clock gates, top straps, port registers and
-the second whole sign-off run). The
+the second whole sign-off run), ``r05_scan_capture.rst`` (scan capture
+simulation, the generated BIST facts and their failing inputs). The
 picture ``maribo_cabac_place.png`` shows the placement density, and
 ``maribo_cabac_route.png`` the routed layout of r04.
 
