@@ -177,7 +177,8 @@ HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SDC     = $(BUILD_DIR)/handoff_func.sdc
 LIB_TYPICAL     = $(call corner_libs,TT)
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef .sdc .lef _pins.csv \
+PIN_ORDER       = $(BUILD_DIR)/$(DESIGN)_pin_order.csv
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef .sdc .lef _pin_order.csv \
                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
                   $(HANDOFF_DIR)/scan_chains.json
 export HANDOFF_DIR HANDOFF_SDC LIB_TYPICAL
@@ -194,13 +195,24 @@ $(HANDOFF_SDC): constraints/$(DESIGN).func.sdc $(wildcard constraints/*.tcl)
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.def $(HANDOFF_SDC) $(FLOW_SETUP) flow/handoff.tcl
 	$(call run_step,env HANDOFF_VIEW=$* $(LAYOUT) flow/handoff.tcl,7_handoff_$*)
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_pins.csv &: $(BUILD_DIR)/6_final.def $(FLOW_SETUP) flow/handoff.tcl
+$(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.def $(FLOW_SETUP) flow/handoff.tcl
 	$(call run_step,env HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl,7_handoff_abstract)
 
 # Written by the final step with the DEF
 $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.def ;
 
 $(HANDOFF_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Pin order by edge, from the pins of the final DEF
+.PHONY: pin-order
+pin-order: $(PIN_ORDER)
+
+$(PIN_ORDER): $(BUILD_DIR)/6_final.def scripts/pin_order.tcl
+	$(call run_step,env PIN_DEF=$< PIN_ORDER=$@ $(OPENROAD) scripts/pin_order.tcl,7_pin_order)
+
+$(HANDOFF_DIR)/$(DESIGN)_pin_order.csv: $(PIN_ORDER)
 	@mkdir -p $(@D)
 	cp $< $@
 
