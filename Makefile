@@ -175,12 +175,21 @@ runs/$(DESIGN)_route.png: $(BUILD_DIR)/6_final.def flow/picture_route.tcl
 # Hand-off views of the routed block
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift bist tap capture
 HANDOFF_SDC     = $(BUILD_DIR)/handoff_func.sdc
 LIB_TYPICAL     = $(call corner_libs,TT)
 PIN_ORDER       = $(BUILD_DIR)/$(DESIGN)_pin_order.csv
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef .sdc .lef _pin_order.csv \
+
+# Chain and BIST description for the test controller, written from the
+# final layout by its own generator. The hand-off copies this file, and
+# check-handoff fails while it is missing.
+CHAIN_BIST_DESCRIPTION ?= $(BUILD_DIR)/$(DESIGN)_chains_bist.json
+
+HANDOFF_CHAINS  = $(HANDOFF_DIR)/$(DESIGN)_chains_bist.json
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef .lef _pin_order.csv \
                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-                  $(HANDOFF_DIR)/scan_chains.json
+                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(DESIGN).$(mode).sdc) \
+                  $(HANDOFF_CHAINS)
 export HANDOFF_DIR HANDOFF_SDC LIB_TYPICAL
 
 # The functional constraints without the input drivers, which the timing
@@ -197,6 +206,11 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.def $(HANDOFF_SDC) $(FLOW_S
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.def $(FLOW_SETUP) flow/handoff.tcl
 	$(call run_step,env HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl,7_handoff_abstract)
+
+# Each mode's constraints written flat on the final database
+$(HANDOFF_DIR)/constraints/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(BUILD_DIR)/6_final.def \
+                                            $(wildcard constraints/*.tcl) $(FLOW_SETUP) flow/handoff.tcl
+	$(call run_step,env HANDOFF_VIEW=constraints HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl,7_handoff_$*)
 
 # Written by the final step with the DEF
 $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.def ;
@@ -216,22 +230,15 @@ $(HANDOFF_DIR)/$(DESIGN)_pin_order.csv: $(PIN_ORDER)
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(filter-out %/scan_chains.json,$(HANDOFF_VIEWS))
-	$(MAKE) --no-print-directory scan-chains SCAN_STAGE=6_final CHAIN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.json
+handoff: $(filter-out $(HANDOFF_CHAINS),$(HANDOFF_VIEWS))
+	rm -f $(HANDOFF_CHAINS)
+	[ ! -f $(CHAIN_BIST_DESCRIPTION) ] || cp $(CHAIN_BIST_DESCRIPTION) $(HANDOFF_CHAINS)
 	@$(MAKE) --no-print-directory check-handoff
 
-# Every view present and not empty, and the abstract with the layout's pins
+# Every view present, and each one's pins, ports and names those of the DEF
 check-handoff:
-	@missing=0; \
-	for view in $(HANDOFF_VIEWS); do \
-	  if [ -s $$view ]; then printf '%12d  %s\n' $$(stat -c %s $$view) $$view; \
-	  else echo "missing or empty: $$view"; missing=1; fi; \
-	done; \
-	[ $$missing -eq 0 ]
-	@def_pins=$$(awk '$$1 == "PINS" { print $$2; exit }' $(BUILD_DIR)/6_final.def); \
-	lef_pins=$$(grep -c '^ *PIN ' $(HANDOFF_DIR)/$(DESIGN).lef); \
-	echo "pins: $$lef_pins in the LEF, $$def_pins in the DEF"; \
-	[ -n "$$def_pins" ] && [ "$$lef_pins" -eq "$$def_pins" ]
+	timeout 900 env CHECK_DEF=$(BUILD_DIR)/6_final.def HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
+	  $(OPENROAD) scripts/check_handoff.tcl
 
 # Picture of the placed block, drawn from the DEF
 runs/$(DESIGN)_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
