@@ -292,6 +292,11 @@ check-clock: $(BUILD_DIR)/6_final.def
 check-targets: $(BUILD_DIR)/6_final.def
 	timeout 600 env $(OPENROAD) scripts/check_targets.tcl
 
+# Clock arrival at the stream ports' registers against the mean of all clk registers, at SS
+.PHONY: port-clocks
+port-clocks: $(BUILD_DIR)/6_final.def
+	timeout 900 env $(OPENROAD) scripts/port_clocks.tcl
+
 # Feed points of the drop analysis, from the bumps over the routed grid
 signoff/power_sources.toml: scripts/power_sources.tcl flow/config.tcl | $(BUILD_DIR)/6_final.def
 	timeout 600 env $(OPENROAD) scripts/power_sources.tcl

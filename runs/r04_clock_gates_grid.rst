@@ -92,9 +92,11 @@ registers outside the bound and the farthest 93.5 ps from the mean at SS and
 88 output and tag registers in the merger) sit behind no clock gate, while
 most registers sit behind one or two, so the port registers arrive early.
 
-A small script of our own (not committed) traced the registers from the
-stream ports through the logic on the layout of commit 2eced02 and read
-their clock arrival at SS with the extraction:
+``make port-clocks`` (``scripts/port_clocks.tcl``) traces the registers
+that the stream ports reach through logic alone and reads the latest clk
+arrival at their clock pins at SS, with the extraction and the 5% late
+derate, against the mean over all 22,024 clk registers. It finds the 361
+port registers:
 
 ==========================  ===========  ===========  ===========
                             2eced02      876f233      ac722f5
@@ -104,6 +106,19 @@ port registers (ps)         264.7–285.1  297.9–320.1  280.5–306.1
 mean of all registers (ps)  301.6        302.9        303.2
 largest distance (ps)       36.9         17.2         22.8
 ==========================  ===========  ===========  ===========
+
+On the layout of commit ac722f5 the target prints::
+
+  port registers           361 (281 after the inputs, 1 before the outputs, 79 both)
+  port register arrival    280.5 to 306.1 ps
+  mean of all registers    303.2 ps
+  largest distance         22.8 ps, u_distributor.port_beat[129]$_DFF_P_
+
+The first two columns come from the uncommitted script that this target
+replaces, which gave the same figures for ac722f5. Their layouts were not
+rebuilt, so the target has not been run on them. Sign-off's own port skew
+item, over its 425 port registers, read 21.4 ps on 876f233 and 20.2 ps on
+ac722f5 (below).
 
 36.9 ps passes 41.7 ps only narrowly, so each leaf net that clocks port
 registers now gets one buffer in front of them (17 buffers, commit 876f233,
