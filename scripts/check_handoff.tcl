@@ -1,6 +1,4 @@
-# Hand-off views against the final DEF: each view present and not empty,
-# and its pins, ports and names those of the DEF. Exits with 1 on any broken
-# rule.
+# Hand-off views against the final DEF. Exits with 1 on any broken rule.
 
 set design $::env(DESIGN)
 set def    [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(BUILD_DIR)/6_final.def"}]

@@ -1,5 +1,4 @@
-# Clock arrival at the stream ports' registers against the mean of all clk
-# registers, at SS on the routed DEF with its extracted parasitics
+# Clock arrival at the stream ports' registers against the mean of all clk registers
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
