@@ -7,45 +7,22 @@ file mkdir $handoff_dir
 if {$view eq "abstract"} {
   read_db $build_dir/6_final.odb
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+} elseif {$view eq "constraints"} {
+  # Each mode in a session of its own, since constraints read later would
+  # add to those of the first. The port budgets count from the mean clock
+  # arrival, which the SDC reads from the built tree at SS, so the written
+  # file names the reference register that the layout gives.
+  foreach lib [concat $::env(LIB_SLOW) $::env(LIB_MACRO)] {
+    read_liberty $lib
+  }
+  read_db $build_dir/6_final.odb
+  read_spef $build_dir/6_final.spef
+  set ::clock_tree_built 1
+  set mode $::env(HANDOFF_MODE)
+  read_sdc constraints/$design.$mode.sdc
 
-  # Pin order: signal pins by edge, each edge from its low end
-  set block [ord::get_db_block]
-  set die   [$block getDieArea]
-  set rows {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {[$box xMin] <= [$die xMin]} {
-          set side left
-          set position $y
-        } elseif {[$box xMax] >= [$die xMax]} {
-          set side right
-          set position $y
-        } elseif {[$box yMin] <= [$die yMin]} {
-          set side bottom
-          set position $x
-        } elseif {[$box yMax] >= [$die yMax]} {
-          set side top
-          set position $x
-        } else {
-          error "pin [$bterm getName] lies off the die's edges"
-        }
-        lappend rows [list $side $position [$bterm getName] [string tolower [$bterm getIoType]] \
-                        [[$box getTechLayer] getName] [format %.3f $x] [format %.3f $y]]
-      }
-    }
-  }
-  set pins [open $handoff_dir/${design}_pins.csv w]
-  puts $pins "pin,direction,side,layer,x_um,y_um"
-  foreach row [lsort -index 0 [lsort -real -index 1 $rows]] {
-    lassign $row side position name direction layer x y
-    puts $pins [join [list $name $direction $side $layer $x $y] ,]
-  }
-  close $pins
-  puts "pins written: [llength $rows]"
+  file mkdir $handoff_dir/constraints
+  write_sdc -no_timestamp $handoff_dir/constraints/$design.$mode.sdc
 } else {
   # One corner a session. With several loaded, the fast model took the slow
   # corner's clock-to-output, which hides hold misses at the top.
