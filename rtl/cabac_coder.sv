@@ -1,11 +1,11 @@
 // Context banks, probability states, range and low register of one engine.
-// An op is read from both banks in cycle 8. The state stage (cycle 9) picks
+// An op is read from both banks in cycle 7. The state stage (cycle 8) picks
 // each bin's context, with forwarding from the two ops ahead, updates both
 // bins' states and registers the first bin's LPS ranges for all eight
-// intervals, so the range stage (cycle 10) is only two select, subtract and
+// intervals, so the range stage (cycle 9) is only two select, subtract and
 // renormalize steps.
-// The low stage (cycle 11) emits bits to the packer, and the updated words are
-// written back in cycle 10 from the state stage's register.
+// The low stage (cycle 10) emits bits to the packer, and the updated words are
+// written back in cycle 9 from the state stage's register.
 module cabac_coder (
   input  logic        clk,
   input  logic        rst,
@@ -66,7 +66,7 @@ module cabac_coder (
   localparam logic [1:0] KIND_BYPASS = 2'd1;
   localparam logic [1:0] KIND_TERMINATE = 2'd2;
 
-  // Registers of the state stage, loaded in cycle 8
+  // Registers of the state stage, loaded in cycle 7
   logic        state_valid;
   logic [1:0]  state_kind;
   logic        state_bank0;
@@ -88,7 +88,7 @@ module cabac_coder (
   logic [7:0]  state_bits;
   logic [3:0]  state_count;
 
-  // Write-back register, loaded in cycle 9, and its copy a cycle later
+  // Write-back register, loaded in cycle 8, and its copy a cycle later
   logic        update_write0;
   logic        update_write1;
   logic [5:0]  update_addr0;
@@ -98,7 +98,7 @@ module cabac_coder (
   logic [55:0] written_word0;
   logic [55:0] written_word1;
 
-  // Cycle 8: read addresses, one word of each bank
+  // Cycle 7: read addresses, one word of each bank
   logic        op_context;
   logic        read0;
   logic        read1;
@@ -197,7 +197,7 @@ module cabac_coder (
   assign save_data0 = {8'd0, bank_data0[55:0]};
   assign save_data1 = {8'd0, bank_data1[55:0]};
 
-  // Cycle 9: words after forwarding, then each bin's context
+  // Cycle 8: words after forwarding, then each bin's context
   logic [55:0] word0;
   logic [55:0] word1;
   logic [55:0] word_bin0;
@@ -288,7 +288,7 @@ module cabac_coder (
       merged1[55:28] = next1;
   end
 
-  // Registers of the range stage, loaded in cycle 9
+  // Registers of the range stage, loaded in cycle 8
   logic        range_valid;
   logic [1:0]  range_kind;
   logic        range_pair;
@@ -332,7 +332,7 @@ module cabac_coder (
     written_word1 <= update_word1;
   end
 
-  // Cycle 10: the second bin's table is ready before the first bin's step ends
+  // Cycle 9: the second bin's table is ready before the first bin's step ends
   logic        mps1;
   logic [63:0] lps1;
   logic [63:0] norm1;
@@ -388,7 +388,7 @@ module cabac_coder (
       range <= range_pair ? range1 : range0;
   end
 
-  // Registers of the low stage, loaded in cycle 10
+  // Registers of the low stage, loaded in cycle 9
   logic        low_valid;
   logic        low_bypass;
   logic        low_final;
@@ -438,7 +438,7 @@ module cabac_coder (
     end
   end
 
-  // Cycle 11: low register and bit emission
+  // Cycle 10: low register and bit emission
   logic        token_valid;
   logic        token_final;
   logic        group_valid;
