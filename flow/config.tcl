@@ -95,9 +95,11 @@ set clock_max_slew    55
 set hold_margin       10
 
 # Setup margin of the repairs before routing: extracted wires came out
-# about 40 ps slower than the estimates at the clock tree step
+# about 40 ps slower than the estimates at the clock tree step. The final
+# extraction after fill read 4.2 ps below the routed ECO's own on the
+# six-engine layout, so the ECO keeps 10 ps.
 set setup_margin      20
-set eco_setup_margin  5
+set eco_setup_margin  10
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 
 # Fill after routing, in the threshold of each gap's neighbours. Only filler cells, which carry the rails alone:
