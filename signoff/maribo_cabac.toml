@@ -7,6 +7,12 @@ synth = "build/maribo_cabac/1_synth.v"
 def = "build/maribo_cabac/6_final.def"
 gds = "build/maribo_cabac/6_final.gds"
 
+# Die area derived at the RTL freeze of commit 5cb62f4, six engines
+# (plan, Die area at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 37576.0
+
 # Modes
 [[mode]]
 name = "func"
