@@ -21,10 +21,12 @@ set core_margin        1.08
 # the least room between the west and east engines of a row. Rows under
 # 14 um beside a macro can be left without taps, so a channel leaves rows
 # of at least that width between the halos, with two sites to spare for
-# the macros' snapping to the site grid.
+# the macros' snapping to the site grid. A core too narrow for its longer
+# row of engines narrows the channels, down to the minimum.
 set macro_halo         1.08
 set min_row_width      14.0
 set pin_channel        [expr {$min_row_width + 2 * $macro_halo + 0.108}]
+set min_pin_channel    6.0
 set middle_gap         20.0
 set tap_distance       25.0
 

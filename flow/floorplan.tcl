@@ -140,8 +140,20 @@ set core_top    [microns [$core yMax]]
 set regfile     [$db findMaster fakeregfile_64x64]
 set macro_width  [microns [$regfile getWidth]]
 set macro_height [microns [$regfile getHeight]]
-set engine_width [expr {3 * $macro_width + 2 * $pin_channel}]
+
+# Pin channels. The longer row of engines must leave the middle gap free.
+# Where the core is too narrow for that at the configured channel, the
+# channels narrow to fit, to the site grid, but never below the minimum.
+# Rows in a channel then come out shorter than min_row_width.
+set row_engines [expr {([llength $engines] + 1) / 2}]
+set fitting_channel [expr {(($core_right - $core_left - $middle_gap) / $row_engines - 3 * $macro_width - 2 * $macro_halo) / 2}]
+set channel [expr {min($pin_channel, floor($fitting_channel / $site_width + 1e-6) * $site_width)}]
+if {$channel < $min_pin_channel} {
+  error "a row of $row_engines engines leaves [format %.2f $fitting_channel] um pin channels in a core [format %.1f [expr {$core_right - $core_left}]] um wide, under the $min_pin_channel um minimum"
+}
+set engine_width [expr {3 * $macro_width + 2 * $channel}]
 set engine_pitch [expr {$engine_width + 2 * $macro_halo}]
+note "pin channels [format %.3f $channel] um, rows of [format %.3f [expr {$channel - 2 * $macro_halo}]] um between the halos"
 
 # Macros stand on the site grid, rounded toward the west so that an
 # engine against the east edge stays inside the core
@@ -178,8 +190,8 @@ proc place_engine {engine x edge} {
   set context0  [dict get $::engine_macros $engine context0]
   set context1  [dict get $::engine_macros $engine context1]
   set magnitude [dict get $::engine_macros $engine magnitude]
-  set x1 [expr {$x + $::macro_width + $::pin_channel}]
-  set x2 [expr {$x1 + $::macro_width + $::pin_channel}]
+  set x1 [expr {$x + $::macro_width + $::channel}]
+  set x2 [expr {$x1 + $::macro_width + $::channel}]
   place_macro -macro_name [$context0 getName]  -location [list [site_x $x] $y]  -orientation MY -exact
   place_macro -macro_name [$context1 getName]  -location [list [site_x $x1] $y] -orientation R0 -exact
   place_macro -macro_name [$magnitude getName] -location [list [site_x $x2] $y] -orientation R0 -exact
