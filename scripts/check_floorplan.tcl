@@ -34,7 +34,7 @@ proc level {layer} {
 # Settings
 rule [expr {$target_utilization == 0.63}] "target utilization is 63% ($target_utilization)"
 rule [expr {$aspect_ratio == 1.5}] "outline is 1.5:1 ($aspect_ratio)"
-rule [expr {$pin_channel >= 6.0}] "pin channels are at least 6 um ($pin_channel)"
+rule [expr {min($pin_channel, $min_pin_channel) >= 6.0}] "pin channels are at least 6 um ($pin_channel, narrowed to no less than $min_pin_channel)"
 foreach {name range} [list signal $signal_layers clock $clock_layers] {
   rule [expr {[level [lindex $range 0]] >= 1 && [level [lindex $range 1]] <= [level M7]}] \
     "$name routing stays on M1 to M7 ([join $range -])"
