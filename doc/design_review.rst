@@ -210,18 +210,21 @@ block already had and the plan did not state, so their fix is in the text.
      - The estimate of about 17,000 cells an engine gives 143,900 cells for
        eight engines, against the budget of 13,500 cells an engine.
      - high
-     - Not fixed. Measured at 19,701 cells an engine; five engines remain
-       the largest count that fits. Further attempts are open.
-     - synthesis at eight and five engines, run record r05
+     - Not met. Measured at 19,701 cells an engine; with a one-entry queue
+       about 17,800. Eight engines are 156,184 cells and seven 137,445, so
+       the block is built with six (116,117 cells), the largest count that
+       fits.
+     - synthesis at six, seven and eight engines, run record r06
    * - F4
      - With two queue entries and the group register, one long group of an
        engine fills its queue and stalls the stream for the other engines.
      - medium
      - Measured: the workload gives 11.43 bins a cycle on five engines
-       (11.57 before) and 17.22 on eight (17.47 before). Queue depth stays
-       two.
-     - bench run ``test=workload`` at five and at eight engines, run record
-       r05
+       (11.57 before) and 17.22 on eight (17.47 before). The queue then went
+       to one entry for its size, which costs 1.4% on six engines (13.24
+       against 13.43).
+     - bench run ``test=workload`` at five, six and eight engines, run
+       record r06
    * - F5
      - A group behind a ``START`` could be walked while the table is still
        being written into the banks.

@@ -2,17 +2,19 @@ Maribo-CABAC design plan
 ========================
 
 Maribo-CABAC is the residual CABAC encoder of a VVC broadcast encoder chip.
-The chip carries two copies, one for each encoding pipeline. One copy codes
-eight wavefront substreams at once, each in its own engine, and sustains 16
-bins per core clock cycle at 1.2 GHz. It is a flat ASAP7 block of about
-82,000 cells and 25 SRAM macros. What the block does at its ports is
+The chip carries two copies, one for each encoding pipeline. The
+specification asks for eight wavefront substreams at once, each in its own
+engine, 16 bins per core clock cycle at 1.2 GHz, about 82,000 cells and 25
+SRAM macros. The block is built with six engines and 19 macros, the most
+that fit one sign-off level (see Sizes), and codes 13.24 bins a cycle on the
+workload. What the block does at its ports is
 specified in the interface document. This plan covers how it is built.
 
 Data flow
 ---------
 
 A beat from the quantizer is registered by the distributor and sent to the
-engine that ``s_axis_tdest`` names. Each engine has a two-entry queue. The
+engine that ``s_axis_tdest`` names. Each engine has a one-entry queue. The
 stream stalls only while the named engine's queue is full, so the quantizer
 keeps the stream moving by interleaving substreams group by group.
 
@@ -31,7 +33,7 @@ Cycles count from the acceptance of a beat on an idle engine.
 cycle  stage               work
 =====  ==================  ==================================================
 1      distributor         input register slice, engine select
-2      queue, read         two-entry beat queue; right group's column word read
+2      queue, read         one-entry beat queue; right group's column word read
 3      read                below group's row word read, own column word written
 4      move                own row word written; the group, its neighbour
                            words, quantization states, pass-1 flags and signs
@@ -98,16 +100,18 @@ moves in, and its fill and its generator start, while the walker still takes
 the last bypass bins of the group before. Bits are therefore counted for two
 groups, by a tag that alternates.
 
-The beat queue, the group register
-and the walker hold three groups of an engine, against five or more before,
-which is one reason the workload rate fell from 11.57 to 11.43 bins a cycle
-on five engines.
+The beat queue keeps one entry, since the group register behind it already
+holds the next group. An engine therefore holds two groups besides the one
+being walked out, against five or more before. On six engines the workload
+rate is 13.24 bins a cycle with one entry and 13.43 with two, and the second
+entry with its read select costs about 1,600 cells an engine.
 
 Size after the change
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sizes of one engine at SS, per module as one instance, before the change
-(synthesis of commit 920b5b6, five engines) and after it (eight engines) are:
+(synthesis of commit 920b5b6, five engines) and after the front end alone
+(eight engines) are:
 
 ==========================  ============  =========  ============  =========
 part                        before cells  registers  after cells   registers
@@ -131,11 +135,12 @@ selects and the fill cost nearly as much logic as the 16 parallel template
 sums that they replace, because a 16-way select of five neighbours is no
 smaller than the adders of every position. Synthesis also moves part of the
 units' logic up into the engine's own cells. Eight engines synthesize to
-167,359 cells, far beyond the 110,000 that one sign-off level fits. The
-coder, packer, SRAM wrappers and control are about 11,000 cells of the
-engine on their own, so the budget of 13,500 cells is out of reach by the
-front end alone, and five engines remain the largest count that fits: they
-synthesize to 106,342 cells.
+167,359 cells, far beyond the 110,000 that one sign-off level fits. With the
+one-entry queue eight engines are 156,184 cells, seven 137,445 and six
+116,117. The coder, packer, SRAM wrappers and control are about 10,900
+cells of an engine on their own, so the budget of 13,500 cells is out of
+reach without changing the coder and the packer. Six engines are the largest
+count that fits (runs table, r06).
 
 Two reads per group are enough. Position (3, 3) of a group needs (0, 0) of
 the group below and to the right. That group was coded before the group
@@ -187,7 +192,7 @@ Every unit is one SystemVerilog module in ``rtl/``, in a file of its name.
      - queue, control, binarizer, coder and packer of one substream
    * - ``cabac_beat_queue``
      - ENGINES
-     - two-entry beat queue
+     - one-entry beat queue
    * - ``cabac_binarizer``
      - ENGINES
      - neighbour words, group register, walker and bypass generator (cycles 2 to 6)
@@ -338,10 +343,10 @@ Memories
 --------
 
 ========================  =====================  ==========  =========================
-memory                    macro                  count at 8  contents
+memory                    macro                  count at 6  contents
 ========================  =====================  ==========  =========================
-context bank 0 and 1      ``fakeregfile_64x64``  16          128 contexts each, two a word
-magnitudes                ``fakeregfile_64x64``  8           32 slots of two border words
+context bank 0 and 1      ``fakeregfile_64x64``  12          128 contexts each, two a word
+magnitudes                ``fakeregfile_64x64``  6           32 slots of two border words
 substream buffer          ``fakeram_256x64``     1           32 words for each substream
 ========================  =====================  ==========  =========================
 
@@ -423,8 +428,8 @@ into 64 columns, and the order runs down one column and up the next from
 the west edge, so each chain covers about two columns. The 153 APB flops go
 in as one group after the core flop nearest their centre, and a DLLx1 lockup
 latch on the launching flop's clock stands at each change between ``clk``
-and ``pclk`` flops (two in chain 16 on the five-engine layout). The order
-is cut into 32 chains of 692 and 693 flops, chain N from ``scan_in[N]`` to
+and ``pclk`` flops (two in chain 22 on the six-engine layout). The order
+is cut into 32 chains of 572 and 573 flops, chain N from ``scan_in[N]`` to
 ``scan_out[N]``, and a chain that would end on a synchronizer's first stage
 swaps its last two flops.
 Each SDFHx flop has only QN, so the bit inverts at every flop.
@@ -501,17 +506,19 @@ them are in the runs table.
 Die area at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL of the five-engine block was frozen at commit 9fcfb36. Its synthesis
-gives 116,118 cells. With every flop counted at the size of its scan twin the
-cells take 17,514 um2, the taps 191 um2, the 16 macros 4,213 um2 and their
-halos 1,189 um2, so
+The RTL of the five-engine block was first frozen at commit 9fcfb36 (die
+37,584 um2). The freeze was lifted for the engine's size and is declared
+again at commit 5cb62f4, with six engines. Its synthesis gives 116,117
+cells. With every flop counted at the size of its scan twin the cells take
+16,581 um2, the taps 191 um2, the 19 macros 4,916 um2 and their halos
+1,404 um2, so
 
-``core area = 23,107 um2 / 0.63 = 36,678 um2``, ``width = sqrt(1.5 x 36,678) = 234.6 um``,
-``height = 156.6 um``.
+``core area = 23,092 um2 / 0.63 = 36,654 um2``, ``width = sqrt(1.5 x 36,654) = 234.5 um``,
+``height = 156.3 um``.
 
-The core is snapped to 580 rows of 4,344 sites (234.576 um by 156.600 um),
-and a margin of 1.08 um on each side gives a die of 236.736 um by 158.760 um,
-or 37,584 um2.
+The core is snapped to 580 rows of 4,343 sites (234.522 um by 156.600 um),
+and a margin of 1.08 um on each side gives a die of 236.682 um by 158.760 um,
+or 37,576 um2. Sign-off holds the die to that figure as a goal.
 
 Floorplan
 ---------
@@ -534,9 +541,9 @@ M7, and M8 and M9 carry power alone.
           south: apb_*, tap_*, clk, pclk, tck, resets
 
 With eight engines they sit in two rows of four. The block is built with
-five (see the runs table), three along the north edge and two along the
-south edge, with the registers, TAP and BIST controller between the two
-south engines. Each engine's three macros stand against
+six (see Sizes), three along the north edge and three along the south edge,
+with the registers, TAP and BIST controller near the middle of the south
+edge. Each engine's three macros stand against
 the north or south core edge, above or below the engine's logic. The macro
 pins all lie on one long side, so the two context banks stand mirrored (MY
 and R0) with their pins facing each other across a channel of at least 6 um,
