@@ -108,15 +108,66 @@ One row for each run that decided something. Times are at the SS corner
      -
      -
      - 22,158 chain flops, signature 0x2727C746
+   * - r06 synthesis, new front end, 8 engines
+     - 9c9b7e3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 167,359 cells, 28,051 um2
+   * - r06 placement, new front end, 5 engines
+     - 9c9b7e3
+     - placement
+     - +1.8
+     - 0
+     - +5.0 (FF, before the tree)
+     - 99 tracks short (estimate)
+     - not routed
+     - 106,342 cells synthesized, 116,590 placed, core 33,207 um2, 61.7%
+   * - r06 routed layout, new front end, 5 engines
+     - 47950c4
+     - GDS
+     - +4.7
+     - 0
+     - +12.4 (FF)
+     - 121 edges over adjusted capacity, all with free tracks
+     - 0
+     - 123,598 cells, core 33,207 um2, 62.9%
+   * - r06 routed layout, six engines
+     - db5041b
+     - GDS, sign-off power and drop
+     - +9.5
+     - 0
+     - +9.3 (FF)
+     - 86 edges over adjusted capacity, all with free tracks
+     - 0
+     - 133,831 cells, core 36,726 um2, 63.1%, 136.3 mW, drop 2.30% (VSS)
+   * - r07 eight engines, floorplan trial
+     - db5041b
+     - detailed route
+     - -13.4 (global route)
+     - -1,521.7 (global route)
+     - +11.2 (FF, global route)
+     - 151 edges over adjusted capacity, all with free tracks
+     - 0
+     - 156,184 cells synthesized, core 48,483 um2, 61.6% at placement
 
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
 decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
 (scan, clock tree, routing, ECO, GDS and the first whole sign-off run),
 ``r04_clock_gates_grid.rst`` (clock gates, top straps, port registers and
 the second whole sign-off run), ``r05_scan_capture.rst`` (scan capture
-simulation, the generated BIST facts and their failing inputs). The
-picture ``maribo_cabac_place.png`` shows the placement density, and
-``maribo_cabac_route.png`` the routed layout of r04.
+simulation, the generated BIST facts and their failing inputs),
+``r06_engine_front_end.rst`` (the engine's cells by part, three attempts
+at its size, and the layout of the six-engine block),
+``r07_eight_engine_floorplan.rst`` (the floorplan at every engine count and
+a layout trial at eight and nine engines). The picture
+``maribo_cabac_place.png`` shows the placement density, and
+``maribo_cabac_route.png`` the routed layout of r06.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
-158.760 um (37,584 um2).
+158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
+declared again at commit 5cb62f4 with six engines: 116,117 cells
+synthesized, die 236.682 um by 158.760 um (37,576 um2).
