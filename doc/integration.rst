@@ -12,8 +12,8 @@ Connecting the streams
 The quantizer sends each substream's beats in the order that the interface
 document gives under "Arrival order", and interleaves the substreams beat by
 beat. Throughput depends on that interleave, because one engine codes about
-two context-coded bins a cycle and the block reaches 16 only when all eight
-engines have work. A quantizer that sends one whole transform block to one
+two context-coded bins a cycle and the block's rate (13.24 bins a cycle on
+the workload, with six engines) holds only while all six engines have work. A quantizer that sends one whole transform block to one
 engine before moving on stalls the stream behind that engine's queue.
 
 The slice packer receives the substreams as separate sequences tagged by
@@ -32,15 +32,50 @@ Clocks and resets
 -----------------
 
 ``clk``, ``pclk`` and ``tck`` are independent. Their trees start at the south
-edge. The ``clk`` tree carries every core flop and the clock pins of all 25
+edge. The ``clk`` tree carries every core flop and the clock pins of all 19
 macros, and its insertion delay stays within 380 ps at every corner, so the
-neighbours can balance to it.
+neighbours can balance to it. On the six-engine layout, with the 5% late
+derate, the latest ``clk`` sink sees 296.3 ps at SS, 232.6 ps at TT and
+198.9 ps at FF, with a mean of 279.6 ps at SS. The ``pclk`` tree reaches its
+156 flops at 63 to 69 ps at SS, and the ``tck`` tree its 73 flops at 88 to
+93 ps (``make check-clock``).
 
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
 for a ``START``, and the open substreams are lost, so the slice packer must be
 reset or told to drop them. APB keeps its values across a core reset and
 sends them to the core again.
+
+Ports
+-----
+
+The stream ports are registered at the boundary with no logic in between.
+Each interface's budget holds in both directions and counts from the mean
+clock arrival at its port registers, which the neighbours balance to: 330 ps
+on the input stream (west edge), 420 ps on the output stream (east edge),
+4.5 ns on APB and 10 ns on the TAP (south edge), where ``tap_tdo`` is
+budgeted against the falling edge of ``tck`` as IEEE 1149.1 requires. The
+stream ports' registers sit behind one clock buffer of their own, so their
+arrival stays near the mean of the core's registers.
+
+Power and supply
+----------------
+
+The block has one supply, on the M9 straps, fed from the chip's bumps at a
+50 um pitch over it: VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 25 + 50j) um from the die's lower left corner, those inside the
+die. Each bump feeds the straps under a 16 um pad, 45 points for VDD and 36
+for VSS on the six-engine layout (``signoff/power_sources.toml``, written from
+the final DEF).
+
+On the workload the block draws 136.3 mW at TT with the activity of the
+bench's workload run, each 64x64 macro counted at 1.2 mW and the substream
+buffer at 3.5 mW as the specification states. With ideal bumps the static
+drop is 2.06% on VDD and 2.30% on VSS, both at engine 0's context bank in
+the north-west corner, against 2.4% at that power (3% at 1.25 times). These
+figures are estimates, because the SRAM views have no power of their own.
+The drop of the chip's grid and bumps comes on top, so the chip must keep
+its own share within what the 3% per rail leaves after the block's.
 
 Test controller
 ---------------
@@ -57,7 +92,7 @@ Scan test
 ~~~~~~~~~
 
 The block has 32 scan chains from ``scan_in[N]`` to ``scan_out[N]``,
-stitched by placement, of 692 and 693 flops on the current layout. ASAP7's
+stitched by placement, of 572 and 573 flops on the six-engine layout. ASAP7's
 scan flop has only an inverting output, so every flop inverts the bit, and
 each chain has a recorded parity from its input to its output. Where a chain
 passes between ``clk`` and ``pclk`` flops, a lockup latch on the launching
@@ -126,14 +161,14 @@ generator              32-bit Galois LFSR, x^32 + x^22 + x^2 + x + 1, shifting
                        toward bit 0, seed ``0x9E3779B9``
 chain inputs           ``scan_in[N]`` takes bit N of the state in each shift
                        cycle, then the state steps once
-load                   twice the longest chain (1,386 shift cycles)
+load                   twice the longest chain (1,146 shift cycles)
 capture                one ``clk`` pulse, then one ``pclk`` pulse
-unload                 the longest chain (693 shift cycles), with the generator
+unload                 the longest chain (573 shift cycles), with the generator
                        running on
 signature register     32-bit, same polynomial, starting at 0; before each
                        unload shift edge it steps once and bit N takes the XOR
                        with ``scan_out[N]``
-signature              ``0x2727C746`` on the five-engine layout
+signature              ``0x4D6D1A99`` on the six-engine layout
 =====================  =========================================================
 
 The signature belongs to one netlist. The description written with each
@@ -142,7 +177,7 @@ layout carries that layout's own value.
 Memory BIST
 ~~~~~~~~~~~
 
-The BIST runs March C- over all 25 macros at the core clock. It is started
+The BIST runs March C- over all 19 macros at the core clock. It is started
 and read through the TAP, whose 4-bit instruction register resets to
 ``IDCODE``. The codes, data register lengths, the RESULT layout and the
 register addresses below are read from the RTL by the generator and stand in
@@ -175,9 +210,9 @@ The controller runs it as follows:
 
 RESULT holds done in bit 0, pass in bit 1 and granted in bit 2, and the fail
 flags from bit 4 up, one for each macro in the order of the description's
-``macros`` list. On the five-engine layout bit ``4 + 3e`` is engine ``e``'s
+``macros`` list. On the six-engine layout bit ``4 + 3e`` is engine ``e``'s
 context bank 0, ``5 + 3e`` its context bank 1, ``6 + 3e`` its magnitude
-memory, and bit 19 the substream buffer. The generator finds this order by
+memory, and bit 22 the substream buffer. The generator finds this order by
 tracing each wrapper's fail flop to the TAP's result register in the
 netlist.
 
