@@ -300,8 +300,11 @@ signoff/power_sources.toml: scripts/power_sources.tcl flow/config.tcl | $(BUILD_
 
 # The whole sign-off on four cores, since every mode at three corners of
 # the routed block takes most of the machine's memory
+# A release run adds --record here, and its runs/signoff.csv is committed
+SIGNOFF_ARGS ?=
+
 signoff-run: $(BUILD_DIR)/6_final.gds signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)
 
 # Every check runs, even after one fails, and the last line counts them
 define run_steps

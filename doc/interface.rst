@@ -186,7 +186,7 @@ asynchronous.
      - static
      - scan test mode, 0 in function
 
-The block has one parameter, ``ENGINES`` (5 to 9, built with 8). It sets the
+The block has one parameter, ``ENGINES`` (5 to 9, built with 6). It sets the
 number of substreams and the reset value of the ``ENGINES`` register. The port
 widths do not depend on it.
 
