@@ -154,6 +154,16 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 156,184 cells synthesized, core 48,483 um2, 61.6% at placement
 
+   * - r08 release run from a clean checkout
+     - 55e74cf
+     - GDS, whole sign-off, hand-off
+     - +15.0 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 86 edges over adjusted capacity, all with free tracks
+     - 0
+     - 116,098 cells synthesized, 133,831 placed, die 37,576 um2, 63.1%
+
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
 decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
 (scan, clock tree, routing, ECO, GDS and the first whole sign-off run),
@@ -163,7 +173,8 @@ simulation, the generated BIST facts and their failing inputs),
 ``r06_engine_front_end.rst`` (the engine's cells by part, three attempts
 at its size, and the layout of the six-engine block),
 ``r07_eight_engine_floorplan.rst`` (the floorplan at every engine count and
-a layout trial at eight and nine engines). The picture
+a layout trial at eight and nine engines), ``r08_release.rst`` (the release
+run, its sign-off lines and open items). The picture
 ``maribo_cabac_place.png`` shows the placement density, and
 ``maribo_cabac_route.png`` the routed layout of r06.
 
