@@ -2,7 +2,7 @@ Release run
 ===========
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
-55e74cf with an empty build folder (05:44 to 08:40 on the machine's clock).
+55e74cf with an empty build folder (05:44 to 08:25 on the machine's clock).
 It rebuilt the six-engine block to GDS, ran the whole sign-off on four
 cores, wrote and checked the hand-off views and ran the project's own
 scripts. The sign-off's figures were recorded into ``runs/signoff.csv``,
@@ -70,7 +70,8 @@ They stay listed here as open weaknesses of the bench.
 Project scripts
 ---------------
 
-The hand-off views and their check, the floorplan, routing and target rules,
-the scan shift and capture simulations (signature ``0x4D6D1A99``) and the
-four-state check passed; ``make check-clock`` gave the insertion delays of
-the targets table.
+``make signoff`` ended with ``signoff: 10 passed, 1 failed`` (the failed step
+is the sign-off run above). The hand-off views and their check (53 rules),
+the floorplan, routing and target rules, the scan shift and capture
+simulations (signature ``0x4D6D1A99``) and the four-state check passed, and
+``make check-clock`` gave 296.3 ps at SS, 232.6 ps at TT and 198.9 ps at FF.
