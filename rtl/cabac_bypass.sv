@@ -77,17 +77,6 @@ module cabac_bypass (
     return a[5:0];
   endfunction
 
-  // clipped magnitude at (x, y) of the neighbourhood, x and y from 0 to 5
-  function automatic logic [5:0] magnitude_at(input int x, input int y, input logic [95:0] own,
-                                              input logic [47:0] right, input logic [53:0] below);
-    if (x < 4 && y < 4)
-      return own[6*raster_scan(4*y + x) +: 6];
-    if (y < 4)
-      return right[6*(2*y + x - 4) +: 6];
-    if (x < 4)
-      return below[6*(4*(y - 4) + x) +: 6];
-    return below[53:48];
-  endfunction
 
   localparam int RING = 64;
   localparam int LONGEST = 35;
@@ -141,6 +130,31 @@ module cabac_bypass (
     end
   end
 
+  // neighbourhood of clipped magnitudes, x + 6 y with x and y from 0 to 5, and
+  // the five template neighbours of each position, all plain wiring
+  logic [5:0]   hood [36];
+  logic [29:0]  near [16];
+
+  always_comb begin
+    for (int y = 0; y < 6; y++) begin
+      for (int x = 0; x < 6; x++) begin
+        if (x < 4 && y < 4)
+          hood[6*y + x] = own_clipped[6*raster_scan(4*y + x) +: 6];
+        else if (y < 4)
+          hood[6*y + x] = g_right[6*(2*y + x - 4) +: 6];
+        else if (x < 4)
+          hood[6*y + x] = g_below[6*(4*(y - 4) + x) +: 6];
+        else
+          hood[6*y + x] = g_below[53:48];
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      near[n] = {hood[6*(scan_y(n) + 1) + scan_x(n) + 1], hood[6*(scan_y(n) + 2) + scan_x(n)],
+                 hood[6*(scan_y(n) + 1) + scan_x(n)], hood[6*scan_y(n) + scan_x(n) + 2],
+                 hood[6*scan_y(n) + scan_x(n) + 1]};
+    end
+  end
+
   // Template unit of the selected position: the neighbours are selected first,
   // then added once.
   logic [14:0]  select_abs;
@@ -162,11 +176,9 @@ module cabac_bypass (
         select_abs = g_abs[15*n +: 15];
         select_zhigh = g_state[2*n+1];
         select_pass2 = g_pass1[n];
-        e[0] = magnitude_at(scan_x(n) + 1, scan_y(n), own_clipped, g_right, g_below);
-        e[1] = magnitude_at(scan_x(n) + 2, scan_y(n), own_clipped, g_right, g_below);
-        e[2] = magnitude_at(scan_x(n), scan_y(n) + 1, own_clipped, g_right, g_below);
-        e[3] = magnitude_at(scan_x(n), scan_y(n) + 2, own_clipped, g_right, g_below);
-        e[4] = magnitude_at(scan_x(n) + 1, scan_y(n) + 1, own_clipped, g_right, g_below);
+        for (int i = 0; i < 5; i++) begin
+          e[i] = near[n][6*i +: 6];
+        end
       end
     end
     sum_abs = {2'b00, e[0]} + {2'b00, e[1]} + {2'b00, e[2]} + {2'b00, e[3]} + {2'b00, e[4]};

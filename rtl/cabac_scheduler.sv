@@ -147,18 +147,6 @@ module cabac_scheduler (
     return {2'b10, a[0]};
   endfunction
 
-  // pass-1 value at (x, y) of the neighbourhood, x and y from 0 to 5
-  function automatic logic [2:0] value_at(input int x, input int y, input logic [47:0] own,
-                                          input logic [23:0] right, input logic [26:0] below);
-    if (x < 4 && y < 4)
-      return own[3*raster_scan(4*y + x) +: 3];
-    if (y < 4)
-      return right[3*(2*y + x - 4) +: 3];
-    if (x < 4)
-      return below[3*(4*(y - 4) + x) +: 3];
-    return below[26:24];
-  endfunction
-
   // walker state
   logic         cur_valid;
   logic [2:0]   phase;
@@ -254,17 +242,43 @@ module cabac_scheduler (
   assign group_diagonal = {1'b0, g_gx} + {1'b0, g_gy};
   assign dc_inferred = !g_dc && (g_abs[239:15] == 225'd0);
 
-  function automatic position_t unit(input logic [3:0] index, input logic exists, input logic [47:0] own,
-                                     input logic [23:0] right, input logic [26:0] below,
-                                     input logic [239:0] abs_level, input logic [31:0] states,
-                                     input logic [15:0] pass1, input logic [3:0] diagonal,
-                                     input logic chroma, input logic first, input logic [3:0] last,
-                                     input logic dc_infer);
+  // neighbourhood of pass-1 values, x + 6 y with x and y from 0 to 5, and the
+  // five template neighbours of each position, all plain wiring
+  logic [2:0]   hood [36];
+  logic [14:0]  near [16];
+  logic [2:0]   diagonal_of [16];
+  logic [14:0]  magnitude [16];
+  logic [1:0]   state_of [16];
+
+  always_comb begin
+    for (int y = 0; y < 6; y++) begin
+      for (int x = 0; x < 6; x++) begin
+        if (x < 4 && y < 4)
+          hood[6*y + x] = own_value[3*raster_scan(4*y + x) +: 3];
+        else if (y < 4)
+          hood[6*y + x] = right_value[3*(2*y + x - 4) +: 3];
+        else if (x < 4)
+          hood[6*y + x] = below_value[3*(4*(y - 4) + x) +: 3];
+        else
+          hood[6*y + x] = below_value[26:24];
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      near[n] = {hood[6*(scan_y(n) + 1) + scan_x(n) + 1], hood[6*(scan_y(n) + 2) + scan_x(n)],
+                 hood[6*(scan_y(n) + 1) + scan_x(n)], hood[6*scan_y(n) + scan_x(n) + 2],
+                 hood[6*scan_y(n) + scan_x(n) + 1]};
+      diagonal_of[n] = 3'(scan_x(n) + scan_y(n));
+      magnitude[n] = g_abs[15*n +: 15];
+      state_of[n] = g_state[2*n +: 2];
+    end
+  end
+
+  function automatic position_t unit(input logic [3:0] index, input logic exists, input logic [14:0] neighbours,
+                                     input logic [2:0] xy, input logic [14:0] a, input logic [1:0] state,
+                                     input logic pass1, input logic [3:0] diagonal, input logic chroma,
+                                     input logic first, input logic [3:0] last, input logic dc_infer);
     position_t  result;
     logic [2:0] e [5];
-    logic [2:0] xy;
-    logic [14:0] a;
-    logic [1:0] state;
     logic [4:0] sum;
     logic [2:0] nonzero;
     logic [2:0] sig_sum;
@@ -275,25 +289,10 @@ module cabac_scheduler (
     logic       d_below3;
     logic       d_below5;
     logic       d_below10;
+    result = '0;
+    result.pass1 = pass1;
     for (int i = 0; i < 5; i++) begin
-      e[i] = 3'd0;
-    end
-    xy = 3'd0;
-    a = 15'd0;
-    state = 2'd0;
-    result.pass1 = 1'b0;
-    for (int n = 0; n < 16; n++) begin
-      if (index == 4'(n)) begin
-        e[0] = value_at(scan_x(n) + 1, scan_y(n), own, right, below);
-        e[1] = value_at(scan_x(n) + 2, scan_y(n), own, right, below);
-        e[2] = value_at(scan_x(n), scan_y(n) + 1, own, right, below);
-        e[3] = value_at(scan_x(n), scan_y(n) + 2, own, right, below);
-        e[4] = value_at(scan_x(n) + 1, scan_y(n) + 1, own, right, below);
-        xy = 3'(scan_x(n) + scan_y(n));
-        a = abs_level[15*n +: 15];
-        state = states[2*n +: 2];
-        result.pass1 = pass1[n];
-      end
+      e[i] = neighbours[3*i +: 3];
     end
     sum = {2'b00, e[0]} + {2'b00, e[1]} + {2'b00, e[2]} + {2'b00, e[3]} + {2'b00, e[4]};
     nonzero = {2'b00, e[0] != 3'd0} + {2'b00, e[1] != 3'd0} + {2'b00, e[2] != 3'd0}
@@ -355,10 +354,15 @@ module cabac_scheduler (
   logic [63:0]  ctx_offset;
   logic [79:0]  ctx_gtx;
 
-  assign fill_a = unit(fill_index, 1'b1, own_value, right_value, below_value, g_abs, g_state, g_pass1,
-                       group_diagonal, g_chroma, g_first, g_last, dc_inferred);
-  assign fill_b = unit(fill_index - 4'd1, fill_index != 4'd0, own_value, right_value, below_value, g_abs,
-                       g_state, g_pass1, group_diagonal, g_chroma, g_first, g_last, dc_inferred);
+  logic [3:0]   fill_next;
+
+  assign fill_next = fill_index - 4'd1;
+  assign fill_a = unit(fill_index, 1'b1, near[fill_index], diagonal_of[fill_index], magnitude[fill_index],
+                       state_of[fill_index], g_pass1[fill_index], group_diagonal, g_chroma, g_first, g_last,
+                       dc_inferred);
+  assign fill_b = unit(fill_next, fill_index != 4'd0, near[fill_next], diagonal_of[fill_next],
+                       magnitude[fill_next], state_of[fill_next], g_pass1[fill_next], group_diagonal, g_chroma,
+                       g_first, g_last, dc_inferred);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -424,29 +428,39 @@ module cabac_scheduler (
     end
   end
 
-  function automatic position_t field_at(input logic [15:0] at, input logic [31:0] set, input logic [63:0] offset,
-                                         input logic [79:0] gtx, input logic [15:0] bin_nz, input logic [15:0] bin_gt1,
-                                         input logic [15:0] bin_par, input logic [15:0] bin_gt3,
-                                         input logic [15:0] pass1, input logic [15:0] bin_inferred);
-    position_t result;
-    result = '0;
-    result.exists = (at != 16'd0);
+  // fields of a and b by one-hot select
+  always_comb begin
+    logic [15:0] at_b;
+    at_b = position >> 1;
+    field_a = '0;
+    field_b = '0;
+    field_a.exists = (position != 16'd0);
+    field_b.exists = (at_b != 16'd0);
     for (int n = 0; n < 16; n++) begin
-      result.set = result.set | (at[n] ? set[2*n +: 2] : 2'd0);
-      result.offset = result.offset | (at[n] ? offset[4*n +: 4] : 4'd0);
-      result.gtx = result.gtx | (at[n] ? gtx[5*n +: 5] : 5'd0);
-      result.nz = result.nz | (at[n] && bin_nz[n]);
-      result.gt1 = result.gt1 | (at[n] && bin_gt1[n]);
-      result.par = result.par | (at[n] && bin_par[n]);
-      result.gt3 = result.gt3 | (at[n] && bin_gt3[n]);
-      result.pass1 = result.pass1 | (at[n] && pass1[n]);
-      result.inferred = result.inferred | (at[n] && bin_inferred[n]);
+      if (position[n]) begin
+        field_a.set = field_a.set | ctx_set[2*n +: 2];
+        field_a.offset = field_a.offset | ctx_offset[4*n +: 4];
+        field_a.gtx = field_a.gtx | ctx_gtx[5*n +: 5];
+        field_a.nz = field_a.nz | nz[n];
+        field_a.gt1 = field_a.gt1 | gt1[n];
+        field_a.par = field_a.par | par[n];
+        field_a.gt3 = field_a.gt3 | gt3[n];
+        field_a.pass1 = field_a.pass1 | g_pass1[n];
+        field_a.inferred = field_a.inferred | inferred[n];
+      end
+      if (at_b[n]) begin
+        field_b.set = field_b.set | ctx_set[2*n +: 2];
+        field_b.offset = field_b.offset | ctx_offset[4*n +: 4];
+        field_b.gtx = field_b.gtx | ctx_gtx[5*n +: 5];
+        field_b.nz = field_b.nz | nz[n];
+        field_b.gt1 = field_b.gt1 | gt1[n];
+        field_b.par = field_b.par | par[n];
+        field_b.gt3 = field_b.gt3 | gt3[n];
+        field_b.pass1 = field_b.pass1 | g_pass1[n];
+        field_b.inferred = field_b.inferred | inferred[n];
+      end
     end
-    return result;
-  endfunction
-
-  assign field_a = field_at(position, ctx_set, ctx_offset, ctx_gtx, nz, gt1, par, gt3, g_pass1, inferred);
-  assign field_b = field_at(position >> 1, ctx_set, ctx_offset, ctx_gtx, nz, gt1, par, gt3, g_pass1, inferred);
+  end
 
   always_comb begin
     pass1_c = 1'b0;
