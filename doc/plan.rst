@@ -507,18 +507,22 @@ Die area at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of the five-engine block was first frozen at commit 9fcfb36 (die
-37,584 um2). The freeze was lifted for the engine's size and is declared
-again at commit 5cb62f4, with six engines. Its synthesis gives 116,117
+37,584 um2). The freeze was lifted for the engine's size and declared again
+at commit 5cb62f4, with six engines (116,117 cells, die 236.682 um by
+158.760 um, 37,576 um2). Sign-off's rtl check could not read that RTL (its
+reader ran out of memory in the release run r08), and the walker and bypass
+generator were rewritten so that their template neighbourhoods are wired once.
+The RTL is frozen again at commit d3cd555. Its synthesis gives 118,821
 cells. With every flop counted at the size of its scan twin the cells take
-16,581 um2, the taps 191 um2, the 19 macros 4,916 um2 and their halos
+16,875 um2, the taps 193 um2, the 19 macros 4,916 um2 and their halos
 1,404 um2, so
 
-``core area = 23,092 um2 / 0.63 = 36,654 um2``, ``width = sqrt(1.5 x 36,654) = 234.5 um``,
-``height = 156.3 um``.
+``core area = 23,388 um2 / 0.63 = 37,124 um2``, ``width = sqrt(1.5 x 37,124) = 236.0 um``,
+``height = 157.3 um``.
 
-The core is snapped to 580 rows of 4,343 sites (234.522 um by 156.600 um),
-and a margin of 1.08 um on each side gives a die of 236.682 um by 158.760 um,
-or 37,576 um2. Sign-off holds the die to that figure as a goal.
+The core is snapped to 584 rows of 4,370 sites (235.980 um by 157.680 um),
+and a margin of 1.08 um on each side gives a die of 238.140 um by 159.840 um,
+or 38,064 um2. Sign-off holds the die to that figure as a goal.
 
 Floorplan
 ---------

@@ -181,4 +181,7 @@ run, its sign-off lines and open items). The picture
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
 declared again at commit 5cb62f4 with six engines: 116,117 cells
-synthesized, die 236.682 um by 158.760 um (37,576 um2).
+synthesized, die 236.682 um by 158.760 um (37,576 um2). After the rtl check
+of r08 ran out of memory reading it, the walker and bypass generator were
+rewritten and the RTL is frozen at commit d3cd555: 118,821 cells
+synthesized, die 238.140 um by 159.840 um (38,064 um2).
