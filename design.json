@@ -84,6 +84,7 @@
       "+test=extreme",
       "+test=budget",
       "+test=wavefront",
+      "+test=final_group",
       "+test=resets +seed=3",
       "+test=reset_min +seed=4",
       "+test=bist_pass",

@@ -17,7 +17,7 @@ from cabac.residual import (DIAG4, BlockState, ctx_csbf, ctx_gt1, ctx_gt3, ctx_l
                             unpack_context_set)
 
 CASES = os.path.join(HERE, "cases")
-CASE_NAMES = ["workload", "random", "extreme", "wavefront", "dr4", "budget"]
+CASE_NAMES = ["workload", "random", "extreme", "wavefront", "dr4", "budget", "final_group"]
 
 
 def clip_parity(a):
