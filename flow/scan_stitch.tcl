@@ -120,7 +120,19 @@ if {[llength $apb_flops]} {
     }
     incr index
   }
-  set ordered [linsert $core_flops [expr {$best + 1}] {*}$apb_flops]
+  # The APB flops start a chain where they would otherwise end one, since the
+  # scan outputs are timed against clk
+  set insert [expr {$best + 1}]
+  set boundary 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set next [expr {$boundary + $flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+    if {$next > $insert && $next <= $insert + [llength $apb_flops]} {
+      set insert [expr {$next == $flop_count ? $boundary : $next}]
+      break
+    }
+    set boundary $next
+  }
+  set ordered [linsert $core_flops $insert {*}$apb_flops]
 }
 
 # Cut into chains whose lengths differ by one flop at most

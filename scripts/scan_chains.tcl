@@ -349,6 +349,18 @@ foreach entry $chains {
 }
 rule [expr {$ends_on_sync == 0}] "no chain ends on a synchronizer's first stage ($ends_on_sync)"
 
+# The scan outputs are timed against clk in every mode, so a chain that ends
+# on a pclk flop makes a pclk to clk crossing at its port
+set ends_off_clk 0
+foreach entry $chains {
+  set last [lindex [dict get $entry cells] end]
+  if {[llength $last] && [lindex [dict get $domains [lindex $last 0]] 0] ne "clk"} {
+    incr ends_off_clk
+    detail "chain [dict get $entry index] ends on [lindex $last 0], clocked from [lindex [dict get $domains [lindex $last 0]] 0]"
+  }
+}
+rule [expr {$ends_off_clk == 0}] "every chain ends on a clk flop ($ends_off_clk others)"
+
 # Scan enable: every SE pin reaches the port through buffers (an even number
 # of inverters counts as one), and the tree built from it keeps each net to
 # 64 pins. 64 SE pins are 65 fF, and with some 10 fF of wire a BUFx4 then
