@@ -426,12 +426,15 @@ chains.
 The chains are stitched after the first global placement. The core is cut
 into 64 columns, and the order runs down one column and up the next from
 the west edge, so each chain covers about two columns. The 153 APB flops go
-in as one group after the core flop nearest their centre, and a DLLx1 lockup
-latch on the launching flop's clock stands at each change between ``clk``
-and ``pclk`` flops (two in chain 22 on the six-engine layout). The order
-is cut into 32 chains of 572 and 573 flops, chain N from ``scan_in[N]`` to
-``scan_out[N]``, and a chain that would end on a synchronizer's first stage
-swaps its last two flops.
+in as one group after the core flop nearest their centre. Where the group
+would reach the end of a chain, it starts the next chain instead, because
+the scan outputs are timed against ``clk`` in every mode and a chain ending
+on a ``pclk`` flop would make a crossing at its port. A DLLx1 lockup latch on
+the launching flop's clock stands at each change between ``clk`` and
+``pclk`` flops (one, in chain 20, on the six-engine layout of commit
+156b75c). The order is cut into 32 chains of 572 and 573 flops, chain N
+from ``scan_in[N]`` to ``scan_out[N]``, and a chain that would end on a
+synchronizer's first stage swaps its last two flops.
 Each SDFHx flop has only QN, so the bit inverts at every flop.
 
 Scan checks
@@ -442,7 +445,7 @@ one before routing) from ``scan_in[N]`` to ``scan_out[N]`` and checks that
 every scan flop sits in exactly one chain, that the lengths lie within 1%,
 that a lockup latch on the launching clock stands at each change between
 ``clk`` and ``pclk`` and nowhere else, that no chain ends on a synchronizer's
-first stage, and that every SE pin reaches ``scan_en`` through a buffer tree
+first stage or on a ``pclk`` flop, and that every SE pin reaches ``scan_en`` through a buffer tree
 of at most 64 pins a net. It writes the chain and BIST description
 ``scan_chains.json`` for the chip's test controller. The chains come from
 the DEF. The TAP's codes and register lengths, the BIST register bits and
@@ -456,7 +459,9 @@ the description.
 A copy of the placed DEF in which flop 300 of chain 5 takes its SI from flop
 100 of chain 20 breaks four chain rules (chain 5 open, chain 20 forked, 986
 flops in no chain, lengths 100 to 693), and its shift simulation ends with
-SCAN SHIFT FAIL (chain 5 matches no length, 724 bits wrong). The simulation
+SCAN SHIFT FAIL (chain 5 matches no length, 724 bits wrong). The layout of
+commit d3cd555, whose chain 19 ends on ``u_csr.rdata_q[10]``, breaks the
+rule on the last flop's clock. The simulation
 runs without delays, so a missing lockup latch, hold on the scan paths and an
 SE pin on the wrong static net are left to the chain check and the shift
 mode's timing.
