@@ -35,10 +35,10 @@ Clocks and resets
 edge. The ``clk`` tree carries every core flop and the clock pins of all 19
 macros, and its insertion delay stays within 380 ps at every corner, so the
 neighbours can balance to it. On the six-engine layout, with the 5% late
-derate, the latest ``clk`` sink sees 296.3 ps at SS, 232.6 ps at TT and
-198.9 ps at FF, with a mean of 279.6 ps at SS. The ``pclk`` tree reaches its
-156 flops at 63 to 69 ps at SS, and the ``tck`` tree its 73 flops at 88 to
-93 ps (``make check-clock``).
+derate, the latest ``clk`` sink sees 300.2 ps at SS, 236.5 ps at TT and
+203.1 ps at FF, with a mean of 281.2 ps at SS. The ``pclk`` tree reaches its
+156 flops at 69 to 72 ps at SS, and the ``tck`` tree its 73 flops at 88 to
+92 ps (``make check-clock``, release run r09).
 
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
@@ -68,7 +68,7 @@ die. Each bump feeds the straps under a 16 um pad, 45 points for VDD and 36
 for VSS on the six-engine layout (``signoff/power_sources.toml``, written from
 the final DEF).
 
-On the workload the block draws 136.3 mW at TT with the activity of the
+On the workload the block draws 137.0 mW at TT with the activity of the
 bench's workload run, each 64x64 macro counted at 1.2 mW and the substream
 buffer at 3.5 mW as the specification states. With ideal bumps the static
 drop is 2.06% on VDD and 2.30% on VSS, both at engine 0's context bank in
@@ -168,7 +168,7 @@ unload                 the longest chain (573 shift cycles), with the generator
 signature register     32-bit, same polynomial, starting at 0; before each
                        unload shift edge it steps once and bit N takes the XOR
                        with ``scan_out[N]``
-signature              ``0x4D6D1A99`` on the six-engine layout
+signature              ``0x68BACAD7`` on the six-engine layout of r09
 =====================  =========================================================
 
 The signature belongs to one netlist. The description written with each

@@ -164,6 +164,16 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 116,098 cells synthesized, 133,831 placed, die 37,576 um2, 63.1%
 
+   * - r09 release run from a clean checkout
+     - 156b75c
+     - GDS, whole sign-off, hand-off
+     - +15.5 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 118 edges over adjusted capacity (free tracks not read)
+     - 0
+     - 118,802 cells synthesized, 134,905 placed, die 38,064 um2, 62.9%
+
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
 decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
 (scan, clock tree, routing, ECO, GDS and the first whole sign-off run),
@@ -174,9 +184,10 @@ simulation, the generated BIST facts and their failing inputs),
 at its size, and the layout of the six-engine block),
 ``r07_eight_engine_floorplan.rst`` (the floorplan at every engine count and
 a layout trial at eight and nine engines), ``r08_release.rst`` (the release
-run, its sign-off lines and open items). The picture
-``maribo_cabac_place.png`` shows the placement density, and
-``maribo_cabac_route.png`` the routed layout of r06.
+run, its sign-off lines and open items), ``r09_release.rst`` (the release
+run on the RTL frozen at d3cd555, with every sign-off check passing). The
+picture ``maribo_cabac_place.png`` shows the placement density, and
+``maribo_cabac_route.png`` the routed layout of r09.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
