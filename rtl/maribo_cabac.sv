@@ -1,6 +1,6 @@
 // Maribo-CABAC top level: resets, distributor, engines, merger, registers, BIST and TAP.
 module maribo_cabac #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 8
 ) (
   input  logic         clk,
   input  logic         pclk,
