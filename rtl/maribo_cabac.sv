@@ -350,4 +350,20 @@ module maribo_cabac #(
     /* verilator lint_on TICKCOUNT */
   end
 
+  // An engine with no beat for it in the distributor, no group and no token
+  // has its clock gate closed by the third cycle of that state. Whether a beat
+  // waits is read from the distributor's flops here, not from beat_waiting,
+  // so that a wrong wake-up term is seen too.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_idle_gate
+    logic idle;
+
+    assign idle = !rst && !bist_en && drained[e] && !format_error[e] && engine_bins[4*e +: 4] == 4'd0
+               && !(u_distributor.arrived_ok && u_distributor.port_dest == 4'(e))
+               && !(u_distributor.skid_valid[0] && u_distributor.skid_dest[0] == 4'(e))
+               && !(u_distributor.skid_valid[1] && u_distributor.skid_dest[1] == 4'(e));
+
+    assert property (@(posedge clk) disable iff (rst)
+      idle && $past(idle, 1) && $past(idle, 2) |-> !g_engine[e].u_engine.gate_enable);
+  end
+
 endmodule
