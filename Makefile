@@ -249,6 +249,17 @@ check-floorplan: $(BUILD_DIR)/3_place.def
 check-route: $(BUILD_DIR)/6_final.def
 	$(OPENROAD) scripts/check_route.tcl
 
+# Unit centres and pin channel fill on a placed DEF, the flow's own unless
+# MEASURE_DEF names another
+MEASURE_DEF ?= $(BUILD_DIR)/3_place.def
+
+.PHONY: module-centres channel-fill
+module-centres: $(MEASURE_DEF)
+	timeout 600 env CHECK_DEF=$(MEASURE_DEF) $(OPENROAD) scripts/module_centres.tcl
+
+channel-fill: $(MEASURE_DEF)
+	timeout 600 env CHECK_DEF=$(MEASURE_DEF) $(OPENROAD) scripts/channel_fill.tcl
+
 include tools/scan.mk
 include tools/equiv.mk
 
