@@ -355,15 +355,20 @@ module maribo_cabac #(
   // waits is read from the distributor's flops here, not from beat_waiting,
   // so that a wrong wake-up term is seen too.
   for (genvar e = 0; e < ENGINES; e++) begin : g_idle_gate
-    logic idle;
-
-    assign idle = !rst && !bist_en && drained[e] && !format_error[e] && engine_bins[4*e +: 4] == 4'd0
-               && !(u_distributor.arrived_ok && u_distributor.port_dest == 4'(e))
-               && !(u_distributor.skid_valid[0] && u_distributor.skid_dest[0] == 4'(e))
-               && !(u_distributor.skid_valid[1] && u_distributor.skid_dest[1] == 4'(e));
-
     assert property (@(posedge clk) disable iff (rst)
-      idle && $past(idle, 1) && $past(idle, 2) |-> !g_engine[e].u_engine.gate_enable);
+      !rst && !bist_en && drained[e] && !format_error[e] && engine_bins[4*e +: 4] == 4'd0
+        && !(u_distributor.arrived_ok && u_distributor.port_dest == 4'(e))
+        && !(u_distributor.skid_valid[0] && u_distributor.skid_dest[0] == 4'(e))
+        && !(u_distributor.skid_valid[1] && u_distributor.skid_dest[1] == 4'(e))
+      && $past(!rst && !bist_en && drained[e] && !format_error[e] && engine_bins[4*e +: 4] == 4'd0
+        && !(u_distributor.arrived_ok && u_distributor.port_dest == 4'(e))
+        && !(u_distributor.skid_valid[0] && u_distributor.skid_dest[0] == 4'(e))
+        && !(u_distributor.skid_valid[1] && u_distributor.skid_dest[1] == 4'(e)), 1)
+      && $past(!rst && !bist_en && drained[e] && !format_error[e] && engine_bins[4*e +: 4] == 4'd0
+        && !(u_distributor.arrived_ok && u_distributor.port_dest == 4'(e))
+        && !(u_distributor.skid_valid[0] && u_distributor.skid_dest[0] == 4'(e))
+        && !(u_distributor.skid_valid[1] && u_distributor.skid_dest[1] == 4'(e)), 2)
+      |-> !g_engine[e].u_engine.gate_enable);
   end
 
 endmodule
