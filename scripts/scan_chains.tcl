@@ -338,16 +338,27 @@ rule [expr {$misplaced == 0 && $in_chains == [llength $latches]}] \
   "no lockup latch elsewhere ($in_chains in the chains, [llength $latches] in the block, $misplaced misplaced)"
 
 # A synchronizer's first stage can go metastable in function, so no chain
-# ends on it
+# ends on it, and it feeds no lockup latch, which would be a second load
+# besides its second stage
 set ends_on_sync 0
+set sync_before_lockup 0
 foreach entry $chains {
   set last [lindex [dict get $entry cells] end]
   if {[llength $last] && [regexp {\.stage1(?![0-9A-Za-z_])} [lindex $last 0]]} {
     incr ends_on_sync
     detail "chain [dict get $entry index] ends on [lindex $last 0]"
   }
+  set previous ""
+  foreach cell [dict get $entry cells] {
+    if {[lindex $cell 1] eq "lockup" && [llength $previous] && [regexp {\.stage1(?![0-9A-Za-z_])} [lindex $previous 0]]} {
+      incr sync_before_lockup
+      detail "[lindex $previous 0] feeds [lindex $cell 0] in chain [dict get $entry index]"
+    }
+    set previous $cell
+  }
 }
 rule [expr {$ends_on_sync == 0}] "no chain ends on a synchronizer's first stage ($ends_on_sync)"
+rule [expr {$sync_before_lockup == 0}] "no synchronizer's first stage feeds a lockup latch ($sync_before_lockup)"
 
 # The scan outputs are timed against clk in every mode, so a chain that ends
 # on a pclk flop makes a pclk to clk crossing at its port
