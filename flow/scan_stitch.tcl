@@ -135,6 +135,11 @@ if {[llength $apb_flops]} {
   set ordered [linsert $core_flops $insert {*}$apb_flops]
 }
 
+# A synchronizer's first stage, by its name, which escapes its brackets
+proc first_stage {inst} {
+  return [regexp {\.stage1(\[|\$)} [string map {\\ {}} [$inst getName]]]
+}
+
 # Cut into chains whose lengths differ by one flop at most
 set chains {}
 set start 0
@@ -143,11 +148,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # A synchronizer's first stage never ends a chain: it trades places with the flop before it
-  set last [lindex $members end]
-  if {[regexp {\.stage1(\[|\$)} [[lindex $last 0] getName]]} {
-    set before [lindex $members end-1]
-    set members [lreplace $members end-1 end $last $before]
+  # A synchronizer's first stage never ends a chain or feeds a lockup latch:
+  # it trades places with the nearest flop of its clock before it that is
+  # not a first stage
+  for {set k 0} {$k < [llength $members]} {incr k} {
+    set flop [lindex $members $k]
+    set next [lindex $members [expr {$k + 1}]]
+    if {![first_stage [lindex $flop 0]]} {
+      continue
+    }
+    if {[llength $next] && [lindex $next 1] eq [lindex $flop 1]} {
+      continue
+    }
+    set swap -1
+    for {set j [expr {$k - 1}]} {$j >= 0 && [lindex $members $j 1] eq [lindex $flop 1]} {incr j -1} {
+      if {![first_stage [lindex $members $j 0]]} {
+        set swap $j
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "no flop of [lindex $flop 1] to trade places with [[lindex $flop 0] getName] in chain $chain"
+    }
+    set other [lindex $members $swap]
+    set members [lreplace $members $swap $swap $flop]
+    set members [lreplace $members $k $k $other]
   }
   lappend chains $members
 }
