@@ -249,6 +249,11 @@ check-floorplan: $(BUILD_DIR)/3_place.def
 check-route: $(BUILD_DIR)/6_final.def
 	$(OPENROAD) scripts/check_route.tcl
 
+# Free tracks at every gcell edge that global routing left over its adjusted capacity
+.PHONY: congestion-tracks
+congestion-tracks: $(BUILD_DIR)/6_final.def
+	python3 scripts/congestion_tracks.py $(REPORT_DIR)/5_1_congestion.rpt
+
 # Unit centres and pin channel fill on a placed DEF, the flow's own unless
 # MEASURE_DEF names another
 MEASURE_DEF ?= $(BUILD_DIR)/3_place.def
@@ -330,8 +335,8 @@ define run_steps
 	[ $$failed -eq 0 ]
 endef
 
-CI_STEPS = model-test function place early check-floorplan gds check-route check-targets scan-shift equiv-final four-state
-SIGNOFF_STEPS = model-test gds signoff-run handoff check-floorplan check-route scan-shift scan-capture four-state check-targets check-clock
+CI_STEPS = model-test function place early check-floorplan gds check-route congestion-tracks check-targets scan-shift equiv-final four-state
+SIGNOFF_STEPS = model-test gds signoff-run handoff check-floorplan check-route congestion-tracks scan-shift scan-capture four-state check-targets check-clock
 
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
