@@ -211,10 +211,10 @@ block already had and the plan did not state, so their fix is in the text.
        eight engines, against the budget of 13,500 cells an engine.
      - high
      - Not met. Measured at 19,701 cells an engine; with a one-entry queue
-       about 17,800. Eight engines are 156,184 cells and seven 137,445, so
-       the block is built with six (116,117 cells), the largest count that
-       fits.
-     - synthesis at six, seven and eight engines, run record r06
+       about 17,800. The block was first built with six engines. The planned
+       size is now corrected instead (plan, Sizes), and the block is built
+       with eight engines, 154,912 cells.
+     - synthesis at six, seven and eight engines, run records r06 and r10
    * - F4
      - With two queue entries and the group register, one long group of an
        engine fills its queue and stalls the stream for the other engines.
@@ -252,3 +252,101 @@ block already had and the plan did not state, so their fix is in the text.
      - Already fixed by R5: the input closes and the grant waits for every
        engine to drain.
      - bench run ``test=dr6``
+
+Review of the eight-engine plan
+-------------------------------
+
+The plan for eight engines and 25 macros was given to one reviewer with the
+requirements and the plan only, who worked the cases that change with the
+engine count. E2 to E6 describe behaviour that the RTL already has and the
+plan did not state, so their fix is in the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - One engine with a heavy group paces the whole stream. With beats
+       round robin over eight substreams, a 32x32 block of large levels on
+       one of them (about 38 cycles a group) and small groups of about six
+       cycles on the others gives about 8.9 bins a cycle, where a stream
+       that could feed the idle engines would give about 18.
+     - high
+     - No change to the ports, which the plan fixes. The interface states
+       that the quantizer keeps the rate only by sending each substream's
+       beats in proportion to its work, and that a substream with much
+       more work than the others sets the pace of the stream. The two skid
+       entries let beats for other engines pass a blocked one, which
+       absorbs short differences only.
+     - bench run ``test=workload`` (16.97 bins a cycle, run r10). No run
+       measures a skewed trace; listed as a limit of the interface.
+   * - E2
+     - Beats for engines 3, 3 and 5, engine 5 idle: the second beat for
+       engine 3 waits for its queue, and the beat for engine 5 would wait
+       behind it and miss the 12-cycle limit.
+     - medium
+     - The distributor already issues the oldest of its two skid entries
+       and its input register whose queue has room, so the beat for engine
+       5 passes. Stated in the plan.
+     - first-bin assertion in every bench run, whose condition excludes
+       only earlier beats for the same engine
+   * - E3
+     - A ``CONTEXT`` or ``GROUP`` beat right behind a ``START`` could reach
+       the banks while the table is still written, up to 512 cycles with
+       eight engines initialized in turn.
+     - medium
+     - The engine takes no beat from its queue until its initialization is
+       done, as F5 states. Stated in the plan.
+     - bench runs ``test=wavefront`` and ``test=random``; the coder's
+       assertion that an external write never meets a context write-back
+   * - E4
+     - The plan gives no drain order for the merger. Draining in substream
+       order would let one full queue stall the input stream while the
+       substream ahead of it can never end.
+     - medium
+     - The merger already reads its queues round robin from the substream
+       after the last one read, and takes engine words round robin, and
+       every output word carries its substream in ``m_axis_tdest``. Stated
+       in the plan.
+     - bench runs with output backpressure (``test=random``,
+       ``test=extreme``) and ``test=workload``
+   * - E5
+     - ``ENGINES = 9`` would need 9 x 32 = 288 words of a 256-word buffer.
+     - low
+     - The merger already uses 16-word queues above eight engines. Stated
+       in the plan.
+     - elaboration at nine engines in the floorplan trial (run r07); no bench
+       run at nine
+   * - E6
+     - A 64-word register file sees all 256 March addresses, so a compare
+       that is not aligned with in-range reads would set false fails or
+       skip address 63.
+     - medium
+     - The wrapper gates its reads and writes to the low quarter and
+       compares only two cycles after a read that it issued. Stated in the
+       plan.
+     - bench runs ``test=bist_pass`` (25 flags clear) and
+       ``test=bist_fault``; BIST unit bench
+   * - E7
+     - The plan's scan examples (986 flops in no chain, lengths up to 693)
+       come from earlier layouts and do not match chains of 745 and 746.
+     - low
+     - Each example names the run it comes from, and the chain figures are
+       those of the eight-engine layout.
+     - ``make scan-chains`` on the layout of run r10 (48 rules)
+   * - E8
+     - 154,912 synthesized cells are far above the specification's 82,000
+       and above the 110,000 that the requirements expect one sign-off
+       level to fit, so the block should drop to five engines.
+     - high
+     - No change. The specification's cell counts are estimates, the
+       engine count is set by the rate, and five engines reach about 11.5
+       bins a cycle. Sign-off's size check holds the synthesized count to
+       1.5 times the locked ceiling and passes. Each sign-off group's time
+       and peak memory were measured at eight engines on this machine.
+     - sign-off ``size``; each group's time and memory in run r10

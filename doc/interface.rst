@@ -186,7 +186,7 @@ asynchronous.
      - static
      - scan test mode, 0 in function
 
-The block has one parameter, ``ENGINES`` (5 to 9, built with 6). It sets the
+The block has one parameter, ``ENGINES`` (5 to 9, built with 8). It sets the
 number of substreams and the reset value of the ``ENGINES`` register. The port
 widths do not depend on it.
 
@@ -310,9 +310,14 @@ Flow control
 
 ``s_axis_tready`` falls only while the engine that the waiting beat names has
 no room in its queue, during a core reset, and from a granted BIST request
-until the BIST level falls. One substream can therefore stall the stream,
-and the quantizer keeps the others moving by interleaving them group by
-group. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and
+until the BIST level falls. Up to two beats for other engines can still be
+taken and passed to their engines while one waits. One substream can
+therefore stall the stream, and the quantizer keeps the others moving by
+interleaving them group by group. The block sustains 16 bins a cycle only
+while each substream's beats arrive in proportion to its work, as in the
+workload of the bench. A substream with much more work than the others, such
+as a block of large levels on one substream while the rest send sparse
+blocks, sets the pace of the whole stream. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and
 ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tdest`` and ``tuser`` stay unchanged
 while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 

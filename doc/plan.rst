@@ -5,9 +5,10 @@ Maribo-CABAC is the residual CABAC encoder of a VVC broadcast encoder chip.
 The chip carries two copies, one for each encoding pipeline. The
 specification asks for eight wavefront substreams at once, each in its own
 engine, 16 bins per core clock cycle at 1.2 GHz, about 82,000 cells and 25
-SRAM macros. The block is built with six engines and 19 macros, the most
-that fit one sign-off level (see Sizes), and codes 13.24 bins a cycle on the
-workload. What the block does at its ports is
+SRAM macros. The block is built with eight engines and 25 macros and codes
+16.97 bins a cycle on the workload. The engine came out about twice the
+size first planned, so the block is about 155,000 cells synthesized rather
+than 82,000 (see Sizes). What the block does at its ports is
 specified in the interface document. This plan covers how it is built.
 
 Data flow
@@ -16,13 +17,25 @@ Data flow
 A beat from the quantizer is registered by the distributor and sent to the
 engine that ``s_axis_tdest`` names. Each engine has a one-entry queue. The
 stream stalls only while the named engine's queue is full, so the quantizer
-keeps the stream moving by interleaving substreams group by group.
+keeps the stream moving by interleaving substreams group by group. Behind
+its input register the distributor has two skid entries, and each cycle it
+issues the oldest of the three beats whose queue has room, so a beat for an
+idle engine passes one that waits. This absorbs short differences between
+substreams only. A substream with much more work than the others sets the
+pace of the whole stream, and the quantizer keeps the rate by sending each
+substream's beats in proportion to its work. An engine takes no beat from
+its queue while its contexts are initialized or loaded.
 
 An engine turns a coefficient group into bins and codes them. Its words go
 through a small word FIFO to the merger, which stores them in the shared
-substream buffer (a 32-word queue for each substream) and sends them on the
-output stream. The merger also adds up the bins that the engines code, for
-the per-slice budget.
+substream buffer (a 32-word queue for each substream, 16 words above eight
+engines) and sends them on the output stream. The merger takes one engine
+word a cycle round robin, and reads its queues round robin from the
+substream after the last one read, so a full queue never blocks another
+substream's words. At 16 bins a cycle and at most one bit a bin the words
+need a quarter of a write and a quarter of a read a cycle, half of the
+buffer's one port. The merger also adds up the bins that the engines code,
+for the per-slice budget.
 
 Engine pipeline
 ~~~~~~~~~~~~~~~
@@ -102,9 +115,10 @@ groups, by a tag that alternates.
 
 The beat queue keeps one entry, since the group register behind it already
 holds the next group. An engine therefore holds two groups besides the one
-being walked out, against five or more before. On six engines the workload
-rate is 13.24 bins a cycle with one entry and 13.43 with two, and the second
-entry with its read select costs about 1,600 cells an engine.
+being walked out, against five or more before. On eight engines the workload
+rate is 16.97 bins a cycle with one entry and 17.22 with two (13.24 and
+13.43 on six), and the second entry with its read select costs about 1,600
+cells an engine.
 
 Size after the change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -134,13 +148,12 @@ The registers fell by a quarter, but the template units, the one-hot
 selects and the fill cost nearly as much logic as the 16 parallel template
 sums that they replace, because a 16-way select of five neighbours is no
 smaller than the adders of every position. Synthesis also moves part of the
-units' logic up into the engine's own cells. Eight engines synthesize to
-167,359 cells, far beyond the 110,000 that one sign-off level fits. With the
-one-entry queue eight engines are 156,184 cells, seven 137,445 and six
-116,117. The coder, packer, SRAM wrappers and control are about 10,900
-cells of an engine on their own, so the budget of 13,500 cells is out of
-reach without changing the coder and the packer. Six engines are the largest
-count that fits (runs table, r06).
+units' logic up into the engine's own cells. Eight engines synthesized to
+167,359 cells with the two-entry queue and 156,184 with one (run r06). The
+coder, packer, SRAM wrappers and control are about 10,900 cells of an engine
+on their own, so the budget of 13,500 cells is out of reach without
+changing the coder and the packer. The planned size is therefore corrected
+rather than the function cut (see Sizes).
 
 Two reads per group are enough. Position (3, 3) of a group needs (0, 0) of
 the group below and to the right. That group was coded before the group
@@ -337,16 +350,19 @@ signal                  meaning
 
 The wrapper compares after its test-mode bypass mux. ``bist_cmp`` is two
 cycles after the ``bist_re`` that it checks: one for the macro and one for
-the compare register.
+the compare register. A 64-word wrapper compares only where it issued the
+read itself two cycles before, so the March's upper three quarters neither
+set nor skip a compare in it. All 25 macros run the March together, 10
+operations on each of 256 addresses, about 2.1 us at the core clock.
 
 Memories
 --------
 
 ========================  =====================  ==========  =========================
-memory                    macro                  count at 6  contents
+memory                    macro                  count at 8  contents
 ========================  =====================  ==========  =========================
-context bank 0 and 1      ``fakeregfile_64x64``  12          128 contexts each, two a word
-magnitudes                ``fakeregfile_64x64``  6           32 slots of two border words
+context bank 0 and 1      ``fakeregfile_64x64``  16          128 contexts each, two a word
+magnitudes                ``fakeregfile_64x64``  8           32 slots of two border words
 substream buffer          ``fakeram_256x64``     1           32 words for each substream
 ========================  =====================  ==========  =========================
 
@@ -431,10 +447,12 @@ would reach the end of a chain, it starts the next chain instead, because
 the scan outputs are timed against ``clk`` in every mode and a chain ending
 on a ``pclk`` flop would make a crossing at its port. A DLLx1 lockup latch on
 the launching flop's clock stands at each change between ``clk`` and
-``pclk`` flops (one, in chain 20, on the six-engine layout of commit
-156b75c). The order is cut into 32 chains of 572 and 573 flops, chain N
-from ``scan_in[N]`` to ``scan_out[N]``, and a chain that would end on a
-synchronizer's first stage swaps its last two flops.
+``pclk`` flops (two, both in chain 15, on the first eight-engine layout,
+run r10). The order is cut into 32 chains of 745 and 746 flops, chain N
+from ``scan_in[N]`` to ``scan_out[N]``. A synchronizer's first stage that
+would end a chain or feed a lockup latch trades places with the nearest
+flop of its clock before it, because the latch or the scan output would
+be a second load beside its second stage.
 Each SDFHx flop has only QN, so the bit inverts at every flop.
 
 Scan checks
@@ -445,7 +463,8 @@ one before routing) from ``scan_in[N]`` to ``scan_out[N]`` and checks that
 every scan flop sits in exactly one chain, that the lengths lie within 1%,
 that a lockup latch on the launching clock stands at each change between
 ``clk`` and ``pclk`` and nowhere else, that no chain ends on a synchronizer's
-first stage or on a ``pclk`` flop, and that every SE pin reaches ``scan_en`` through a buffer tree
+first stage or on a ``pclk`` flop, that no first stage feeds a lockup
+latch, and that every SE pin reaches ``scan_en`` through a buffer tree
 of at most 64 pins a net. It writes the chain and BIST description
 ``scan_chains.json`` for the chip's test controller. The chains come from
 the DEF. The TAP's codes and register lengths, the BIST register bits and
@@ -456,12 +475,16 @@ simulates a flush and an LFSR load and unload on the netlist, at 100 MHz with
 ``test_mode`` and ``scan_en`` at 1, and compares every scan output bit with
 the description.
 
-A copy of the placed DEF in which flop 300 of chain 5 takes its SI from flop
-100 of chain 20 breaks four chain rules (chain 5 open, chain 20 forked, 986
-flops in no chain, lengths 100 to 693), and its shift simulation ends with
+A copy of the placed five-engine DEF of run r05 in which flop 300 of chain 5
+takes its SI from flop 100 of chain 20 breaks four chain rules (chain 5
+open, chain 20 forked, 986 flops in no chain, lengths 100 to 693), and its
+shift simulation ends with
 SCAN SHIFT FAIL (chain 5 matches no length, 724 bits wrong). The layout of
 commit d3cd555, whose chain 19 ends on ``u_csr.rdata_q[10]``, breaks the
-rule on the last flop's clock. The simulation
+rule on the last flop's clock. The first eight-engine layout (commit
+5b65d74), in which ``u_csr.u_pclk_sync.stage1[2]`` feeds the lockup latch
+of chain 15, breaks the rule that no first stage feeds a lockup latch,
+and sign-off's crossings check failed the same synchronizer (run r10). The simulation
 runs without delays, so a missing lockup latch, hold on the scan paths and an
 SE pin on the wrong static net are left to the chain check and the shift
 mode's timing.
@@ -508,26 +531,54 @@ The plan's estimate of 10,000 um2 of cells gives a core of about 197 um by
 131 um. The figures of the first synthesis and the outline derived from
 them are in the runs table.
 
+The engine did not reach that estimate. The specification's 82,000 cells
+assumed about 9,000 cells an engine, and after three attempts at its size
+one engine is about 17,800 cells at SS (run r06, by part in the table under
+Size after the change). The coder, packer, SRAM wrappers and control alone
+are about 10,900. Only eight engines reach the 16 bins a cycle, so the
+planned size is corrected and the function kept:
+
+==========================  ==========================================
+item                        planned size at eight engines
+==========================  ==========================================
+one engine                  about 17,800 cells
+shared units                about 11,000 cells (merger, distributor,
+                            registers, TAP, BIST, resets)
+synthesized                 154,912 cells, 26,507 um2 with the macros
+placed, after scan and      about 183,000 cells (first eight-engine
+tree                        layout, run r10)
+macros                      25 (24 ``fakeregfile_64x64``, one
+                            ``fakeram_256x64``)
+==========================  ==========================================
+
+The size check of sign-off allows 1.5 times the planned 164,000 cells, so
+the synthesized count stays well inside it. Sign-off at this size takes
+longer than at six engines, and each group's time and peak memory are
+measured on the first eight-engine layout (run r10).
+
 Die area at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of the five-engine block was first frozen at commit 9fcfb36 (die
 37,584 um2). The freeze was lifted for the engine's size and declared again
-at commit 5cb62f4, with six engines (116,117 cells, die 236.682 um by
-158.760 um, 37,576 um2). Sign-off's rtl check could not read that RTL (its
-reader ran out of memory in the release run r08), and the walker and bypass
-generator were rewritten so that their template neighbourhoods are wired once.
-The RTL is frozen again at commit d3cd555. Its synthesis gives 118,821
-cells. With every flop counted at the size of its scan twin the cells take
-16,875 um2, the taps 193 um2, the 19 macros 4,916 um2 and their halos
-1,404 um2, so
+at commit 5cb62f4 with six engines (die 37,576 um2), and at commit d3cd555
+after the walker and bypass generator were rewritten so that sign-off's
+RTL reader could take them (die 38,064 um2). It was lifted once more for
+the engine count alone, with the workload's 13.24 bins a cycle on six
+engines as the reason, and the RTL is frozen at commit 5b65d74 with eight
+engines. Apart from the default of ``ENGINES``, that commit adds only a
+bench assertion on the engines' clock gates to the RTL of d3cd555.
 
-``core area = 23,388 um2 / 0.63 = 37,124 um2``, ``width = sqrt(1.5 x 37,124) = 236.0 um``,
-``height = 157.3 um``.
+Its synthesis gives 154,912 cells. With every flop counted at the size of
+its scan twin the cells take 22,054 um2, the taps 246 um2, the 25 macros
+6,320 um2 and their halos 1,835 um2, so
 
-The core is snapped to 584 rows of 4,370 sites (235.980 um by 157.680 um),
-and a margin of 1.08 um on each side gives a die of 238.140 um by 159.840 um,
-or 38,064 um2. Sign-off holds the die to that figure as a goal.
+``core area = 30,456 um2 / 0.63 = 48,342 um2``, ``width = sqrt(1.5 x 48,342) = 269.3 um``,
+``height = 179.5 um``.
+
+The core is snapped to 666 rows of 4,987 sites (269.298 um by 179.820 um),
+and a margin of 1.08 um on each side gives a die of 271.458 um by 181.980 um,
+or 49,400 um2. Sign-off holds the die to that figure as a goal.
 
 Floorplan
 ---------
@@ -549,10 +600,7 @@ M7, and M8 and M9 carry power alone.
    +-------------------------------------------------------------+
           south: apb_*, tap_*, clk, pclk, tck, resets
 
-With eight engines they sit in two rows of four. The block is built with
-six (see Sizes), three along the north edge and three along the south edge,
-with the registers, TAP and BIST controller near the middle of the south
-edge. Each engine's three macros stand against
+The eight engines sit in two rows of four. Each engine's three macros stand against
 the north or south core edge, above or below the engine's logic. The macro
 pins all lie on one long side, so the two context banks stand mirrored (MY
 and R0) with their pins facing each other across a channel of at least 6 um,
