@@ -148,6 +148,12 @@ therefore built with the largest count that fits, six engines and 19
 macros, at 116,117 cells, the size of the five-engine block before. The
 workload, written for six substreams, measures 13.24 bins a cycle, and the
 goal ``bench_bins_per_cycle`` stays in ``signoff/pending`` with that figure.
+
+No run measured the limit of 110,000 cells on this design. The release run
+r08 seemed to confirm it when sign-off's RTL reader ran out of memory, but
+the cause was the walker and bypass generator as they were then written.
+Run r10 builds the block with eight engines and measures each sign-off
+group's time and peak memory at that size.
 The coder, packer, SRAM wrappers and control are about 10,900 cells of an
 engine on their own, so the budget of about 13,500 cells an engine cannot be
 reached without changing the coder and the packer, which this change kept.
