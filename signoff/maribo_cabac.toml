@@ -231,3 +231,45 @@ input_ns = [0.0, 3.0]
 name = "scan_out*"
 modes = ["capture"]
 output_ns = [0.0, 3.0]
+
+# Faults of the project's own checks, each planted in a copy of the build
+
+# Scan capture on a final netlist whose buffer SRAM has lost its scan bypass
+[[fault]]
+name = "scan_capture_cut_bypass"
+build = "python3 scripts/cut_bypass.py --netlist build/maribo_cabac/6_final.v --wrapper u_merger.u_buffer --output build/maribo_cabac/6_final_cut.v && mv build/maribo_cabac/6_final_cut.v build/maribo_cabac/6_final.v"
+command = "make scan-capture NUM_CORES=4"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/maribo_cabac/2_1_floorplan.odb", "build/maribo_cabac/2_2_scan.odb", "build/maribo_cabac/2_3_pdn.odb",
+         "build/maribo_cabac/3_1_global_place.odb", "build/maribo_cabac/3_2_scan_stitch.odb", "build/maribo_cabac/3_place.def",
+         "build/maribo_cabac/3_place.odb", "build/maribo_cabac/4_cts.odb", "build/maribo_cabac/5_1_global_route.odb",
+         "build/maribo_cabac/5_2_detail_route.odb", "build/maribo_cabac/5_3_eco.odb", "build/maribo_cabac/6_final.v"]
+
+# Floorplan check on a block placed again with 5 um pin channels
+[[fault]]
+name = "narrow_pin_channels"
+patch = "tests/faults/narrow_pin_channels.patch"
+build = "make build/maribo_cabac/3_place.def NUM_CORES=4"
+command = "make check-floorplan NUM_CORES=4"
+says = "FAIL  engine 0: context banks face each other across"
+needs = ["build/maribo_cabac/2_1_floorplan.odb", "build/maribo_cabac/2_2_scan.odb", "build/maribo_cabac/2_3_pdn.odb",
+         "build/maribo_cabac/3_1_global_place.odb", "build/maribo_cabac/3_2_scan_stitch.odb", "build/maribo_cabac/3_place.def"]
+
+# Chain check on a final DEF in which chain 0 ends on a pclk flop
+[[fault]]
+name = "chain_ends_on_pclk"
+build = "openroad -exit -no_splash -threads 2 tests/faults/chain_end_pclk.tcl"
+command = "make scan-chains NUM_CORES=4"
+says = "FAIL  every chain ends on a clk flop"
+needs = ["build/maribo_cabac/2_1_floorplan.odb", "build/maribo_cabac/2_2_scan.odb", "build/maribo_cabac/2_3_pdn.odb",
+         "build/maribo_cabac/3_1_global_place.odb", "build/maribo_cabac/3_2_scan_stitch.odb", "build/maribo_cabac/3_place.def",
+         "build/maribo_cabac/3_place.odb", "build/maribo_cabac/4_cts.odb", "build/maribo_cabac/5_1_global_route.odb",
+         "build/maribo_cabac/5_2_detail_route.odb", "build/maribo_cabac/5_3_eco.odb"]
+
+# Hand-off check on an abstract that has lost the m_axis_tvalid pin
+[[fault]]
+name = "handoff_lef_pin_missing"
+build = "grep -q '^  PIN m_axis_tvalid$' build/maribo_cabac/handoff/maribo_cabac.lef && sed -i '/^  PIN m_axis_tvalid$/,/^  END m_axis_tvalid$/d' build/maribo_cabac/handoff/maribo_cabac.lef"
+command = "make check-handoff NUM_CORES=4"
+says = "FAIL  maribo_cabac.lef: pins:"
+needs = ["build/maribo_cabac/handoff/*"]
