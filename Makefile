@@ -70,7 +70,7 @@ endef
 # Synthesis
 $(BUILD_DIR)/1_synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES) $(LIB_SLOW) $(LIB_MACRO) $(TECH_LEF) $(CELL_LEF),\
-	  $(ENGINES) $(SYNTH_DONT_USE) $(NUM_CORES))
+	  $(ENGINES) $(SYNTH_DONT_USE))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	$(call run_step,$(SYNTH),1_synth)
