@@ -109,6 +109,19 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
     }
   }
 
+  # One level above the leaves, since the macro's buffer drives the heavy
+  # clock pins more slowly than a leaf drives its registers, and a bank
+  # clocked after the registers that capture its read data loses that time
+  set parent ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent ne "" && $parent ne "NULL"} {
+    set feed $parent
+  }
+
   set name "clkbuf_macro_$macro_buffers"
   set buffer [odb::dbInst_create $block $macro_clock_master $name]
   set buffered [odb::dbNet_create $block "${name}_clk"]
