@@ -627,8 +627,12 @@ macro paths see the same latency as the flops around them. ``pclk`` and
 
 The tree builder would put the macros on a macro tree of their own, so their
 clock pins are taken off before the tree is built. Afterwards each macro gets
-one BUFx8 beside its clock pins, fed from the net that feeds the nearest leaf
-buffer of its old clock net. A macro hung straight on a leaf net of
+one BUFx8 beside its clock pins, fed from the net one level above the
+nearest leaf buffer of its old clock net. The buffer drives the macro's
+clock pins more slowly than a leaf drives its registers, and fed at the
+leaves' level it clocked a context bank 55 ps after the registers that
+capture its read data, which cost the bank-to-range paths their setup
+margin on the first eight-engine layout (run r10). A macro hung straight on a leaf net of
 registers saw a slow edge (173 ps) and 146 ps more delay than the flops
 around it, which cost the read paths 97 ps. The tree is built from SLVT
 buffers with its wires estimated on M5, where it is routed, leaves aimed at
@@ -682,3 +686,15 @@ three straps of its own net. The first layout, with 1.6 um straps every
 10 um, dropped 3.5% on VDD and 3.9% on VSS at the macros in the north-west
 and south-west corners, and its cells along the north and south edges
 dropped 16 to 24 mV, against 3 to 7 mV near the middle bump rows (run r04).
+
+At eight engines the workload draws 178.7 mW, and with M7 straps every
+10.8 um the drop read 2.39% on VDD and 2.09% on VSS (run r10). The drop
+gathers at the macros. Their rows read 8 to 17 mV and the logic between
+them 3 to 5 mV, and the worst VDD point is the magnitude macro of engine 7
+in the south-east corner, because the die ends at 271.5 um and the next
+VDD bump column, at 275 um, lies outside it. An 8.36 um wide macro had at
+most one M7 strap of each net above it, so its current ran sideways along
+the M6 straps. The M7 straps now stand every 5.4 um, which gives 2.33% on
+VDD and 1.89% on VSS. That is still above the 2.30% of the six-engine
+block, and wider M5 straps over the macros, the next step tried, cost the
+routed layout 55 ps of setup (run r10), so the margin on VDD stays open.
