@@ -696,5 +696,6 @@ VDD bump column, at 275 um, lies outside it. An 8.36 um wide macro had at
 most one M7 strap of each net above it, so its current ran sideways along
 the M6 straps. The M7 straps now stand every 5.4 um, which gives 2.33% on
 VDD and 1.89% on VSS. That is still above the 2.30% of the six-engine
-block, and wider M5 straps over the macros, the next step tried, cost the
-routed layout 55 ps of setup (run r10), so the margin on VDD stays open.
+block. Wider M5 straps over the macros were tried once, and that layout
+ended 24.6 ps short of setup after the ECO (run r10), so it was not kept,
+and the margin on VDD stays open.
