@@ -174,6 +174,27 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 118,802 cells synthesized, 134,905 placed, die 38,064 um2, 62.9%
 
+   * - r10 eight engines, layout B
+     - bc57c8d
+     - GDS, each sign-off group alone
+     - -32.4 (sign-off)
+     - -3,092 (sign-off)
+     - +7.8 (FF, flow)
+     - 166 edges over adjusted capacity, all with free tracks
+     - 0
+     - 154,912 cells synthesized, 179,577 placed, die 49,400 um2, 63.5%,
+       178.7 mW, drop 2.39% (VDD)
+   * - r10 eight engines, layout D
+     - a97e348
+     - GDS
+     - +9.9 (flow)
+     - 0 (flow)
+     - +12.4 (FF, flow)
+     - 124 edges over adjusted capacity, all with free tracks
+     - 0
+     - 154,912 cells synthesized, drop 2.33% (VDD) with its grid on
+       layout C
+
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
 decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
 (scan, clock tree, routing, ECO, GDS and the first whole sign-off run),
@@ -185,9 +206,11 @@ at its size, and the layout of the six-engine block),
 ``r07_eight_engine_floorplan.rst`` (the floorplan at every engine count and
 a layout trial at eight and nine engines), ``r08_release.rst`` (the release
 run, its sign-off lines and open items), ``r09_release.rst`` (the release
-run on the RTL frozen at d3cd555, with every sign-off check passing). The
+run on the RTL frozen at d3cd555, with every sign-off check passing),
+``r10_eight_engines.rst`` (eight engines, each sign-off group's time and
+memory, and the fixes to scan stitching, the SRAM clocks and the grid). The
 picture ``maribo_cabac_place.png`` shows the placement density, and
-``maribo_cabac_route.png`` the routed layout of r09.
+``maribo_cabac_route.png`` the routed layout D of r10.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
@@ -195,4 +218,6 @@ declared again at commit 5cb62f4 with six engines: 116,117 cells
 synthesized, die 236.682 um by 158.760 um (37,576 um2). After the rtl check
 of r08 ran out of memory reading it, the walker and bypass generator were
 rewritten and the RTL is frozen at commit d3cd555: 118,821 cells
-synthesized, die 238.140 um by 159.840 um (38,064 um2).
+synthesized, die 238.140 um by 159.840 um (38,064 um2). With eight engines
+the RTL is frozen at commit bc57c8d: 154,912 cells synthesized, die
+271.458 um by 181.980 um (49,400 um2).
