@@ -12,8 +12,9 @@ Connecting the streams
 The quantizer sends each substream's beats in the order that the interface
 document gives under "Arrival order", and interleaves the substreams beat by
 beat. Throughput depends on that interleave, because one engine codes about
-two context-coded bins a cycle and the block's rate (13.24 bins a cycle on
-the workload, with six engines) holds only while all six engines have work. A quantizer that sends one whole transform block to one
+two context-coded bins a cycle and the block's rate (16.97 bins a cycle on
+the workload, with eight engines) holds only while all eight engines have
+work, in proportion to what each substream has to code. A quantizer that sends one whole transform block to one
 engine before moving on stalls the stream behind that engine's queue.
 
 The slice packer receives the substreams as separate sequences tagged by
@@ -32,13 +33,13 @@ Clocks and resets
 -----------------
 
 ``clk``, ``pclk`` and ``tck`` are independent. Their trees start at the south
-edge. The ``clk`` tree carries every core flop and the clock pins of all 19
+edge. The ``clk`` tree carries every core flop and the clock pins of all 25
 macros, and its insertion delay stays within 380 ps at every corner, so the
-neighbours can balance to it. On the six-engine layout, with the 5% late
-derate, the latest ``clk`` sink sees 300.2 ps at SS, 236.5 ps at TT and
-203.1 ps at FF, with a mean of 281.2 ps at SS. The ``pclk`` tree reaches its
-156 flops at 69 to 72 ps at SS, and the ``tck`` tree its 73 flops at 88 to
-92 ps (``make check-clock``, release run r09).
+neighbours can balance to it. On the eight-engine layout, with the 5% late
+derate, the latest ``clk`` sink sees 304.1 ps at SS, 235.2 ps at TT and
+198.9 ps at FF, with a mean of 286.0 ps at SS. The ``pclk`` tree reaches its
+156 flops at 71 to 75 ps at SS, and the ``tck`` tree its 79 flops at 86 to
+91 ps (``make check-clock``, run r10).
 
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
@@ -64,15 +65,18 @@ Power and supply
 The block has one supply, on the M9 straps, fed from the chip's bumps at a
 50 um pitch over it: VDD at (25 + 50i, 25 + 50j) um and VSS at
 (50 + 50i, 25 + 50j) um from the die's lower left corner, those inside the
-die. Each bump feeds the straps under a 16 um pad, 45 points for VDD and 36
-for VSS on the six-engine layout (``signoff/power_sources.toml``, written from
-the final DEF).
+die. Each bump feeds the straps under a 16 um pad, 20 bumps and 60 points
+for each rail on the eight-engine die (``signoff/power_sources.toml``,
+written from the final DEF).
 
-On the workload the block draws 137.0 mW at TT with the activity of the
+On the workload the block draws 178.7 mW at TT with the activity of the
 bench's workload run, each 64x64 macro counted at 1.2 mW and the substream
 buffer at 3.5 mW as the specification states. With ideal bumps the static
-drop is 2.06% on VDD and 2.30% on VSS, both at engine 0's context bank in
-the north-west corner, against 2.4% at that power (3% at 1.25 times). These
+drop is 2.33% on VDD, at engine 7's magnitude macro in the south-east
+corner, and 1.89% on VSS, at engine 4's context bank in the south-west
+corner, against 2.4% at that power (3% at 1.25 times), run r10 with the
+committed grid. The east edge has no VDD bump column of its own, since the
+next one, at 275 um, lies outside the die. These
 figures are estimates, because the SRAM views have no power of their own.
 The drop of the chip's grid and bumps comes on top, so the chip must keep
 its own share within what the 3% per rail leaves after the block's.
@@ -92,7 +96,7 @@ Scan test
 ~~~~~~~~~
 
 The block has 32 scan chains from ``scan_in[N]`` to ``scan_out[N]``,
-stitched by placement, of 572 and 573 flops on the six-engine layout. ASAP7's
+stitched by placement, of 745 and 746 flops on the eight-engine layout. ASAP7's
 scan flop has only an inverting output, so every flop inverts the bit, and
 each chain has a recorded parity from its input to its output. Where a chain
 passes between ``clk`` and ``pclk`` flops, a lockup latch on the launching
@@ -161,14 +165,14 @@ generator              32-bit Galois LFSR, x^32 + x^22 + x^2 + x + 1, shifting
                        toward bit 0, seed ``0x9E3779B9``
 chain inputs           ``scan_in[N]`` takes bit N of the state in each shift
                        cycle, then the state steps once
-load                   twice the longest chain (1,146 shift cycles)
+load                   twice the longest chain (1,492 shift cycles)
 capture                one ``clk`` pulse, then one ``pclk`` pulse
-unload                 the longest chain (573 shift cycles), with the generator
+unload                 the longest chain (746 shift cycles), with the generator
                        running on
 signature register     32-bit, same polynomial, starting at 0; before each
                        unload shift edge it steps once and bit N takes the XOR
                        with ``scan_out[N]``
-signature              ``0x68BACAD7`` on the six-engine layout of r09
+signature              ``0x74AF42AA`` on the eight-engine layout of r10
 =====================  =========================================================
 
 The signature belongs to one netlist. The description written with each
@@ -177,7 +181,7 @@ layout carries that layout's own value.
 Memory BIST
 ~~~~~~~~~~~
 
-The BIST runs March C- over all 19 macros at the core clock. It is started
+The BIST runs March C- over all 25 macros at the core clock. It is started
 and read through the TAP, whose 4-bit instruction register resets to
 ``IDCODE``. The codes, data register lengths, the RESULT layout and the
 register addresses below are read from the RTL by the generator and stand in
@@ -210,9 +214,9 @@ The controller runs it as follows:
 
 RESULT holds done in bit 0, pass in bit 1 and granted in bit 2, and the fail
 flags from bit 4 up, one for each macro in the order of the description's
-``macros`` list. On the six-engine layout bit ``4 + 3e`` is engine ``e``'s
+``macros`` list. On the eight-engine layout bit ``4 + 3e`` is engine ``e``'s
 context bank 0, ``5 + 3e`` its context bank 1, ``6 + 3e`` its magnitude
-memory, and bit 22 the substream buffer. The generator finds this order by
+memory, and bit 28 the substream buffer. The generator finds this order by
 tracing each wrapper's fail flop to the TAP's result register in the
 netlist.
 
@@ -251,15 +255,15 @@ DEF with ``scripts/pin_order.tcl`` and writes ``maribo_cabac_pin_order.csv``
 in the build folder, one row per signal pin: the edge, the pin's position on
 it counted from 1, the name, direction and layer, and the pin's centre in um.
 West and east count from the south end, north and south from the west end.
-On the layout of run r04 (commit ac722f5) the file reads:
+On layout D of run r10 (commit a97e348) the file reads:
 
 =======  ====  ========================
 edge     pins  centres along the edge
 =======  ====  ========================
-west     287   30.204 to 128.508 um
-north    66    119.580 to 176.892 um
-east     80    46.716 to 56.412 um
-south    91    59.868 to 131.196 um
+west     287   30.204 to 151.740 um
+north    66    119.676 to 151.836 um
+east     80    60.444 to 68.028 um
+south    91    119.580 to 151.740 um
 =======  ====  ========================
 
 The file leaves out the supply pins ``VDD`` and ``VSS``, which the abstract
