@@ -609,8 +609,17 @@ magnitude macro stands next to them with its pins toward the template logic.
 The centre band carries the 256-bit group trunk from the distributor at the
 west edge and the engines' words to the merger at the east end, where the
 substream buffer stands against the east edge with its pins facing the
-merger. The registers, TAP and BIST controller sit near the middle of the
-south edge beside their pins. Each macro has a halo, and soft placement
+merger. The registers sit in the middle of the south edge beside the APB
+pins. The BIST controller and the TAP are not held there. The placer puts
+the controller near the die's centre (its cells centre on (148, 80) um on
+layout B of run r10, and the TAP's on (148, 70) um), because its
+operation, address, data and compare signals go to all 25 macro wrappers,
+from the north-west to the south-east corner. From the centre the farthest
+wrapper is about 240 um away along the wires, against about 300 um from
+the middle of the south edge. The TAP follows it, since its data registers
+hold the BIST request and result, and its pins sit 70 um away with 10 ns
+budgets on a 20 ns ``tck``. Their paths are timed in sign-off's ``bist`` and
+``tap`` modes. Each macro has a halo, and soft placement
 blockages keep the mouths of the pin channels free of unrelated logic, so
 that the bypass registers, BIST muxes and hold buffers can sit next to the
 pins. M5 to M7 cross the macros, whose obstructions end at M4.

@@ -90,8 +90,10 @@ centre on (129, 7) um, in the middle of the south edge. The TAP (145, 82)
 and the BIST controller (156, 78) were placed near the centre of the die
 rather than beside their pins on the south edge, as the plan draws them. The
 distributor's cells centre 58 um from the west edge and the merger's at
-182 um, towards the buffer. These figures come from short scripts of our
-own on the placed DEF (not committed).
+182 um, towards the buffer. These figures came from short scripts on the
+placed DEF that were not kept, so they cannot be repeated for this layout.
+``make module-centres`` and ``make channel-fill`` now measure the same on
+any placed DEF, and run r10 gives their output on the eight-engine layout.
 
 The 25 macros
 -------------
