@@ -612,7 +612,7 @@ substream buffer stands against the east edge with its pins facing the
 merger. The registers sit in the middle of the south edge beside the APB
 pins. The BIST controller and the TAP are not held there. The placer puts
 the controller near the die's centre (its cells centre on (148, 80) um on
-layout B of run r10, and the TAP's on (148, 70) um), because its
+layout A of run r10, and the TAP's on (148, 70) um), because its
 operation, address, data and compare signals go to all 25 macro wrappers,
 from the north-west to the south-east corner. From the centre the farthest
 wrapper is about 240 um away along the wires, against about 300 um from

@@ -80,7 +80,7 @@ and 198.9 ps at SS, TT and FF), the scan shift and capture simulations
 the free-track reading of all 166 congested gcell edges on B. Faults ran on
 a copy of B with its hand-off views.
 
-On layout B, ``make module-centres`` puts the distributor's cells at
+On layout A, ``make module-centres`` puts the distributor's cells at
 (66.5, 93.8) um, the merger's at (181.6, 82.2) um, the registers' at
 (135.2, 6.6) um on the south edge, and the BIST controller's and the TAP's
 near the die's centre, at (148.4, 80.0) and (147.8, 69.8) um. ``make
