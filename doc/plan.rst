@@ -619,7 +619,7 @@ wrapper is about 240 um away along the wires, against about 300 um from
 the middle of the south edge. The TAP follows it, since its data registers
 hold the BIST request and result, and its pins sit 70 um away with 10 ns
 budgets on a 20 ns ``tck``. Their paths are timed in sign-off's ``bist`` and
-``tap`` modes. Each macro has a halo, and soft placement
+``tap`` modes, which pass at SS, TT and FF on layout D of run r10. Each macro has a halo, and soft placement
 blockages keep the mouths of the pin channels free of unrelated logic, so
 that the bypass registers, BIST muxes and hold buffers can sit next to the
 pins. M5 to M7 cross the macros, whose obstructions end at M4.

@@ -186,10 +186,10 @@ One row for each run that decided something. Times are at the SS corner
        178.7 mW, drop 2.39% (VDD)
    * - r10 eight engines, layout D
      - a97e348
-     - GDS
-     - +9.9 (flow)
-     - 0 (flow)
-     - +12.4 (FF, flow)
+     - GDS, sign-off slack
+     - +18.1 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
      - 124 edges over adjusted capacity, all with free tracks
      - 0
      - 154,912 cells synthesized, drop 2.33% (VDD) with its grid on

@@ -182,8 +182,21 @@ The function group drew its mutants again at eight engines. Two survive:
 Not run
 -------
 
+Layout D
+--------
+
+Layout D is what the committed flow builds. A clean-clone CI run on
+commit 3bc4738 built it again with the same figures (-45.6 ps before the
+ECO, +9.9 ps after it) and passed all 12 of its steps in 22.5 minutes.
+Sign-off's slack check alone passes on it::
+
+  PASS  slack        105 of 105 items passed, 4860 s
+
+with setup +18.1 ps at SS in func, bist and tap mode and hold +12.0 ps at
+FF. The paths of the TAP and the BIST controller, placed near the die's
+centre, are among those 105 items.
+
 No whole sign-off run was made at eight engines, and no release run. On
-layout D, the one that the committed flow builds, only the flow's own
-timing was read, and sign-off's slack and clocks checks were started (see
-the runs table for their result if they finished). The drop of layout D
-was not measured; layout C has the same grid.
+layout D only the slack check ran, and its clocks check had not ended
+when this record was written. The drop of layout D was not measured;
+layout C has the same grid.
