@@ -56,8 +56,9 @@ logic (size, equiv,        6 min      2.5 GB           rtl error,      rtl 26 mi
 structure, crossings,                                  crossings fail  crossings 23 min
 rtl)                                                   (see below)
 rtl, crossings again       24 min     8.0 GB           pass, pass
-timing                     over       6.0 GB           slack fail      slack 54 min,
-                           1 h 35 min                  (see below)     clocks 149 min
+timing                     3 h 45 min 6.5 GB           slack fail      slack 54 min,
+                                                       (see below),    clocks 149 min
+                                                       the rest pass
 layout (placement,         33 min     10.0 GB          ir fail (old    ir 33 min
 macros, grid, routing,                                 feed points)
 power, ir)
@@ -68,9 +69,14 @@ faults                     6 min      2.7 GB           pass, 4 of 4
 =========================  =========  ===============  ==============  ===============
 
 No check hit its time-out, so ``patience`` stays at 3. Every group runs on
-this machine at eight engines, and none came near the memory. The slowest
-part is the timing group's audits (clocks, sdc, constrained, exceptions),
-one session a mode, which at r09 took 149 minutes on their own.
+this machine at eight engines. The slowest part is the timing group's
+audits (clocks, sdc, constrained, exceptions), one session for each mode
+and corner, which ended after 13,507 s (3 h 45 min from the group's start).
+A whole run at eight engines therefore takes at least about four hours,
+against r09's 2 hours 45 minutes. The clocks check passes all 55 items on
+layout B, with 19.2 ps of port skew at SS against 41.7 ps, 46.5 ps of clock
+skew and a 39.4 ps clock edge. Four groups side by side once brought the
+machine to 46.3 GB of 47, so a whole run is made alone.
 
 The project's own checks passed on these layouts: the floorplan rules (114
 of 114), the routing rules and the SLVT and utilization targets (21.3% and
@@ -196,7 +202,19 @@ with setup +18.1 ps at SS in func, bist and tap mode and hold +12.0 ps at
 FF. The paths of the TAP and the BIST controller, placed near the die's
 centre, are among those 105 items.
 
+The layout, logic and decks groups then ran on layout D as well, side by
+side, and pass: placement, macros, grid, routing, power and ir (25 min),
+size, structure, equiv, crossings and rtl (26 min), and LVS::
+
+  PASS  ir           2 of 2 items passed, 1519 s
+  PASS  rtl          7 of 7 items passed, 1515 s
+  PASS  crossings    19 of 19 items passed, 416 s
+  PASS  lvs          7 of 7 items passed, 373 s
+
+with 180,484 placed cells, 63.6% utilization, 178.7 mW, and a drop of
+2.33% on VDD and 1.90% on VSS.
+
 No whole sign-off run was made at eight engines, and no release run. On
-layout D only the slack check ran, and its clocks check had not ended
-when this record was written. The drop of layout D was not measured;
-layout C has the same grid.
+layout D the clocks, sdc, constrained and exceptions checks and the
+function group did not run, and the clocks check was stopped unfinished
+to keep the machine's memory free.
