@@ -204,12 +204,14 @@ centre, are among those 105 items.
 
 The layout, logic and decks groups then ran on layout D as well, side by
 side, and pass: placement, macros, grid, routing, power and ir (25 min),
-size, structure, equiv, crossings and rtl (26 min), and LVS::
+size, structure, equiv, crossings and rtl (26 min), and DRC and LVS
+(44 min)::
 
   PASS  ir           2 of 2 items passed, 1519 s
   PASS  rtl          7 of 7 items passed, 1515 s
   PASS  crossings    19 of 19 items passed, 416 s
   PASS  lvs          7 of 7 items passed, 373 s
+  PASS  drc          3 of 3 items passed, 2666 s
 
 with 180,484 placed cells, 63.6% utilization, 178.7 mW, and a drop of
 2.33% on VDD and 1.90% on VSS.
