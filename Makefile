@@ -336,7 +336,9 @@ define run_steps
 endef
 
 CI_STEPS = model-test function place early check-floorplan gds check-route congestion-tracks check-targets scan-shift equiv-final four-state
-SIGNOFF_STEPS = model-test gds signoff-run handoff check-floorplan check-route congestion-tracks scan-shift scan-capture four-state check-targets check-clock
+# The hand-off views come before the sign-off run, whose faults check plants
+# a fault in the abstract and runs check-handoff on a copy of the build
+SIGNOFF_STEPS = model-test gds handoff signoff-run check-floorplan check-route congestion-tracks scan-shift scan-capture four-state check-targets check-clock
 
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
