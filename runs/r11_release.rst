@@ -156,6 +156,10 @@ analysis that sets such a mutant aside (reads that no output uses, a
 power-saving enable) did not finish on this design. Both stay listed as
 weaknesses of the bench.
 
+A clean-clone CI run on f95db0c (``.ci/run`` with an empty home) passed
+12 of 12 steps and built the same layout (setup +9.9 ps at SS in the
+flow's timing).
+
 Not run
 -------
 
