@@ -205,6 +205,17 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 154,887 cells synthesized, 180,484 placed, die 49,400 um2, 63.6%,
        178.7 mW, drop 2.33% (VDD)
+   * - r12 release run from a clean checkout, ``SIGNOFF PASS``, tagged
+       v2.0
+     - 7d6813f
+     - GDS, whole sign-off, hand-off
+     - +18.1 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 124 edges over adjusted capacity, all with free tracks
+     - 0
+     - 154,887 cells synthesized, 180,484 placed, die 49,400 um2, 63.6%,
+       178.7 mW, drop 2.33% (VDD)
 
 Records: ``r01_first_synthesis.rst`` (cell count and the ``ENGINES``
 decision), ``r02_placement.rst`` (floorplan and placed timing), ``r03_route.rst``
@@ -221,9 +232,10 @@ run on the RTL frozen at d3cd555, with every sign-off check passing),
 ``r10_eight_engines.rst`` (eight engines, each sign-off group's time and
 memory, and the fixes to scan stitching, the SRAM clocks and the grid),
 ``r11_release.rst`` (the eight-engine release run, its sign-off lines, the
-faults failure and its fix). The picture ``maribo_cabac_place.png`` shows
+faults failure and its fix), ``r12_release.rst`` (the release run that
+signed off v2.0, its sign-off lines and what it did not run). The picture ``maribo_cabac_place.png`` shows
 the placement density, and ``maribo_cabac_route.png`` the routed layout D;
-r11 drew the same picture byte for byte.
+r11 and r12 drew the same picture byte for byte.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
