@@ -39,8 +39,8 @@ neighbours can balance to it. On the eight-engine layout, with the 5% late
 derate, the latest ``clk`` sink sees 324.3 ps at SS, 253.4 ps at TT and
 215.8 ps at FF, with a mean of 307.8 ps at SS. The ``pclk`` tree reaches its
 156 flops at 64 to 69 ps at SS, and the ``tck`` tree its 79 flops at 88 to
-93 ps (``make check-clock`` in the release run r11, layout D of commit
-cc8bb13).
+93 ps (``make check-clock`` in the release run r12, layout D of commit
+7d6813f).
 
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
@@ -76,7 +76,7 @@ buffer at 3.5 mW as the specification states. With ideal bumps the static
 drop is 2.33% on VDD, at engine 7's magnitude macro in the south-east
 corner, and 1.90% on VSS, at engine 4's context bank in the south-west
 corner, against 2.4% at that power (3% at 1.25 times), sign-off's ``ir``
-check in run r11 with the committed grid. The east edge has no VDD bump column of its own, since the
+check in the release run r12 with the committed grid. The east edge has no VDD bump column of its own, since the
 next one, at 275 um, lies outside the die. These
 figures are estimates, because the SRAM views have no power of their own.
 The drop of the chip's grid and bumps comes on top, so the chip must keep
@@ -173,7 +173,7 @@ unload                 the longest chain (746 shift cycles), with the generator
 signature register     32-bit, same polynomial, starting at 0; before each
                        unload shift edge it steps once and bit N takes the XOR
                        with ``scan_out[N]``
-signature              ``0xEC7D4BA0`` on layout D (run r11, commit cc8bb13)
+signature              ``0xEC7D4BA0`` on layout D (run r12, commit 7d6813f)
 =====================  =========================================================
 
 The signature belongs to one netlist. The description written with each
@@ -256,7 +256,7 @@ DEF with ``scripts/pin_order.tcl`` and writes ``maribo_cabac_pin_order.csv``
 in the build folder, one row per signal pin: the edge, the pin's position on
 it counted from 1, the name, direction and layer, and the pin's centre in um.
 West and east count from the south end, north and south from the west end.
-On layout D (commit a97e348, and the same DEF in run r11 on cc8bb13) the
+On layout D (the release run r12 on 7d6813f, the same DEF as a97e348) the
 file reads:
 
 =======  ====  ========================
