@@ -14,7 +14,9 @@ scripts. The machine's memory in use, sampled every 30 s, peaked at
 
 The run ended in ``SIGNOFF PASS`` with ``signoff/pending`` empty, and
 ``make signoff`` ended with ``signoff: 12 passed, 0 failed``. Commit
-7d6813f is tagged v2.0. v1.0 stays at 55e74cf.
+7d6813f is release v2.0, tagged in the working copy and named with its
+commit in the README's release list, since the published main branch does
+not carry tags. v1.0 stays at 55e74cf.
 
 Code, constraints and flow of 7d6813f are those of f95db0c, which mended
 the step order that failed r11's ``faults`` check; the commits after it
