@@ -142,6 +142,9 @@ Both change only the block's inside, which sign-off's bench may not reach,
 so no port-level test sees them. They stay listed as weaknesses of the
 bench.
 
+A clean-clone CI run on 7d6813f (``.ci/run`` with an empty home) passed
+12 of 12 steps after the release run.
+
 Not run
 -------
 
