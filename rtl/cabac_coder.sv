@@ -418,7 +418,9 @@ module cabac_coder (
   end
 
   // The bypass product is left as two halves for the low stage to add. The
-  // terminating bin adds range - 2 and its flush shifts out ten bits.
+  // terminating bin adds range - 2 and its flush shifts out nine bits. The
+  // flush's tenth and last bit is always 1, so the packer writes it as the
+  // alignment one when it closes the substream.
   always_ff @(posedge clk) begin
     low_bypass <= range_kind == KIND_BYPASS;
     low_final <= range_kind == KIND_TERMINATE;
@@ -428,7 +430,7 @@ module cabac_coder (
     if (range_kind == KIND_TERMINATE) begin
       low_addend0 <= range - 9'd2;
       low_addend1 <= 9'd0;
-      low_shift0 <= 4'd10;
+      low_shift0 <= 4'd9;
       low_shift1 <= 3'd0;
     end else begin
       low_addend0 <= addend0;

@@ -47,7 +47,7 @@ module cabac_low (
 
   assign late = {addend1, 12'd0} >> shift0;
   assign sum = {1'b0, low} + {2'b0, addend0} + {2'b0, late[20:12]};
-  assign word_context = {sum[9:1], sum[0] | final_bin, late[11:0]};
+  assign word_context = {sum[9:0], late[11:0]};
 
   // Bypass ops: the range times the left-aligned bins, in two halves
   logic [18:0] total_bypass;

@@ -3,8 +3,9 @@
 // places its group (a leading bit, then a run of its complement) and its
 // literal bits into a 96-bit window at the fill position, up to 20 group bits a
 // cycle, and a full first 64 bits leave as a word for the two-entry word
-// queue, which saved context words share. After the final token a one and
-// zeros up to the byte boundary close the substream's last word.
+// queue, which saved context words share. After the final token the flush's
+// last bit, which is always a one, and zeros up to the byte boundary close the
+// substream's last word.
 module cabac_packer (
   input  logic        clk,
   input  logic        rst,
