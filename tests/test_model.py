@@ -48,10 +48,20 @@ def random_levels(rng, width, density, largest):
 # Arithmetic coder
 
 def test_empty_substream_known_answer():
-    # terminating 1 from range 510: seven outstanding ones, then 01, then the alignment 1
+    # terminating 1 from range 510: seven outstanding ones, then 01, whose 1 is the alignment one
     encoder = ArithEncoder()
     encoder.encode_terminate(1)
-    assert encoder.finish() == bytes([0xFE, 0xC0])
+    assert encoder.finish() == bytes([0xFE, 0x80])
+
+
+def test_alignment_check():
+    # the flush's last bit must be the only one after the terminating bin
+    for data, aligned in [(bytes([0xFE, 0x80]), True), (bytes([0xFE, 0xC0]), False),
+                          (bytes([0xFE, 0x40]), False), (bytes([0xFE, 0x80, 0x00]), False)]:
+        decoder = ArithDecoder(data)
+        assert decoder.decode_terminate() == 1
+        assert decoder.position == 9
+        assert decoder.check_alignment() == aligned
 
 
 def test_one_decision_known_answer():
@@ -61,7 +71,7 @@ def test_one_decision_known_answer():
     encoder = ArithEncoder()
     encoder.encode_decision(ctx, 0)
     encoder.encode_terminate(1)
-    assert encoder.finish() == bytes([0x97, 0xC0])
+    assert encoder.finish() == bytes([0x97, 0x80])
     assert (ctx.p0, ctx.p1) == (330, 6820)
 
 

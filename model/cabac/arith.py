@@ -141,9 +141,10 @@ class ArithEncoder:
         self.bits.extend([last_two >> 1, last_two & 1])
 
     def finish(self):
-        """Append the alignment (a one, then zeros to the byte boundary) and return the bytes."""
+        """Append zeros to the byte boundary and return the bytes.
+
+        The flush's last bit is always 1 and serves as the alignment one."""
         if not self.finished:
-            self.bits.append(1)
             while len(self.bits) % 8:
                 self.bits.append(0)
             self.finished = True
@@ -223,6 +224,9 @@ class ArithDecoder:
         return 0
 
     def check_alignment(self):
-        """After a terminating 1, the rest must be a one and zeros up to the end of the last byte."""
+        """After a terminating 1, the last bit read must be a one and the rest of its byte zeros,
+        which end the substream."""
+        last_read = self.position - 1
+        last_bit = (self.data[last_read >> 3] >> (7 - (last_read & 7))) & 1
         rest = [self.read_bit() for _ in range(len(self.data) * 8 - self.position)]
-        return len(rest) >= 1 and len(rest) <= 8 and rest[0] == 1 and not any(rest[1:])
+        return last_bit == 1 and len(rest) < 8 and not any(rest)
