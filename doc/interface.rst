@@ -565,8 +565,9 @@ flushes: ``R = 2``, renormalize, emit ``(L >> 9) & 1`` and write the two bits
 ``RenormE`` and ``PutBit``, including the outstanding bits that follow an
 emitted bit inverted and the first bit that is never written.
 
-After the flush the substream gets a 1 bit and zero bits up to the next byte
-boundary, as ``byte_alignment()`` after ``end_of_subset_one_bit``.
+The flush's last bit is the ``alignment_bit_equal_to_one`` of
+``byte_alignment()`` after ``end_of_subset_one_bit``, and zero bits follow up
+to the next byte boundary.
 
 Context sets
 ~~~~~~~~~~~~
