@@ -296,11 +296,13 @@ time. Inside one substream the quantizer must keep this order:
 
 A CTU or a whole row without coefficients therefore sends no groups at all.
 The save point and the end of a row do not depend on groups. A beat that
-breaks this order (a ``GROUP`` or ``SAVE`` with no open substream, a
-``CONTEXT`` beat that does not follow ``START`` or another ``CONTEXT`` beat,
-or a ``START`` inside an open substream) sets ``STATUS.FORMAT_ERROR``. Its
-output is then undefined until the next ``START`` of that substream. Levels
-at scan positions above ``last_scan`` of a first group must be zero.
+breaks this order (a ``GROUP``, ``SAVE`` or ``END`` with no open substream,
+a ``CONTEXT`` beat that does not follow ``START`` or another ``CONTEXT``
+beat, or a ``START`` inside an open substream) sets ``STATUS.FORMAT_ERROR``.
+Its output is then undefined until a ``START`` finds the substream closed. A
+``START`` inside an open substream restarts it and leaves it open, so the
+quantizer recovers with ``END`` and then ``START``. Levels at scan positions
+above ``last_scan`` of a first group must be zero.
 
 A beat whose ``s_axis_tdest`` is ``ENGINES`` or above is accepted, dropped,
 and sets ``STATUS.DEST_ERROR``.
