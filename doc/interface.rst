@@ -311,8 +311,9 @@ Flow control
 ~~~~~~~~~~~~
 
 ``s_axis_tready`` falls only while the engine that the waiting beat names has
-no room in its queue, during a core reset, and from a granted BIST request
-until the BIST level falls. Up to two beats for other engines can still be
+no room in its queue, during a core reset, and from the moment a BIST request
+meets ``BIST_ALLOW`` until the request falls.
+Up to two beats for other engines can still be
 taken and passed to their engines while one waits. One substream can
 therefore stall the stream, and the quantizer keeps the others moving by
 interleaving them group by group. The block sustains 16 bins a cycle only
@@ -695,10 +696,11 @@ others      BYPASS   1 bit            bypass
 
 The BIST request is a level that is 1 from Update-IR with ``BIST`` to the
 next Update-IR with another instruction, Test-Logic-Reset or ``trst_n``.
-The core grants it when ``CONTROL.BIST_ALLOW`` is 1. It then stops
-accepting input, waits until every engine, the merger and the output
-register are empty, and runs March C- over all 25 macros, which takes about
-2,600 ``clk`` cycles. When the request falls, the core drops its done level,
+As soon as ``CONTROL.BIST_ALLOW`` is also 1, the core stops accepting input,
+waits until every engine, the merger and the output register are empty,
+then grants the macros to the BIST and runs March C- over all 25 macros,
+which takes about 2,600 ``clk`` cycles.
+When the request falls, the core drops its done level,
 reopens the input and every engine waits for a ``START``. A request that
 falls during the March aborts it. A second request starts a new BIST without
 any reset in between.
@@ -707,10 +709,10 @@ The TAP copies done, pass and the fail flags into the RESULT register when
 it sees done while the request is high, and keeps them until the next
 ``BIST`` instruction or a TAP reset. Reading RESULT after the March therefore
 works although loading ``RESULT`` drops the request. The granted bit is kept
-in the same way. A request that is still waiting for ``BIST_ALLOW`` or for
-the datapath to drain keeps the input open until it is granted. A request
-that is still high when a core reset ends is granted and run again, and
-clearing ``BIST_ALLOW`` during the March does not abort it.
+in the same way. A request that is still waiting for ``BIST_ALLOW`` keeps
+the input open. Clearing ``BIST_ALLOW`` before the grant reopens the input,
+and clearing it during the March does not abort it. A request that is still
+high when a core reset ends is granted and run again.
 
 RESULT register, shifted out least significant bit first:
 
