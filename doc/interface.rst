@@ -698,8 +698,9 @@ The BIST request is a level that is 1 from Update-IR with ``BIST`` to the
 next Update-IR with another instruction, Test-Logic-Reset or ``trst_n``.
 As soon as ``CONTROL.BIST_ALLOW`` is also 1, the core stops accepting input,
 waits until every engine, the merger and the output register are empty,
-then grants the macros to the BIST and runs March C- over all 25 macros,
-which takes about 2,600 ``clk`` cycles.
+then grants the macros to the BIST and runs March C- over all
+3 ``ENGINES`` + 1 macros (25 at eight engines), which takes about
+2,600 ``clk`` cycles.
 When the request falls, the core drops its done level,
 reopens the input and every engine waits for a ``START``. A request that
 falls during the March aborts it. A second request starts a new BIST without
@@ -707,7 +708,8 @@ any reset in between.
 
 The TAP copies done, pass and the fail flags into the RESULT register when
 it sees done while the request is high, and keeps them until the next
-``BIST`` instruction or a TAP reset. Reading RESULT after the March therefore
+``BIST`` instruction or ``trst_n``. Test-Logic-Reset reached with
+``tap_tms`` keeps them. Reading RESULT after the March therefore
 works although loading ``RESULT`` drops the request. The granted bit is kept
 in the same way. A request that is still waiting for ``BIST_ALLOW`` keeps
 the input open. Clearing ``BIST_ALLOW`` before the grant reopens the input,
@@ -723,13 +725,13 @@ bits     field
 1        pass: done and no macro failed
 2        granted: the BIST owns the macros
 3        0
-28:4     fail flag of each macro (order below)
-31:29    0
+31:4     fail flag of each macro (order below)
 =======  ===========================================================
 
 Macro order: bit ``4 + 3e`` is engine ``e``'s context bank 0, ``5 + 3e``
 its context bank 1, ``6 + 3e`` its magnitude memory, and bit
-``4 + 3 ENGINES`` the substream buffer. Unused bits are 0.
+``4 + 3 ENGINES`` (28 at eight engines, 31 at nine) the substream buffer.
+Unused bits are 0.
 
 Resets
 ------
