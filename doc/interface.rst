@@ -764,9 +764,10 @@ same way.
 The minimum lengths cover the synchronizers (two stages), the two cycles to
 assertion, and the other domain's two-stage view of the reset, which the
 handshakes need to see the reset. During a core reset ``s_axis_tready`` and
-``m_axis_tvalid`` are 0. A transfer may start in the first ``clk`` cycle
-after the reset has been released inside the core, which is 4 ``clk`` cycles
-after ``rst_n`` rises, and an APB access may start in the first ``pclk`` cycle
+``m_axis_tvalid`` are 0. The core leaves reset 4 ``clk`` cycles after
+``rst_n`` rises. ``s_axis_tready`` first rises at the fifth rising ``clk``
+edge after ``rst_n`` rises, so the earliest input beat is taken at the sixth.
+An APB access may start in the first ``pclk`` cycle
 after ``presetn`` has been released inside, 4 ``pclk`` cycles after it rises.
 An access before then waits with ``apb_pready`` low.
 
