@@ -609,7 +609,8 @@ or the budget is raised. A write of 1 to it has no effect.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reads of undefined addresses
+Registers are 32 bits wide at word addresses. Bits without a field read as
+0, and writes to them are ignored. Reads of undefined addresses
 return 0 with ``apb_pslverr = 0``. Writes to read-only or undefined addresses
 are ignored and also end with ``apb_pslverr = 0``.
 
@@ -672,8 +673,12 @@ a read of ``BIN_COUNT`` returns 0 with ``apb_pslverr = 1``. ``ID``,
 ``STATUS``, ``ENGINES`` and reads of ``CONTROL`` and ``BIN_BUDGET`` stay
 available. A core reset does not clear the core's copies of ``CONTROL`` and
 ``BIN_BUDGET``, so the core always works with the values that APB reads back.
-An APB reset clears the registers and, through a synchronizer, their copies
-in the core.
+It leaves ``DEST_ERROR``, ``FORMAT_ERROR`` and ``LOST`` as they stand, but an
+event that the core saw in the last snapshot period before the reset is
+lost. An APB reset clears the registers and, through a synchronizer, their
+copies in the core. ``BIN_COUNT`` then reads 0 until the next snapshot brings
+the core's count back. An event of the last snapshot period before an APB
+reset may set its flag after the reset.
 
 Test access port
 ----------------
@@ -754,7 +759,7 @@ same way.
      - 16 ``clk`` cycles and 4 ``pclk`` cycles (40 ns)
    * - ``presetn``
      - APB registers and their copies in the core
-     - the core's traffic and the TAP
+     - the core's traffic, the core's bin count and the TAP
      - 4 ``pclk`` cycles and 16 ``clk`` cycles
    * - ``trst_n``
      - TAP; the BIST request falls, aborting a BIST
