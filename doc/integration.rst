@@ -45,8 +45,8 @@ derate, the latest ``clk`` sink sees 324.3 ps at SS, 253.4 ps at TT and
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
 for a ``START``, and the open substreams are lost, so the slice packer must be
-reset or told to drop them. APB keeps its values across a core reset and
-sends them to the core again.
+reset or told to drop them. ``CONTROL`` and ``BIN_BUDGET`` keep their values
+across a core reset, and so do the core's copies of them.
 
 Ports
 -----
