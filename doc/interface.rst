@@ -298,8 +298,12 @@ A CTU or a whole row without coefficients therefore sends no groups at all.
 The save point and the end of a row do not depend on groups. A beat that
 breaks this order (a ``GROUP``, ``SAVE`` or ``END`` with no open substream,
 a ``CONTEXT`` beat that does not follow ``START`` or another ``CONTEXT``
-beat, or a ``START`` inside an open substream) sets ``STATUS.FORMAT_ERROR``.
-Its output is then undefined until a ``START`` finds the substream closed. A
+beat, a ``CONTEXT`` set of more or fewer than 32 beats, or a ``START``
+inside an open substream) sets ``STATUS.FORMAT_ERROR``. A set that is cut
+short is flagged when the next ``GROUP``, ``SAVE`` or ``END`` arrives. A
+second ``SAVE`` between two ``START`` beats and groups out of order are not
+flagged. After any break of the order the substream's output is undefined
+until a ``START`` finds the substream closed. A
 ``START`` inside an open substream restarts it and leaves it open, so the
 quantizer recovers with ``END`` and then ``START``. Levels at scan positions
 above ``last_scan`` of a first group must be zero.
@@ -312,9 +316,11 @@ Flow control
 
 ``s_axis_tready`` falls only while the engine that the waiting beat names has
 no room in its queue, during a core reset, and from the moment a BIST request
-meets ``BIST_ALLOW`` until the request falls.
-Up to two beats for other engines can still be
-taken and passed to their engines while one waits. One substream can
+meets ``BIST_ALLOW`` until the request falls. The block holds up to two
+waiting beats. While one waits, ``s_axis_tready`` is 1 in every other cycle,
+and beats for engines whose queues have room pass it. A second beat that
+must wait holds ``s_axis_tready`` at 0 until one of the two has entered its
+queue. One substream can
 therefore stall the stream, and the quantizer keeps the others moving by
 interleaving them group by group. The block sustains 16 bins a cycle only
 while each substream's beats arrive in proportion to its work, as in the
