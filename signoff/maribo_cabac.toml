@@ -45,6 +45,23 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Rate on context-heavy content, in strict turn and interleaved by work
+[[extra_bench]]
+top = "maribo_cabac_rate_tb"
+files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
+         "tb/maribo_cabac_rate_tb.sv"]
+plusargs = ["+case=context_heavy", "+case=context_mixed"]
+timescale = "1ns/1ps"
+
+# Minimum core reset swept across the end of the BIST, RESULT after the rerun
+[[extra_bench]]
+top = "maribo_cabac_bist_reset_tb"
+files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
+         "tb/bench_tap_monitor.sv", "tb/maribo_cabac_bist_reset_tb.sv"]
+plusargs = ["+first=0 +last=2800 +step=280", "+first=2550 +last=2574", "+first=2575 +last=2599",
+            "+first=2600 +last=2624", "+first=2625 +last=2649"]
+timescale = "1ns/1ps"
+
 # Scan ports exist in the RTL with scan_out tied low; layout swaps in the
 # scan flops and stitches the chains, so function is compared with scan off
 [[inserted]]
