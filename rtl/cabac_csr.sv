@@ -150,12 +150,17 @@ module cabac_csr #(
   logic [31:0] count_copy;
   logic        discard_count;
 
+  // Events stay until written with 1. BUDGET is a level that follows every
+  // snapshot and ignores writes.
   always_ff @(posedge pclk) begin
     if (prst) begin
       status <= 4'b0000;
     end else begin
-      status <= (status & ~(write_status ? apb_pwdata[3:0] : 4'b0000)) |
-                (snapshot_copy ? {held_events, held_budget} : 4'b0000);
+      status[3:1] <= (status[3:1] & ~(write_status ? apb_pwdata[3:1] : 3'b000)) |
+                     (snapshot_copy ? held_events : 3'b000);
+      if (snapshot_copy) begin
+        status[0] <= held_budget;
+      end
     end
   end
 
