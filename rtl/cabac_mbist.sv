@@ -2,8 +2,9 @@
 // The request from the TAP is a level. With BIST_ALLOW set it first holds the
 // input (bist_hold), and the macros are granted only once the datapath is
 // empty. The March writes and reads all 256 addresses, so the 64-word register
-// files take part in the low quarter. The result stays until the request
-// falls, and a request that falls earlier aborts the March.
+// files take part in the low quarter. Done stays until the request falls, and
+// a request that falls earlier aborts the March. Pass and the fail map are
+// copied as done rises and hold until the next March ends.
 module cabac_mbist #(
   parameter int ENGINES    = 8,
   parameter int NUM_MACROS = 3 * ENGINES + 1
@@ -184,8 +185,21 @@ module cabac_mbist #(
 
   assign compare_idle = !compare_next && !bist_cmp;
 
-  // Result, stable while done is high
-  assign bist_pass     = bist_done & ~|bist_fail;
-  assign bist_fail_map = bist_fail;
+  // Result of the last March, taken as done rises
+  logic                  held_pass;
+  logic [NUM_MACROS-1:0] held_fail;
+
+  // No reset on purpose. A core reset drops done at once while the TAP may
+  // still take the result for a few tck cycles, and the wrappers' flags are
+  // cleared by the same reset, so the copy must outlive it.
+  always_ff @(posedge clk) begin
+    if (!rst && state == FLUSH && next_state == DONE) begin
+      held_pass <= ~|bist_fail;
+      held_fail <= bist_fail;
+    end
+  end
+
+  assign bist_pass     = held_pass;
+  assign bist_fail_map = held_fail;
 
 endmodule

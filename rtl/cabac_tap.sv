@@ -125,15 +125,31 @@ module cabac_tap #(
     .q       ({granted_sync, done_sync})
   );
 
-  // Result held in tck, cleared when a new request is loaded. Pass and the
-  // fail map are stable in the core while done is high.
+  // Result held in tck, cleared when a new request is loaded. The core's
+  // pass and fail map change only as done rises, and a March lies between
+  // done falling and rising again, so they are stable whenever the
+  // synchronized done is high. They are copied once for every rise of done,
+  // so a March run again after a core reset replaces the result.
   logic                  new_request;
+  logic                  done_taken;
+  logic                  copy_result;
   logic                  result_granted;
   logic                  result_done;
   logic                  result_pass;
   logic [NUM_MACROS-1:0] result_fail;
 
   assign new_request = state == UPDATE_IR && instruction_shift == INSTR_BIST;
+  assign copy_result = request && done_sync && !done_taken;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_taken <= 1'b0;
+    end else if (new_request || !done_sync) begin
+      done_taken <= 1'b0;
+    end else if (copy_result) begin
+      done_taken <= 1'b1;
+    end
+  end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -154,7 +170,7 @@ module cabac_tap #(
       result_done <= 1'b0;
       result_pass <= 1'b0;
       result_fail <= '0;
-    end else if (request && done_sync && !result_done) begin
+    end else if (copy_result) begin
       result_done <= 1'b1;
       result_pass <= bist_pass;
       result_fail <= bist_fail_map;

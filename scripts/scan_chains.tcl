@@ -587,7 +587,8 @@ rule [expr {$words > 0 && [llength $elements] == 6}] \
   "March C- read from the RTL ([llength $elements] elements, $operations operations a word, $words words, $march_cycles clk cycles)"
 
 # Fail flag order: each wrapper's fail flop is traced forward through logic
-# to the TAP's result register, so the order is the netlist's own
+# and the BIST controller's held fail map to the TAP's result register, so the
+# order is the netlist's own
 proc fail_flops {wrapper} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -617,6 +618,8 @@ proc result_flag_of {flop} {
       set name [plain [$inst getName]]
       if {[regexp {^u_tap\.result_fail\[(\d+)\]} $name -> index]} {
         lappend hits $index
+      } elseif {[regexp {^u_mbist\.held_fail\[\d+\]} $name] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend queue [list [output_net $inst] [expr {$depth + 1}]]
       } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         lappend queue [list [output_net $inst] [expr {$depth + 1}]]
       }
