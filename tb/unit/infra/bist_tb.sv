@@ -771,6 +771,59 @@ module bist_tb;
     run_bist("BIST after the APB reset", '0);
   endtask
 
+  // A reset pulse of minimum length at each offset from the end of the March,
+  // with the TAP idling in Run-Test/Idle. The request stays high, so after a
+  // core reset the March runs again and RESULT must give the rerun's result.
+  // The buffer's fault can differ between the two Marches to tell them apart.
+  localparam realtime SWEEP_STEP = 1.9;
+  localparam int      SWEEP_STEPS = 33;
+  localparam logic [NUM_MACROS-1:0] BUFFER_FAIL = NUM_MACROS'(1) << (NUM_MACROS - 1);
+
+  task automatic wait_done(input string when);
+    for (int i = 0; i < 2 * MARCH_TCK && !bist_done; i++) begin
+      tap_idle(1);
+    end
+    if (!bist_done) begin
+      fail($sformatf("%s: March not done", when));
+    end
+  endtask
+
+  task automatic test_reset_sweep(input logic first_fault, input logic rerun_fault);
+    string                 when;
+    logic [NUM_MACROS-1:0] failed;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      for (int apb_pin = 0; apb_pin < 2; apb_pin++) begin
+        when   = $sformatf("%s reset %0.1f ns after done", apb_pin ? "APB" : "core", step * SWEEP_STEP);
+        failed = (apb_pin ? first_fault : rerun_fault) ? BUFFER_FAIL : '0;
+        u_buffer.u_macro.fault_on = first_fault;
+        apb(1'b1, 12'h004, 32'd1);
+        load_ir(BIST);
+        fork
+          wait_done(when);
+          begin
+            @(posedge bist_done);
+            #(step * SWEEP_STEP);
+            if (apb_pin) begin
+              presetn_pin = 1'b0;
+              #40;
+              presetn_pin = 1'b1;
+            end else begin
+              rst_n_pin = 1'b0;
+              #40;
+              rst_n_pin = 1'b1;
+              u_buffer.u_macro.fault_on = rerun_fault;
+            end
+          end
+        join
+        tap_idle(4);
+        wait_done(when);
+        tap_idle(4);
+        check_result(when, result_of(1'b1, failed == '0, 1'b1, failed));
+        check_released(when);
+      end
+    end
+  endtask
+
   // Sequencing
   string test_name;
 
@@ -796,6 +849,9 @@ module bist_tb;
       "twice":         test_twice('0);
       "abort":         test_abort();
       "core_reset":    test_core_reset();
+      "reset_sweep":   test_reset_sweep(1'b0, 1'b0);
+      "reset_fault":   test_reset_sweep(1'b0, 1'b1);
+      "reset_repair":  test_reset_sweep(1'b1, 1'b0);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(posedge tck);

@@ -385,15 +385,49 @@ module csr_tb;
       fail("no budget interrupt");
     end
     counting = 1'b0;
+
+    // BUDGET is a level, so a write of 1 leaves it and the interrupt set
+    fork
+      apb_write(STATUS, 32'd1);
+      begin
+        bit dropped;
+        dropped = 1'b0;
+        repeat (12) begin
+          @(negedge pclk);
+          dropped |= !irq;
+        end
+        if (dropped) begin
+          fail("budget interrupt dropped by a write of 1 to STATUS.BUDGET");
+        end
+      end
+    join
+    apb_read(STATUS);
+    if (!last_data[0] || !irq) begin
+      fail("STATUS.BUDGET or the interrupt cleared by a write of 1");
+    end
+
+    // Falls within a snapshot period of a budget raise
     check_core_write(BIN_BUDGET, 32'hFFFF_FFFF);
     repeat (10) @(posedge pclk);
-    apb_write(STATUS, 32'd1);
-    repeat (12) @(posedge pclk);
     apb_read(STATUS);
     if (last_data[0] || irq) begin
-      fail("STATUS.BUDGET or the interrupt not cleared by W1C");
+      fail("STATUS.BUDGET or the interrupt still set after the budget was raised");
+    end
+
+    // Set again by a lower budget, cleared with the count
+    check_core_write(BIN_BUDGET, 32'd0);
+    repeat (10) @(posedge pclk);
+    apb_read(STATUS);
+    if (!last_data[0] || !irq) begin
+      fail("STATUS.BUDGET or the interrupt not set after the budget was lowered");
     end
     check_core_write(BIN_COUNT, 32'd0);
+    repeat (10) @(posedge pclk);
+    apb_read(STATUS);
+    if (last_data[0] || irq) begin
+      fail("STATUS.BUDGET or the interrupt still set after BIN_COUNT was cleared");
+    end
+    check_core_write(BIN_BUDGET, 32'hFFFF_FFFF);
     check_core_write(CONTROL, 32'd0);
   endtask
 

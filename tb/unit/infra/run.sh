@@ -49,7 +49,10 @@ for bench in $benches; do
       run bist +test=regfile_fault +regfile_fault
       run bist +test=twice +verilator+seed+5
       run bist +test=abort
-      run bist +test=core_reset ;;
+      run bist +test=core_reset
+      run bist +test=reset_sweep
+      run bist +test=reset_fault
+      run bist +test=reset_repair ;;
     wrappers)
       run wrappers +verilator+seed+6 ;;
   esac
