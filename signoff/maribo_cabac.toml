@@ -174,9 +174,9 @@ reason = "BIST request level, held at 0 in scan test mode"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.state[3]*", "*bist_fail*"]
+from = ["u_mbist.held_*"]
 to = ["u_tap.result_*"]
-reason = "pass and fail map are stable while done is high, and the TAP copies them only after the synchronized done"
+reason = "pass and fail map are held in the core from the rise of done until the next March ends, at least 2,560 clk cycles after done falls, and the TAP copies them once for each rise of its synchronized done, which falls within three tck cycles of done, so no core reset, rerun or new request changes them while the TAP can take them"
 
 [[crossing]]
 scheme = "synchroniser"
