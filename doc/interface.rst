@@ -642,7 +642,7 @@ are ignored and also end with ``apb_pslverr = 0``.
      - ``STATUS``
      - R, W1C
      - 0x0000_0000
-     - [0] ``BUDGET``, [1] ``DEST_ERROR``, [2] ``FORMAT_ERROR``, [3] ``LOST``, [8] ``CORE_RESET`` (R), [9] ``BIST_ACTIVE`` (R), [10] ``BUSY`` (R)
+     - [0] ``BUDGET`` (R), [1] ``DEST_ERROR``, [2] ``FORMAT_ERROR``, [3] ``LOST``, [8] ``CORE_RESET`` (R), [9] ``BIST_ACTIVE`` (R), [10] ``BUSY`` (R)
    * - 0x00C
      - ``BIN_BUDGET``
      - RW, core
@@ -670,7 +670,9 @@ the core has taken the value over a four-phase handshake, which takes at
 most 4 ``pclk`` cycles plus 4 ``clk`` cycles. ``STATUS.BUSY`` is 1 until the
 handshake has returned, about 2 ``pclk`` cycles after the write ends. ``STATUS`` bits 0 to 3, ``BIN_COUNT`` and ``BIST_ACTIVE`` are a
 snapshot of the core, renewed at least every 8 ``pclk`` cycles. A write of 1
-to a ``STATUS`` bit clears it in both domains. Reads complete in one access
+to ``DEST_ERROR``, ``FORMAT_ERROR`` or ``LOST`` clears that flag, and an
+event that the core saw but had not yet sent in a snapshot sets it again at
+the next snapshot. Reads complete in one access
 phase without wait states.
 
 While the core is in reset (``STATUS.CORE_RESET`` = 1), a write to a core
@@ -717,15 +719,18 @@ reopens the input and every engine waits for a ``START``. A request that
 falls during the March aborts it. A second request starts a new BIST without
 any reset in between.
 
-The TAP copies done, pass and the fail flags into the RESULT register when
-it sees done while the request is high, and keeps them until the next
+The TAP copies done, pass and the fail flags into the RESULT register each
+time done rises while the request is high, all three from the same March,
+and keeps them until the next
 ``BIST`` instruction or ``trst_n``. Test-Logic-Reset reached with
 ``tap_tms`` keeps them. Reading RESULT after the March therefore
 works although loading ``RESULT`` drops the request. The granted bit is kept
 in the same way. A request that is still waiting for ``BIST_ALLOW`` keeps
 the input open. Clearing ``BIST_ALLOW`` before the grant reopens the input,
 and clearing it during the March does not abort it. A request that is still
-high when a core reset ends is granted and run again.
+high when a core reset ends is granted and run again, and the rerun's
+result replaces the earlier one in RESULT. Loading RESULT before the rerun
+ends shows the March that had finished before it.
 
 RESULT register, shifted out least significant bit first:
 
