@@ -1,8 +1,8 @@
 """The whole block: input beats in, substream words and saved context sets out."""
 
 from .arith import ArithEncoder
-from .residual import (KIND_CONTEXT, KIND_END, KIND_GROUP, KIND_SAVE, KIND_START, DIAG4,
-                       BlockState, GroupBeat, InputError, diagonal_scan, group_bins,
+from .residual import (CONTEXT_CLASS, KIND_CONTEXT, KIND_END, KIND_GROUP, KIND_SAVE, KIND_START,
+                       DIAG4, BlockState, GroupBeat, InputError, diagonal_scan, group_bins,
                        initial_contexts, pack_context_set, unpack_context_set)
 
 ENGINES = 8
@@ -12,24 +12,44 @@ BYPASS_PER_OP = 8
 
 # Pairing schedule
 
-def pairable(first, second):
-    """Two context-coded bins share a cycle unless they need different words of one bank."""
-    return (first & 1) != (second & 1) or (first >> 2) == (second >> 2)
+def pairable(first, second, held=(None, None)):
+    """Two context-coded bins share a cycle unless they need different words of one bank,
+    neither of which is the word that the bank holds in its register."""
+    if (first & 1) != (second & 1) or (first >> 2) == (second >> 2):
+        return True
+    return held[first & 1] in (first >> 2, second >> 2)
 
 
-def schedule(bins):
-    """Ops of one group's bin list: ("ctx", [(ctx, bin), ...]) or ("bypass", [bin, ...])."""
+def header_ends(first, second):
+    return CONTEXT_CLASS[first] == "last" and CONTEXT_CLASS[second] != "last"
+
+
+def hold(held, contexts):
+    for ctx in contexts:
+        held[ctx & 1] = ctx >> 2
+
+
+def schedule(bins, held=None):
+    """Ops of one group's bin list: ("ctx", [(ctx, bin), ...]) or ("bypass", [bin, ...]).
+
+    held is the word that each bank holds after the ops before, None for none, and is updated.
+    """
+    if held is None:
+        held = [None, None]
     ops = []
     i = 0
     total = len(bins)
     while i < total:
         kind, ctx, value = bins[i]
         if kind == "ctx":
-            if i + 1 < total and bins[i + 1][0] == "ctx" and pairable(ctx, bins[i + 1][1]):
+            if (i + 1 < total and bins[i + 1][0] == "ctx" and not header_ends(ctx, bins[i + 1][1])
+                    and pairable(ctx, bins[i + 1][1], held)):
                 ops.append(("ctx", [(ctx, value), (bins[i + 1][1], bins[i + 1][2])]))
+                hold(held, (ctx, bins[i + 1][1]))
                 i += 2
             else:
                 ops.append(("ctx", [(ctx, value)]))
+                hold(held, (ctx,))
                 i += 1
         else:
             j = i
@@ -40,8 +60,8 @@ def schedule(bins):
     return ops
 
 
-def pair_cycles(bins):
-    return len(schedule(bins))
+def pair_cycles(bins, held=None):
+    return len(schedule(bins, held))
 
 
 # Beats
@@ -190,6 +210,7 @@ class Engine:
             self.contexts = initial_contexts(qp, init_type)
             self.block_state = BlockState(dq)
             self.encoder = ArithEncoder()
+            self.held = [None, None]
             self.emitted = 0
             self.loaded = 0
             self.load_words = []
@@ -238,7 +259,7 @@ class Engine:
             self.block_open = bool(self.block_state.pending)
             substream.group_bins.append(bins)
             self._code(bins)
-            substream.cycles += pair_cycles(bins)
+            substream.cycles += pair_cycles(bins, self.held)
             self._emit_data()
             return
 

@@ -139,9 +139,12 @@ class Writer:
         self.measured_groups = 0
         self.measured_bins = 0
         self.measured_ops = 0
+        self.held = [None, None]
 
     def substream(self, blocks, dq, reset, early_term, measure=False):
         state = BlockState(dq)
+        if reset:
+            self.held = [None, None]
         first_beat = True
         for levels, chroma in blocks:
             for group in block_groups(levels, chroma):
@@ -155,7 +158,7 @@ class Writer:
                 self.beats.append([flags, group.tuser(), group.tdata()])
                 for kind, ctx, value in bins:
                     self.bins.append(((0 if kind == "ctx" else 1) << 9) | (value << 8) | (ctx or 0))
-                cycles = pair_cycles(bins)
+                cycles = pair_cycles(bins, self.held)
                 self.ops += cycles
                 if measure:
                     self.measured_groups += 1
