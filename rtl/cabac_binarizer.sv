@@ -184,6 +184,7 @@ module cabac_binarizer (
   cabac_scheduler u_scheduler (
     .clk              (clk),
     .rst              (rst),
+    .restart          (block_reset),
     .load             (load),
     .load_first       (load_first),
     .load_last        (load_last),

@@ -1,11 +1,12 @@
 // Context banks, probability states, range and low register of one engine.
 // An op is read from both banks in cycle 7. The state stage (cycle 8) picks
-// each bin's context, with forwarding from the two ops ahead, updates both
-// bins' states and registers the first bin's LPS ranges for all eight
-// intervals, so the range stage (cycle 9) is only two select, subtract and
-// renormalize steps.
-// The low stage (cycle 10) emits bits to the packer, and the updated words are
-// written back in cycle 9 from the state stage's register.
+// each bin's context, from the bank, the word held for its bank or the
+// forwarding of the two ops ahead, updates both bins' states and registers the
+// first bin's LPS ranges for all eight intervals, so the range stage (cycle 9)
+// is only two select, subtract and renormalize steps.
+// The low stage (cycle 10) emits bits to the packer. Each bank holds the last
+// word that its bins used in a register, and a word goes back to the bank in
+// cycle 9 only when another word takes its place.
 module cabac_coder (
   input  logic        clk,
   input  logic        rst,
@@ -29,6 +30,7 @@ module cabac_coder (
   input  logic [5:0]  ext_addr,
   input  logic [63:0] ext_data0,
   input  logic [63:0] ext_data1,
+  input  logic        flush,
   input  logic        save_re,
   output logic [63:0] save_data0,
   output logic [63:0] save_data1,
@@ -77,16 +79,25 @@ module cabac_coder (
   logic        state_bin1;
   logic        state_pair;
   logic        state_same;
-  logic        state_write0;
-  logic        state_write1;
-  logic [5:0]  state_addr0;
-  logic [5:0]  state_addr1;
+  logic        state_same_word;
+  logic [5:0]  state_word0;
+  logic [5:0]  state_word1;
+  logic        state_held0;
+  logic        state_held1;
   logic        state_near0;
   logic        state_near1;
   logic        state_far0;
   logic        state_far1;
   logic [7:0]  state_bits;
   logic [3:0]  state_count;
+
+  // Held word of each bank, loaded in cycle 8
+  logic        held_valid0;
+  logic        held_valid1;
+  logic [5:0]  held_addr0;
+  logic [5:0]  held_addr1;
+  logic [55:0] held_word0;
+  logic [55:0] held_word1;
 
   // Write-back register, loaded in cycle 8, and its copy a cycle later
   logic        update_write0;
@@ -98,8 +109,52 @@ module cabac_coder (
   logic [55:0] written_word0;
   logic [55:0] written_word1;
 
-  // Cycle 7: read addresses, one word of each bank
+  // Words that the op in the state stage touches, holds and puts back
+  logic        touch00;
+  logic        touch01;
+  logic        touch10;
+  logic        touch11;
+  logic        next_valid0;
+  logic        next_valid1;
+  logic [5:0]  next_addr0;
+  logic [5:0]  next_addr1;
+  logic        back0;
+  logic        back1;
+  logic        back_merged0;
+  logic        back_merged1;
+  logic [5:0]  back_addr0;
+  logic [5:0]  back_addr1;
+
+  always_comb begin
+    logic ctx_op;
+    ctx_op = state_valid && state_kind == KIND_CONTEXT;
+    touch00 = ctx_op && !state_bank0;
+    touch10 = ctx_op && state_bank0;
+    touch01 = ctx_op && state_pair && !state_bank1;
+    touch11 = ctx_op && state_pair && state_bank1;
+
+    // the later bin of a bank is held
+    next_valid0 = held_valid0 || touch00 || touch01;
+    next_valid1 = held_valid1 || touch10 || touch11;
+    next_addr0 = touch01 ? state_word1 : touch00 ? state_word0 : held_addr0;
+    next_addr1 = touch11 ? state_word1 : touch10 ? state_word0 : held_addr1;
+
+    // Two words of one bank: the first bin's goes back. One word read from
+    // the bank: the held word goes back.
+    back_merged0 = touch00 && touch01 && !state_same_word;
+    back_merged1 = touch10 && touch11 && !state_same_word;
+    back0 = back_merged0 || (held_valid0 && ((touch00 && !state_held0) || (touch01 && !touch00 && !state_held1)));
+    back1 = back_merged1 || (held_valid1 && ((touch10 && !state_held0) || (touch11 && !touch10 && !state_held1)));
+    back_addr0 = back_merged0 ? state_word0 : held_addr0;
+    back_addr1 = back_merged1 ? state_word0 : held_addr1;
+  end
+
+  // Cycle 7: each bin's word from the bank or the held register, at most one
+  // bank read a bank
   logic        op_context;
+  logic        second;
+  logic        held_op0;
+  logic        held_op1;
   logic        read0;
   logic        read1;
   logic [5:0]  addr0;
@@ -107,10 +162,13 @@ module cabac_coder (
   logic [7:0]  bits_aligned;
 
   assign op_context = op_valid && op_kind == KIND_CONTEXT;
-  assign read0 = op_context && (!op_ctx0[0] || (op_pair && !op_ctx1[0]));
-  assign read1 = op_context && (op_ctx0[0] || (op_pair && op_ctx1[0]));
-  assign addr0 = !op_ctx0[0] ? op_ctx0[7:2] : op_ctx1[7:2];
-  assign addr1 = op_ctx0[0] ? op_ctx0[7:2] : op_ctx1[7:2];
+  assign second = op_context && op_pair;
+  assign held_op0 = op_ctx0[0] ? (next_valid1 && next_addr1 == op_ctx0[7:2]) : (next_valid0 && next_addr0 == op_ctx0[7:2]);
+  assign held_op1 = op_ctx1[0] ? (next_valid1 && next_addr1 == op_ctx1[7:2]) : (next_valid0 && next_addr0 == op_ctx1[7:2]);
+  assign read0 = (op_context && !op_ctx0[0] && !held_op0) || (second && !op_ctx1[0] && !held_op1);
+  assign read1 = (op_context && op_ctx0[0] && !held_op0) || (second && op_ctx1[0] && !held_op1);
+  assign addr0 = (!op_ctx0[0] && !held_op0) ? op_ctx0[7:2] : op_ctx1[7:2];
+  assign addr1 = (op_ctx0[0] && !held_op0) ? op_ctx0[7:2] : op_ctx1[7:2];
   assign bits_aligned = op_bits << (4'd8 - op_count);
 
   always_ff @(posedge clk) begin
@@ -120,8 +178,8 @@ module cabac_coder (
       state_valid <= op_valid;
   end
 
-  // A word that one of the two ops ahead writes is taken from its register,
-  // because the bank returns the old word until that write is done.
+  // A word that one of the two ops ahead puts back is taken from its
+  // register, because the bank returns the old word until that write is done.
   always_ff @(posedge clk) begin
     state_kind <= op_kind;
     state_bank0 <= op_ctx0[0];
@@ -132,12 +190,13 @@ module cabac_coder (
     state_bin1 <= op_bin1;
     state_pair <= op_pair;
     state_same <= op_pair && op_ctx0 == op_ctx1;
-    state_write0 <= read0;
-    state_write1 <= read1;
-    state_addr0 <= addr0;
-    state_addr1 <= addr1;
-    state_near0 <= state_valid && state_write0 && state_addr0 == addr0;
-    state_near1 <= state_valid && state_write1 && state_addr1 == addr1;
+    state_same_word <= op_pair && op_ctx0[0] == op_ctx1[0] && op_ctx0[7:2] == op_ctx1[7:2];
+    state_word0 <= op_ctx0[7:2];
+    state_word1 <= op_ctx1[7:2];
+    state_held0 <= held_op0;
+    state_held1 <= held_op1;
+    state_near0 <= back0 && back_addr0 == addr0;
+    state_near1 <= back1 && back_addr1 == addr1;
     state_far0 <= update_write0 && update_addr0 == addr0;
     state_far1 <= update_write1 && update_addr1 == addr1;
     state_bits <= bits_aligned;
@@ -197,18 +256,44 @@ module cabac_coder (
   assign save_data0 = {8'd0, bank_data0[55:0]};
   assign save_data1 = {8'd0, bank_data1[55:0]};
 
-  // Cycle 8: words after forwarding, then each bin's context
-  logic [55:0] word0;
-  logic [55:0] word1;
+  // Cycle 8: each bin's word, then its context. The words that do not come
+  // from a bank output are selected from registers while the banks read.
+  logic [55:0] forward0;
+  logic [55:0] forward1;
+  logic [55:0] other_bin0;
+  logic [55:0] other_bin1;
   logic [55:0] word_bin0;
   logic [55:0] word_bin1;
   logic [27:0] context0;
   logic [27:0] context1;
 
-  assign word0 = state_near0 ? update_word0 : state_far0 ? written_word0 : bank_data0[55:0];
-  assign word1 = state_near1 ? update_word1 : state_far1 ? written_word1 : bank_data1[55:0];
-  assign word_bin0 = state_bank0 ? word1 : word0;
-  assign word_bin1 = state_bank1 ? word1 : word0;
+  assign forward0 = state_near0 ? update_word0 : written_word0;
+  assign forward1 = state_near1 ? update_word1 : written_word1;
+
+  always_comb begin
+    if (state_held0)
+      other_bin0 = state_bank0 ? held_word1 : held_word0;
+    else
+      other_bin0 = state_bank0 ? forward1 : forward0;
+    if (state_held1)
+      other_bin1 = state_bank1 ? held_word1 : held_word0;
+    else
+      other_bin1 = state_bank1 ? forward1 : forward0;
+  end
+
+  always_comb begin
+    logic bank00;
+    logic bank10;
+    logic bank01;
+    logic bank11;
+    bank00 = !state_held0 && !state_bank0 && !state_near0 && !state_far0;
+    bank10 = !state_held0 && state_bank0 && !state_near1 && !state_far1;
+    bank01 = !state_held1 && !state_bank1 && !state_near0 && !state_far0;
+    bank11 = !state_held1 && state_bank1 && !state_near1 && !state_far1;
+    word_bin0 = bank00 ? bank_data0[55:0] : bank10 ? bank_data1[55:0] : other_bin0;
+    word_bin1 = bank01 ? bank_data0[55:0] : bank11 ? bank_data1[55:0] : other_bin1;
+  end
+
   assign context0 = state_slot0 ? word_bin0[55:28] : word_bin0[27:0];
   assign context1 = state_slot1 ? word_bin1[55:28] : word_bin1[27:0];
 
@@ -263,29 +348,26 @@ module cabac_coder (
     .lps_shift(renorm0)
   );
 
-  // Updated words, the second bin last so that it wins on one context
-  logic [55:0] merged0;
-  logic [55:0] merged1;
+  // Updated word of each bin. Two bins of one word update the first bin's
+  // word, the second bin last so that it wins on one context.
+  logic [55:0] merged_bin0;
+  logic [55:0] merged_bin1;
 
   always_comb begin
-    merged0 = word0;
-    merged1 = word1;
-    if (!state_bank0 && !state_slot0)
-      merged0[27:0] = next0;
-    if (!state_bank0 && state_slot0)
-      merged0[55:28] = next0;
-    if (state_bank0 && !state_slot0)
-      merged1[27:0] = next0;
-    if (state_bank0 && state_slot0)
-      merged1[55:28] = next0;
-    if (state_pair && !state_bank1 && !state_slot1)
-      merged0[27:0] = next1;
-    if (state_pair && !state_bank1 && state_slot1)
-      merged0[55:28] = next1;
-    if (state_pair && state_bank1 && !state_slot1)
-      merged1[27:0] = next1;
-    if (state_pair && state_bank1 && state_slot1)
-      merged1[55:28] = next1;
+    merged_bin0 = word_bin0;
+    merged_bin1 = word_bin1;
+    if (state_slot0)
+      merged_bin0[55:28] = next0;
+    else
+      merged_bin0[27:0] = next0;
+    if (state_same_word && state_slot1)
+      merged_bin0[55:28] = next1;
+    if (state_same_word && !state_slot1)
+      merged_bin0[27:0] = next1;
+    if (state_slot1)
+      merged_bin1[55:28] = next1;
+    else
+      merged_bin1[27:0] = next1;
   end
 
   // Registers of the range stage, loaded in cycle 8
@@ -308,9 +390,34 @@ module cabac_coder (
       update_write1 <= 1'b0;
     end else begin
       range_valid <= state_valid;
-      update_write0 <= state_valid && state_write0;
-      update_write1 <= state_valid && state_write1;
+      update_write0 <= back0 || ((flush || start) && held_valid0);
+      update_write1 <= back1 || ((flush || start) && held_valid1);
     end
+  end
+
+  // Held words: a flush writes them back and keeps them, a start writes them
+  // back and empties them
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      held_valid0 <= 1'b0;
+      held_valid1 <= 1'b0;
+    end else begin
+      held_valid0 <= next_valid0;
+      held_valid1 <= next_valid1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_addr0 <= next_addr0;
+    held_addr1 <= next_addr1;
+    if (touch01 && !state_same_word)
+      held_word0 <= merged_bin1;
+    else if (touch00)
+      held_word0 <= merged_bin0;
+    if (touch11 && !state_same_word)
+      held_word1 <= merged_bin1;
+    else if (touch10)
+      held_word1 <= merged_bin0;
   end
 
   always_ff @(posedge clk) begin
@@ -324,10 +431,10 @@ module cabac_coder (
     range_high1 <= high1;
     range_bits <= state_bits;
     range_count <= state_count;
-    update_addr0 <= state_addr0;
-    update_addr1 <= state_addr1;
-    update_word0 <= merged0;
-    update_word1 <= merged1;
+    update_addr0 <= back_addr0;
+    update_addr1 <= back_addr1;
+    update_word0 <= back_merged0 ? merged_bin0 : held_word0;
+    update_word1 <= back_merged1 ? merged_bin0 : held_word1;
     written_word0 <= update_word0;
     written_word1 <= update_word1;
   end
@@ -501,13 +608,15 @@ module cabac_coder (
     .word_ready(word_ready)
   );
 
-  assign busy = op_valid || state_valid || range_valid || low_valid || packer_busy;
+  assign busy = op_valid || state_valid || range_valid || low_valid || packer_busy || update_write0 || update_write1;
 
   // Context access never meets an op in the banks, and a start finds the coder empty
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(save_re && (read0 || read1)));
       assert (!(ext_we && (update_write0 || update_write1)));
+      assert (!((flush || start) && (op_valid || state_valid)));
+      assert (!(second && op_ctx0[0] == op_ctx1[0] && op_ctx0[7:2] != op_ctx1[7:2] && !held_op0 && !held_op1));
       assert (!(start && (state_valid || range_valid || low_valid || packer_busy)));
     end
   end

@@ -2,9 +2,10 @@
 // The control takes beats from the queue head. Groups go straight to the
 // binarizer, while START, SAVE and END first wait for the pipeline to empty.
 // START restarts the coder and has the distributor write the initial contexts,
-// a CONTEXT set overwrites them four words a beat, SAVE reads both banks back
-// out through the packer, and END issues the terminating bin. The engine's
-// clock is gated off while it is drained and nothing is on its way in.
+// a CONTEXT set overwrites them four words a beat, SAVE writes the coder's held
+// words back and reads both banks out through the packer, and END issues the
+// terminating bin. The engine's clock is gated off while it is drained and
+// nothing is on its way in.
 module cabac_engine (
   input  logic        clk,
   input  logic        rst,
@@ -69,6 +70,8 @@ module cabac_engine (
     INIT,
     OPEN,
     SAVE_WAIT,
+    SAVE_FLUSH,
+    SAVE_WRITE,
     SAVE_READ,
     SAVE_SEND0,
     SAVE_SEND1,
@@ -269,7 +272,13 @@ module cabac_engine (
         SAVE_WAIT: begin
           word_address <= '0;
           if (pipeline_empty)
-            state <= SAVE_READ;
+            state <= SAVE_FLUSH;
+        end
+        SAVE_FLUSH: begin
+          state <= SAVE_WRITE;
+        end
+        SAVE_WRITE: begin
+          state <= SAVE_READ;
         end
         SAVE_READ: begin
           state <= SAVE_SEND0;
@@ -331,6 +340,10 @@ module cabac_engine (
   assign ext_data1 = (state == INIT) ? init_data1 : (word_address[0] ? context_words[255:192] : context_words[127:64]);
   assign save_re = state == SAVE_READ;
 
+  // The coder's held words go back to the banks before the first read
+  logic flush;
+  assign flush = state == SAVE_FLUSH;
+
   // The bank output holds until the next read, and nothing else reads during a save.
   assign ctx_word_valid = state == SAVE_SEND0 || state == SAVE_SEND1;
   assign ctx_word_data = (state == SAVE_SEND0) ? save_data0 : save_data1;
@@ -388,6 +401,7 @@ module cabac_engine (
     .op_bits        (op_bits),
     .op_hold        (op_hold),
     .start          (coder_start),
+    .flush          (flush),
     .ext_we         (ext_we),
     .ext_addr       (ext_addr),
     .ext_data0      (ext_data0),

@@ -1,7 +1,8 @@
 // Walker: issues the group in the group register in coding order as registered
 // ops. The header bins, the last position suffix, the coded_sub_block_flag,
 // pass 1 and the bypass bins are walked in turn, and two neighbouring
-// context-coded bins share an op unless they need different words of one bank.
+// context-coded bins share an op unless they need different words of one bank,
+// neither of which is the word that the coder holds for that bank.
 // Two template units fill in the context fields of the group two positions a
 // cycle ahead of the walk. Bypass ops carry up to eight bins from the bypass
 // generator. The next group can move into the group register once the walker is
@@ -10,6 +11,7 @@
 module cabac_scheduler (
   input  logic         clk,
   input  logic         rst,
+  input  logic         restart,
   input  logic         load,
   input  logic         load_first,
   input  logic [3:0]   load_last,
@@ -176,6 +178,14 @@ module cabac_scheduler (
   logic         emit_bin1;
   logic [3:0]   emit_count;
   logic [7:0]   emit_bits;
+
+  // Held words. The coder keeps the last word that each bank's bins used in a
+  // register, so a pair may need a second word of one bank when one of its two
+  // words is held. This is the same record, kept from the ops as they issue.
+  logic [5:0]   held_word0;
+  logic [5:0]   held_word1;
+  logic         held_valid0;
+  logic         held_valid1;
 
   // The walker starts the group in the register when the one before is finished,
   // and gives the register up once it needs nothing more from it.
@@ -490,6 +500,31 @@ module cabac_scheduler (
   logic         inferred_b;
   logic         end_b;
 
+  // held words among the candidates of a pair
+  logic         held_sig_a;
+  logic         held_sig_b;
+  logic         held_gt1_a;
+  logic         held_gt1_b;
+  logic         held_gt3_a;
+
+  always_comb begin
+    logic [5:0] word_a;
+    logic [5:0] word_b;
+    word_a = sig_a[7:2];
+    word_b = sig_b[7:2];
+    if (sig_a[0])
+      held_sig_a = held_valid1 && held_word1 == word_a;
+    else
+      held_sig_a = held_valid0 && held_word0 == word_a;
+    if (sig_b[0])
+      held_sig_b = held_valid1 && held_word1 == word_b;
+    else
+      held_sig_b = held_valid0 && held_word0 == word_b;
+    held_gt1_a = held_valid1 && held_word1 == {1'b0, field_a.gtx};
+    held_gt1_b = held_valid1 && held_word1 == {1'b0, field_b.gtx};
+    held_gt3_a = held_valid0 && held_word0 == {2'b00, field_a.gtx[4:1]};
+  end
+
   always_comb begin
     logic bank_a;
     logic bank_b;
@@ -513,22 +548,22 @@ module cabac_scheduler (
     // Significance contexts are in bank 1 only in set 1.
     bank_a = (field_a.set == 2'd1);
     bank_b = (field_b.set == 2'd1);
-    pair_sig_a = field_a.exists && !bank_a;
+    pair_sig_a = field_a.exists && (!bank_a || held_sig_a || held_gt1_a);
     same_sig_word = (field_a.set == field_b.set) && (field_a.offset[3:1] == field_b.offset[3:1]);
     ends_sig = !field_a.nz;
     ends_gt1 = field_a.nz && !field_a.gt1;
     if (!field_b.exists)
       pair_next_a = 1'b0;
     else if (ends_sig && !field_b.inferred)
-      pair_next_a = (bank_a != bank_b) || same_sig_word;
+      pair_next_a = (bank_a != bank_b) || same_sig_word || held_sig_a || held_sig_b;
     else if (ends_sig)
-      pair_next_a = !bank_a;
+      pair_next_a = !bank_a || held_sig_a || held_gt1_b;
     else if (ends_gt1 && !field_b.inferred)
-      pair_next_a = !bank_b;
+      pair_next_a = !bank_b || held_gt1_a || held_sig_b;
     else if (ends_gt1)
-      pair_next_a = (field_a.gtx == field_b.gtx);
+      pair_next_a = (field_a.gtx == field_b.gtx) || held_gt1_a || held_gt1_b;
     else if (!field_b.inferred)
-      pair_next_a = bank_b;
+      pair_next_a = bank_b || held_gt3_a || held_sig_b;
     else
       pair_next_a = 1'b1;
     if (!field_a.exists)
@@ -570,20 +605,33 @@ module cabac_scheduler (
 
   assign csbf_ctx = 8'd144 + {5'd0, g_chroma, 2'b00} + {6'd0, g_csbf_near, 1'b0};
   assign csbf_value = !g_skip;
-  assign csbf_pair = !g_skip && (field_a.set == 2'd1);
+  assign csbf_pair = !g_skip && (field_a.set == 2'd1 || held_sig_a || (held_valid0 && held_word0 == csbf_ctx[7:2]));
   assign has_bypass = (nz != 16'd0);
 
-  // header bins
+  // header bins, x in bank 0 from word 38 and y in bank 1 from word 42
   logic [4:0]   header_m0;
   logic [4:0]   header_m1;
   logic [3:0]   header_a;
   logic [3:0]   header_b;
+  logic         header_pair;
 
   always_comb begin
+    logic [5:0] word0;
+    logic [5:0] word1;
     header_a = (phase == PHASE_Y) ? index_y : index_x;
     header_b = header_a + 4'd1;
     header_m0 = last_offset + {1'b0, header_a >> last_shift};
     header_m1 = last_offset + {1'b0, header_b >> last_shift};
+    if (phase == PHASE_Y) begin
+      word0 = 6'd42 + {2'b00, header_m0[4:1]};
+      word1 = 6'd42 + {2'b00, header_m1[4:1]};
+      header_pair = held_valid1 && (held_word1 == word0 || held_word1 == word1);
+    end else begin
+      word0 = 6'd38 + {2'b00, header_m0[4:1]};
+      word1 = 6'd38 + {2'b00, header_m1[4:1]};
+      header_pair = held_valid0 && (held_word0 == word0 || held_word0 == word1);
+    end
+    header_pair = header_pair || (header_m0[4:1] == header_m1[4:1]);
   end
 
   logic [15:0]  position_b;
@@ -598,7 +646,6 @@ module cabac_scheduler (
     logic [1:0] last_b;
     logic [1:0] slot_b;
     logic       b_ends;
-    logic       header_same;
     logic       header_done;
     logic       walk_done;
 
@@ -625,7 +672,6 @@ module cabac_scheduler (
     last_b = last_slot(nz_b, gt1_b);
     slot_b = {1'b0, inferred_b};
     b_ends = 1'b0;
-    header_same = (header_m0[4:1] == header_m1[4:1]);
 
     if (issue) begin
       case (phase)
@@ -634,10 +680,10 @@ module cabac_scheduler (
           emit_ctx0 = 8'd152 + {2'b00, header_m0, 1'b0};
           emit_bin0 = (index_x < prefix_x);
           if (header_b < length_x) begin
-            emit_pair = header_same;
+            emit_pair = header_pair;
             emit_ctx1 = 8'd152 + {2'b00, header_m1, 1'b0};
             emit_bin1 = (header_b < prefix_x);
-            index_x_next = header_a + (header_same ? 4'd2 : 4'd1);
+            index_x_next = header_a + (header_pair ? 4'd2 : 4'd1);
             if (index_x_next == length_x) begin
               phase_next = PHASE_Y;
             end
@@ -655,10 +701,10 @@ module cabac_scheduler (
           emit_ctx0 = 8'd169 + {2'b00, header_m0, 1'b0};
           emit_bin0 = (index_y < prefix_y);
           if (header_b < length_y) begin
-            emit_pair = header_same;
+            emit_pair = header_pair;
             emit_ctx1 = 8'd169 + {2'b00, header_m1, 1'b0};
             emit_bin1 = (header_b < prefix_y);
-            index_y_next = header_a + (header_same ? 4'd2 : 4'd1);
+            index_y_next = header_a + (header_pair ? 4'd2 : 4'd1);
           end else begin
             index_y_next = header_b;
           end
@@ -785,6 +831,29 @@ module cabac_scheduler (
       slot <= slot_next;
       index_x <= index_x_next;
       index_y <= index_y_next;
+    end
+  end
+
+  // held words after each context-coded op, the later bin of a bank last
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      held_valid0 <= 1'b0;
+      held_valid1 <= 1'b0;
+    end else if (emit && emit_kind == 2'd0) begin
+      if (emit_pair && !emit_ctx1[0]) begin
+        held_word0 <= emit_ctx1[7:2];
+        held_valid0 <= 1'b1;
+      end else if (!emit_ctx0[0]) begin
+        held_word0 <= emit_ctx0[7:2];
+        held_valid0 <= 1'b1;
+      end
+      if (emit_pair && emit_ctx1[0]) begin
+        held_word1 <= emit_ctx1[7:2];
+        held_valid1 <= 1'b1;
+      end else if (emit_ctx0[0]) begin
+        held_word1 <= emit_ctx0[7:2];
+        held_valid1 <= 1'b1;
+      end
     end
   end
 

@@ -29,6 +29,7 @@ module coder_tb;
   logic [5:0]  ext_addr = 6'd0;
   logic [63:0] ext_data0 = 64'd0;
   logic [63:0] ext_data1 = 64'd0;
+  logic        flush = 1'b0;
   logic        save_re = 1'b0;
   logic [63:0] save_data0;
   logic [63:0] save_data1;
@@ -66,6 +67,7 @@ module coder_tb;
     .ext_addr(ext_addr),
     .ext_data0(ext_data0),
     .ext_data1(ext_data1),
+    .flush(flush),
     .save_re(save_re),
     .save_data0(save_data0),
     .save_data1(save_data1),
@@ -186,11 +188,27 @@ module coder_tb;
   end
 
   // Coverage of the hazards and corner cases that the vectors aim at
-  localparam int COVER = 10;
+  localparam int COVER = 12;
   int    covered [COVER];
   string cover_name [COVER] = '{"near forwarding", "far forwarding", "same-context pair", "same-word pair",
                                 "carry", "carry over outstanding ones", "first chunk with skip",
-                                "group over several cycles", "full word queue", "context words over packed bits"};
+                                "group over several cycles", "full word queue", "context words over packed bits",
+                                "two words of one bank", "held word written back"};
+
+  // bank reads of the op in the state stage that take a word written back ahead of it
+  logic read_near;
+  logic read_far;
+
+  always_comb begin
+    logic ctx_op;
+    ctx_op = dut.state_valid && dut.state_kind == 2'd0;
+    read_near = ctx_op && ((!dut.state_held0 && (dut.state_bank0 ? dut.state_near1 : dut.state_near0))
+                           || (dut.state_pair && !dut.state_held1 && (dut.state_bank1 ? dut.state_near1 : dut.state_near0)));
+    read_far = ctx_op && ((!dut.state_held0 && (dut.state_bank0 ? dut.state_far1 && !dut.state_near1
+                                                                : dut.state_far0 && !dut.state_near0))
+                          || (dut.state_pair && !dut.state_held1 && (dut.state_bank1 ? dut.state_far1 && !dut.state_near1
+                                                                                     : dut.state_far0 && !dut.state_near0)));
+  end
 
   initial begin
     for (int i = 0; i < COVER; i++)
@@ -199,10 +217,9 @@ module coder_tb;
 
   always @(posedge clk) begin
     if (!rst) begin
-      if (dut.state_valid && ((dut.state_write0 && dut.state_near0) || (dut.state_write1 && dut.state_near1)))
+      if (read_near)
         covered[0]++;
-      if (dut.state_valid && ((dut.state_write0 && dut.state_far0 && !dut.state_near0)
-                              || (dut.state_write1 && dut.state_far1 && !dut.state_near1)))
+      if (read_far)
         covered[1]++;
       if (dut.state_valid && dut.state_kind == 2'd0 && dut.state_same)
         covered[2]++;
@@ -222,6 +239,11 @@ module coder_tb;
         covered[8]++;
       if (ctx_word_valid && ctx_word_ready && dut.packer.fill != 6'd0)
         covered[9]++;
+      if (dut.state_valid && dut.state_kind == 2'd0 && dut.state_pair && dut.state_bank0 == dut.state_bank1
+          && !dut.state_same_word)
+        covered[10]++;
+      if (flush && (dut.held_valid0 || dut.held_valid1))
+        covered[11]++;
     end
   end
 
@@ -322,6 +344,11 @@ module coder_tb;
 
   task automatic save_set(input int index);
     logic [63:0] saved [128];
+    wait_idle();
+    flush = 1'b1;
+    issued_bins[cycle] = 4'd0;
+    next_cycle();
+    flush = 1'b0;
     wait_idle();
     for (int address = 0; address <= 64; address++) begin
       save_re = address < 64;

@@ -75,18 +75,28 @@ class Generator:
     def pair_context(self, first):
         """A second context that the scheduler could pair with the first."""
         choice = self.rnd.random()
-        if choice < 0.3:
+        bank = first & 1
+        if choice < 0.25:
             return first
-        if choice < 0.55:
+        if choice < 0.45:
             return first ^ 2
-        other = self.rnd.randrange(128) * 2 + (1 - (first & 1))
+        if choice < 0.6 and self.held[bank] is not None:
+            # another word of the bank, allowed when one of the two is held
+            word = self.held[bank] if self.held[bank] != first >> 2 else self.rnd.randrange(64)
+            return 4 * word + 2 * self.rnd.randrange(2) + bank
+        other = self.rnd.randrange(128) * 2 + (1 - bank)
         return other
+
+    def hold(self, contexts):
+        for ctx in contexts:
+            self.held[ctx & 1] = ctx >> 2
 
     def bin_value(self, ctx, bias):
         return ctx.mps if self.rnd.random() < bias else 1 - ctx.mps
 
     def substream(self, length):
         rnd = self.rnd
+        self.held = [None, None]
         self.commands.append(command(COMMAND_START))
         if rnd.random() < 0.7 or not self.sets:
             self.contexts = random_set(rnd)
@@ -117,6 +127,8 @@ class Generator:
             choice = rnd.random()
             if choice < 0.65:
                 ctx0 = self.hot_context(hot)
+                if rnd.random() < 0.2 and self.held[ctx0 & 1] is not None:
+                    ctx0 = 4 * self.held[ctx0 & 1] + (ctx0 & 3)
                 pair = rnd.random() < 0.6
                 ctx1 = self.pair_context(ctx0) if pair else 0
                 bin0 = self.bin_value(self.contexts[ctx0], bias)
@@ -126,6 +138,7 @@ class Generator:
                     bin1 = self.bin_value(self.contexts[ctx1], bias)
                     encoder.encode_decision(self.contexts[ctx1], bin1)
                 self.commands.append(op_command(KIND_CONTEXT, ctx0, bin0, int(pair), ctx1, bin1))
+                self.hold([ctx0, ctx1] if pair else [ctx0])
                 self.bins += 1 + int(pair)
             else:
                 count = rnd.randint(1, 8)
