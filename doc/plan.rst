@@ -174,11 +174,44 @@ updated one stage later from registered tuples of range, LPS range, bin and
 shift. Bypass bins update the low register by a shift and one product of the
 range.
 
-A state written in one cycle reaches the next cycles' bins through
-forwarding, never through the SRAM. Write-back is issued one cycle after the
-state stage from its output register, and a read on the same edge as a write
-returns the old word, so the state stage compares its word addresses with
-the two pairs ahead of it and takes the newest match.
+Each bank keeps the last word that its bins used in a held register, which
+the state stage writes with the updated word. A bin whose word is held takes
+it from the register and does not read the bank, so a pair may need two
+words of one bank when one of them is held, and each bank still serves at
+most one read a cycle. A held word is written back only when another word
+of its bank takes its place, and where an op updates two words of one bank,
+the first bin's word goes back and the second bin's is held, so each bank
+also takes at most one write a cycle. A start writes the held words back
+and empties the registers, and a ``SAVE`` first writes them back and keeps
+them, so the banks hold the whole set when they are read out.
+
+On context-heavy content the common sequences that need two words of one
+bank are neighbouring significance flags in different words, gt3 followed
+by the next position's significance flag, the ``coded_sub_block_flag``
+followed by the group's first significance flag, and in quantization state
+2 a significance flag next to gt1. The previous bin of that bank usually
+used one of the two words, so most of these pairs now share a cycle. The
+model's schedule of one engine on the context-heavy content of
+``tests/cases/context_heavy.py`` gives:
+
+====  =====  ===========  =====================  ====================
+seed  bins   ops before   ops with held words    bins a cycle
+====  =====  ===========  =====================  ====================
+1     5,401  2,819        2,678                  1.92 to 2.02
+2     5,095  2,617        2,486                  1.95 to 2.05
+3     4,604  2,328        2,222                  1.98 to 2.07
+4     5,759  2,978        2,814                  1.93 to 2.05
+====  =====  ===========  =====================  ====================
+
+The held words cost about 650 cells an engine in synthesis, and eight
+engines synthesize to 160,151 cells against 154,912 before.
+
+A state written in one cycle reaches the next cycles' bins through the held
+register or forwarding, never through the SRAM. Write-back is issued one
+cycle after the state stage from its output register, and a read on the
+same edge as a write returns the old word, so the state stage compares its
+read addresses with the words that the two ops ahead write back and takes
+the newest match.
 
 Units
 -----
@@ -292,8 +325,11 @@ signal                  meaning
 ======================  ===================================================
 
 The scheduler pairs two consecutive context-coded bins unless they lie in
-different words of one bank. Pairing never changes the bitstream. ``op_hold``
-comes from the packer's credit and is registered.
+different words of one bank, neither of which is held for that bank. It
+keeps the held word of each bank from the ops that it issues, exactly as the
+coder does. Bins of the last position prefixes never share an op with the
+first bin of pass 1. Pairing never changes the bitstream. ``op_hold`` comes
+from the packer's credit and is registered.
 
 Coder and packer ports, besides the op:
 
@@ -305,6 +341,7 @@ signal                     dir  meaning
 ``ext_addr[5:0]``          in   word address for ``ext_we`` and ``save_re``
 ``ext_data0[63:0]``        in   bank 0 word
 ``ext_data1[63:0]``        in   bank 1 word
+``flush``                  in   write the held words back to their banks
 ``save_re``                in   read ``ext_addr`` of both banks
 ``save_data0[63:0]``       out  bank 0 word, the cycle after ``save_re``
 ``save_data1[63:0]``       out  bank 1 word
@@ -326,7 +363,8 @@ The engine's control takes beats from its queue. A ``GROUP`` goes to the
 binarizer. ``START``, ``CONTEXT``, ``SAVE`` and ``END`` wait until the
 binarizer and coder are empty, then ``START`` resets the coder and requests
 initialization, ``CONTEXT`` writes its four words in two cycles, ``SAVE``
-reads both banks and sends 128 words, and ``END`` issues the terminating op.
+flushes the held words, reads both banks two cycles later and sends 128
+words, and ``END`` issues the terminating op.
 
 Engine to merger and core status: ``word_*`` as above, ``bins_coded[3:0]``,
 ``drained`` (queue, binarizer, coder and word FIFO empty and no context
