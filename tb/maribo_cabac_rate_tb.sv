@@ -90,7 +90,7 @@ module maribo_cabac_rate_tb;
   // settings
 
   string case_name = "context_heavy";
-  string cases_dir = "tests/cases";
+  string cases_dir = "tests/cases/rate";
   real clk_period_ns = 0.8333;
   real clk_high_ns = 0.417;
   real clk_low_ns = 0.416;
@@ -477,7 +477,7 @@ module maribo_cabac_rate_tb;
   initial begin : main
     logic [31:0] data;
     if (!$value$plusargs("case=%s", case_name)) case_name = "context_heavy";
-    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases/rate";
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.8333;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 100.0;
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;

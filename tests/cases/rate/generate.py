@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Writes the rate cases in tests/cases/rate from the reference model."""
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+here = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(here, "..", "..", "..", "model"))
+sys.path.insert(0, os.path.join(here, ".."))
+
+from cabac.block import BYPASS_PER_OP, block_beats, end_beat, run, schedule, start_beat  # noqa: E402
+from cabac.residual import DIAG4, KIND_END, KIND_GROUP, KIND_START, diagonal_scan  # noqa: E402
+from generate import ENGINES, empty_block, round_robin, signed, write_case  # noqa: E402
+
+BLOCKS = 12
+
+
+# Context-heavy content
+
+def context_heavy_block(rng, width):
+    """Levels 1 to 3, nonzero with a chance that falls with x + y, up to a random last scan position."""
+    levels = empty_block(width)
+    order = [(4 * gx + x, 4 * gy + y) for gx, gy in diagonal_scan(width >> 2) for x, y in DIAG4]
+    extent = rng.randrange(len(order))
+    for x, y in order[:extent + 1]:
+        if rng.random() < max(0.03, 0.60 - 0.03 * (x + y)):
+            levels[y][x] = signed(rng, rng.randint(1, 3))
+    if not any(any(row) for row in levels):
+        levels[0][0] = signed(rng, 1)
+    return levels
+
+
+def context_heavy_substream(rng, tdest):
+    beats = [start_beat(tdest, rng.randint(22, 37), rng.randrange(3), True)]
+    for _ in range(BLOCKS):
+        beats += block_beats(tdest, context_heavy_block(rng, rng.choice([16, 32])), 0)
+    beats.append(end_beat(tdest))
+    return beats
+
+
+# Work of each beat, as a quantizer counts it
+
+def beat_bins(beats, result):
+    """Context-coded, bypass and terminating bins of each beat, in arrival order."""
+    pending = {}
+    for substream in result.substreams:
+        pending.setdefault(substream.tdest, []).append(substream)
+    group = {}
+    counts = []
+    for tdest, tuser, _, _ in beats:
+        kind = tuser & 7
+        if kind == KIND_GROUP:
+            bins = pending[tdest][0].group_bins[group[tdest]]
+            group[tdest] += 1
+            context = sum(1 for k, _, _ in bins if k == "ctx")
+            counts.append((context, len(bins) - context, 0))
+        elif kind == KIND_END:
+            pending[tdest].pop(0)
+            counts.append((0, 0, 1))
+        else:
+            if kind == KIND_START:
+                group[tdest] = 0
+            counts.append((0, 0, 0))
+    return counts
+
+
+def beat_work(counts):
+    return [context / 2 + bypass / BYPASS_PER_OP + 1 for context, bypass, _ in counts]
+
+
+def substream_work(beats):
+    return sum(beat_work(beat_bins(beats, run(beats, ENGINES))))
+
+
+def work_interleave(streams):
+    """Each beat goes to the substream with the least work sent so far."""
+    works = [beat_work(beat_bins(s, run(s, ENGINES))) for s in streams]
+    sent = [0.0] * len(streams)
+    position = [0] * len(streams)
+    beats = []
+    while True:
+        live = [i for i, s in enumerate(streams) if position[i] < len(s)]
+        if not live:
+            return beats
+        i = min(live, key=lambda k: (sent[k], k))
+        beats.append(streams[i][position[i]])
+        sent[i] += works[i][position[i]]
+        position[i] += 1
+
+
+# Cases
+
+def case_context_heavy():
+    """One substream sent to all eight engines, beat by beat in turn."""
+    rng = random.Random(41)
+    beats = context_heavy_substream(rng, 0)
+    streams = [[(tdest,) + beat[1:] for beat in beats] for tdest in range(ENGINES)]
+    return round_robin(streams)
+
+
+def case_context_mixed():
+    """Eight different substreams, the eight of closest work among 40 drawn.
+
+    Equal work keeps every engine busy to the end, so the rate is not that of a few long substreams.
+    """
+    rng = random.Random(43)
+    drawn = [context_heavy_substream(rng, 0) for _ in range(40)]
+    works = [substream_work(beats) for beats in drawn]
+    ranked = sorted(range(len(drawn)), key=lambda i: works[i])
+    spreads = [works[ranked[i + ENGINES - 1]] / works[ranked[i]] for i in range(len(ranked) - ENGINES + 1)]
+    first = spreads.index(min(spreads))
+    chosen = sorted(ranked[first:first + ENGINES])
+    streams = [[(tdest,) + beat[1:] for beat in drawn[i]] for tdest, i in enumerate(chosen)]
+    return work_interleave(streams)
+
+
+CASES = {
+    "context_heavy": case_context_heavy,
+    "context_mixed": case_context_mixed,
+}
+
+
+# Files
+
+def engine_ops(result, tdest):
+    """Ops of one engine's substreams under the pairing schedule, and its single context-coded ops."""
+    ops = singles = 0
+    for substream in result.substreams:
+        if substream.tdest != tdest:
+            continue
+        held = [None, None]
+        for group in substream.group_bins:
+            for kind, items in schedule(group, held):
+                ops += 1
+                singles += kind == "ctx" and len(items) == 1
+    return ops, singles
+
+
+def generate(folder, verbose):
+    for name, build in CASES.items():
+        beats = build()
+        result, meta = write_case(folder, name, beats, 0)
+        counts = beat_bins(beats, result)
+        with open(os.path.join(folder, f"{name}.bins.hex"), "w") as out:
+            out.writelines(f"{context:08x}{bypass + terminate:08x}\n" for context, bypass, terminate in counts)
+        if verbose:
+            groups = sum(len(s.group_bins) for s in result.substreams)
+            work = beat_work(counts)
+            works = [sum(w for w, b in zip(work, beats) if b[0] == tdest) for tdest in sorted(result.words)]
+            ops, singles = engine_ops(result, 0)
+            print(f"{name}: {meta[0]} beats, {meta[1]} words, {meta[2]} bins "
+                  f"({meta[3]} context coded), {meta[4]} substreams, {meta[5]} cycles at most")
+            print(f"  {result.bins / groups:.1f} bins a group, "
+                  f"{100 * result.context_bins / result.bins:.0f}% context coded, "
+                  f"work {min(works):.0f} to {max(works):.0f} a substream, "
+                  f"pairing {min(result.bins_per_cycle(t) for t in result.words):.2f} to "
+                  f"{max(result.bins_per_cycle(t) for t in result.words):.2f} bins a cycle, "
+                  f"engine 0: {ops} ops, {singles} of them single context-coded bins")
+
+
+def check(folder):
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch, False)
+        fresh = sorted(f for f in os.listdir(scratch) if f.endswith(".hex"))
+        kept = sorted(f for f in os.listdir(folder) if f.endswith(".hex"))
+        problems = [f"missing {f}" for f in fresh if f not in kept]
+        problems += [f"not generated {f}" for f in kept if f not in fresh]
+        problems += [f"differs {f}" for f in fresh if f in kept and
+                     not filecmp.cmp(os.path.join(scratch, f), os.path.join(folder, f), False)]
+    for problem in problems:
+        print(problem)
+    return not problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with the kept files")
+    parser.add_argument("--out", default=here)
+    args = parser.parse_args()
+    if args.check:
+        if not check(args.out):
+            print("FAIL: rate cases differ from the generator")
+            return 1
+        print("PASS: rate cases match the generator")
+        return 0
+    generate(args.out, True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
