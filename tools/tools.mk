@@ -20,3 +20,6 @@ TOOL_FILES = tools/tools.mk tools/synth.tcl $(LAYOUT_HOOKS)
 
 # Four-state reset check in the simulator
 FOUR_STATE = tools/four_state.sh
+
+# Rate bench on the context-heavy cases in the simulator
+RATE_BENCH = tools/rate_bench.sh
