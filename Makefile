@@ -281,12 +281,13 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CHECK_DIR      = build/checks
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test model-test function early four-state ci
+.PHONY: test model-test function early four-state rate-bench ci
 test: ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/cases/generate.py --check
+	python3 tests/cases/rate/generate.py --check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/function
@@ -296,6 +297,10 @@ early: $(BUILD_DIR)/3_place.def
 
 four-state:
 	$(FOUR_STATE)
+
+# Bins a cycle on the context-heavy cases, against 16
+rate-bench:
+	$(RATE_BENCH)
 
 # Targets that sign-off does not measure, on the final layout
 .PHONY: check-clock check-targets signoff-run signoff
@@ -335,10 +340,10 @@ define run_steps
 	[ $$failed -eq 0 ]
 endef
 
-CI_STEPS = model-test function place early check-floorplan gds check-route congestion-tracks check-targets scan-shift equiv-final four-state
+CI_STEPS = model-test function rate-bench place early check-floorplan gds check-route congestion-tracks check-targets scan-shift equiv-final four-state
 # The hand-off views come before the sign-off run, whose faults check plants
 # a fault in the abstract and runs check-handoff on a copy of the build
-SIGNOFF_STEPS = model-test gds handoff signoff-run check-floorplan check-route congestion-tracks scan-shift scan-capture four-state check-targets check-clock
+SIGNOFF_STEPS = model-test rate-bench gds handoff signoff-run check-floorplan check-route congestion-tracks scan-shift scan-capture four-state check-targets check-clock
 
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
