@@ -190,18 +190,19 @@ bank are neighbouring significance flags in different words, gt3 followed
 by the next position's significance flag, the ``coded_sub_block_flag``
 followed by the group's first significance flag, and in quantization state
 2 a significance flag next to gt1. The previous bin of that bank usually
-used one of the two words, so most of these pairs now share a cycle. The
-model's schedule of one engine on the context-heavy content of
-``tests/cases/context_heavy.py`` gives:
+used one of the two words, so most of these pairs share a cycle. The
+model's schedule of one engine on substreams of the context-heavy content
+that ``tests/cases/rate/generate.py`` writes (its ``context_heavy_substream``
+with seeds 1 to 4) gives:
 
-====  =====  ===========  =====================  ====================
-seed  bins   ops before   ops with held words    bins a cycle
-====  =====  ===========  =====================  ====================
-1     5,401  2,819        2,678                  1.92 to 2.02
-2     5,095  2,617        2,486                  1.95 to 2.05
-3     4,604  2,328        2,222                  1.98 to 2.07
-4     5,759  2,978        2,814                  1.93 to 2.05
-====  =====  ===========  =====================  ====================
+====  =====  ==============  ===========  =====================  ============
+seed  bins   context coded   ops before   ops with held words    bins a cycle
+====  =====  ==============  ===========  =====================  ============
+1     3,563  78%             1,746        1,666                  2.04 to 2.14
+2     4,995  81%             2,557        2,441                  1.95 to 2.05
+3     4,069  78%             2,043        1,938                  1.99 to 2.10
+4     4,603  81%             2,361        2,252                  1.95 to 2.04
+====  =====  ==============  ===========  =====================  ============
 
 The held words cost about 650 cells an engine in synthesis, and eight
 engines synthesize to 160,151 cells against 154,912 before.
