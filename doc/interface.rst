@@ -322,11 +322,25 @@ and beats for engines whose queues have room pass it. A second beat that
 must wait holds ``s_axis_tready`` at 0 until one of the two has entered its
 queue. One substream can
 therefore stall the stream, and the quantizer keeps the others moving by
-interleaving them group by group. The block sustains 16 bins a cycle only
-while each substream's beats arrive in proportion to its work, as in the
-workload of the bench. A substream with much more work than the others, such
-as a block of large levels on one substream while the rest send sparse
-blocks, sets the pace of the whole stream. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and
+interleaving them group by group. A substream with much more work than the
+others, such as a block of large levels on one substream while the rest
+send sparse blocks, sets the pace of the whole stream.
+
+A quantizer measures the work of a beat as its context-coded bins over 2,
+plus its bypass and terminating bins over 8, plus 1, and the work of a
+substream as the sum over its beats. The block sustains 16 bins a cycle
+while eight substreams of equal work arrive beat by beat in strict turn,
+one substream for each engine. This holds for the bench's workload (levels
+up to 60, 55% of the bins context coded) and for typical residual content
+(levels 1 to 3 whose chance of being nonzero falls with frequency, about
+80% of the bins context coded). For different substreams interleaved by
+work, each beat going to the substream that has been sent the least work so
+far, the rate on typical content is lower, because an engine holds only one
+beat and one group ahead of its walker. The cases in ``tests/cases/rate``
+hold both interleaves of typical content, on which the block codes 16.36
+and 12.31 bins a cycle from 10% to 90% of the bins (run r13).
+
+``m_axis_tvalid`` never waits for ``m_axis_tready``, and
 ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tdest`` and ``tuser`` stay unchanged
 while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 
