@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 from cabac.arith import ArithDecoder, ArithEncoder, ContextState, init_context  # noqa: E402
 from cabac.block import (block_beats, block_groups, context_beats, end_beat, pair_cycles,  # noqa: E402
-                         run, save_beat, start_beat)
+                         run, save_beat, start_beat, word_pair_cycles)
 from cabac.decode import decode_case, decode_substream  # noqa: E402
 from cabac.residual import (DIAG4, BlockState, ctx_csbf, ctx_gt1, ctx_gt3, ctx_last,  # noqa: E402
                             ctx_par, ctx_sig, diagonal_scan, group_bins, initial_contexts,
@@ -176,6 +176,14 @@ def test_pairing_rules():
     assert pair_cycles([("ctx", ctx_gt3(0), 1), ("ctx", ctx_gt1(7), 0)]) == 1
     assert pair_cycles([("bypass", None, 1)] * 17) == 3
     assert pair_cycles([("ctx", sig, 0), ("bypass", None, 1), ("ctx", sig, 0)]) == 3
+    # a bank's held word lets a pair use two words of that bank
+    gt3_sig = [("ctx", ctx_gt3(0), 1), ("ctx", sig, 0)]
+    assert pair_cycles(gt3_sig, [sig >> 2, None]) == 1
+    assert pair_cycles(gt3_sig, [ctx_gt3(0) >> 2, None]) == 1
+    assert pair_cycles(gt3_sig, [None, sig >> 2]) == 2
+    assert word_pair_cycles(gt3_sig) == 2
+    held = [None, None]
+    assert pair_cycles([("ctx", sig, 0)], held) == 1 and held == [sig >> 2, None]
 
 
 # Whole block

@@ -64,6 +64,26 @@ def pair_cycles(bins, held=None):
     return len(schedule(bins, held))
 
 
+def word_pair_cycles(bins):
+    """Cycles of the word-pair schedule, the reference figure of the test cases: two consecutive
+    context-coded bins share a cycle unless they need different words of one bank, with no held
+    words, and up to eight consecutive bypass bins share a cycle."""
+    cycles = 0
+    i = 0
+    total = len(bins)
+    while i < total:
+        kind, ctx, _ = bins[i]
+        if kind == "ctx":
+            i += 2 if i + 1 < total and bins[i + 1][0] == "ctx" and pairable(ctx, bins[i + 1][1]) else 1
+        else:
+            j = i
+            while j < total and j - i < BYPASS_PER_OP and bins[j][0] == "bypass":
+                j += 1
+            i = j
+        cycles += 1
+    return cycles
+
+
 # Beats
 
 def start_beat(tdest, qp, init_type=0, dq=False):
@@ -150,6 +170,7 @@ class Substream:
         self.bypass_bins = 0
         self.terminate_bins = 0
         self.cycles = 0
+        self.ops = 0
         self.closed = False
         self.undefined = False
 
@@ -259,7 +280,8 @@ class Engine:
             self.block_open = bool(self.block_state.pending)
             substream.group_bins.append(bins)
             self._code(bins)
-            substream.cycles += pair_cycles(bins, self.held)
+            substream.cycles += word_pair_cycles(bins)
+            substream.ops += pair_cycles(bins, self.held)
             self._emit_data()
             return
 
@@ -283,6 +305,7 @@ class Engine:
             substream.bypass_bins = self.encoder.bypass_bins
             substream.terminate_bins = self.encoder.terminate_bins
             substream.cycles += 1
+            substream.ops += 1
             substream.closed = True
             self._emit_data(final=True)
             self.state = "idle"
@@ -333,6 +356,15 @@ class BlockResult:
         cycles = self.cycles(tdest)
         bins = sum(s.bins for s in self.substreams if s.tdest == tdest)
         return bins / cycles if cycles else 0.0
+
+    def ops(self, tdest):
+        """Ops of the engine's own schedule, with held words."""
+        return sum(s.ops for s in self.substreams if s.tdest == tdest)
+
+    def bins_per_op(self, tdest):
+        ops = self.ops(tdest)
+        bins = sum(s.bins for s in self.substreams if s.tdest == tdest)
+        return bins / ops if ops else 0.0
 
 
 def run(beats, engines=ENGINES):

@@ -157,8 +157,8 @@ def generate(folder, verbose):
             print(f"  {result.bins / groups:.1f} bins a group, "
                   f"{100 * result.context_bins / result.bins:.0f}% context coded, "
                   f"work {min(works):.0f} to {max(works):.0f} a substream, "
-                  f"pairing {min(result.bins_per_cycle(t) for t in result.words):.2f} to "
-                  f"{max(result.bins_per_cycle(t) for t in result.words):.2f} bins a cycle, "
+                  f"schedule {min(result.bins_per_op(t) for t in result.words):.2f} to "
+                  f"{max(result.bins_per_op(t) for t in result.words):.2f} bins an op, "
                   f"engine 0: {ops} ops, {singles} of them single context-coded bins")
 
 
