@@ -118,9 +118,41 @@ def case_context_mixed():
     return work_interleave(streams)
 
 
+# Two 4x4 chroma blocks, picked by a search with the model and checked in the simulator. Coded in
+# turn with dependent quantization, one context-coded op in four pairs two words of one bank and
+# needs the word that the bank holds, as often in bank 0 as in bank 1. Such pairs are the header's
+# two y prefix words, gt3 or gt1 followed by a significance flag, and significance flags of
+# neighbouring words.
+HELD_BLOCKS = (
+    ((0, 0, 3, 1), (0, 0, 0, 2), (0, 0, 0, 3), (0, 0, 1, 0)),
+    ((1, 0, 0, 0), (1, 0, 0, 3), (0, 0, 1, 1), (0, 0, 0, 0)),
+)
+HELD_REPEATS = 60
+
+
+def case_held_words():
+    """One substream of the two held-word blocks in turn sent to all eight engines, beat by beat in turn.
+
+    An engine that loses its held words in either bank needs about 12% more ops and falls below 16.
+    """
+    rng = random.Random(47)
+    beats = [start_beat(0, 30, 0, True)]
+    for _ in range(HELD_REPEATS):
+        for rows in HELD_BLOCKS:
+            beats += block_beats(0, [[signed(rng, level) if level else 0 for level in row] for row in rows], 1)
+    beats.append(end_beat(0))
+    result = run(beats, ENGINES)
+    if result.ops(0) * 1.15 > result.cycles(0):
+        raise SystemExit(f"held_words: {result.ops(0)} ops with held words against {result.cycles(0)} "
+                         "without, held words no longer matter enough")
+    streams = [[(tdest,) + beat[1:] for beat in beats] for tdest in range(ENGINES)]
+    return round_robin(streams)
+
+
 CASES = {
     "context_heavy": case_context_heavy,
     "context_mixed": case_context_mixed,
+    "held_words": case_held_words,
 }
 
 
@@ -159,7 +191,8 @@ def generate(folder, verbose):
                   f"work {min(works):.0f} to {max(works):.0f} a substream, "
                   f"schedule {min(result.bins_per_op(t) for t in result.words):.2f} to "
                   f"{max(result.bins_per_op(t) for t in result.words):.2f} bins an op, "
-                  f"engine 0: {ops} ops, {singles} of them single context-coded bins")
+                  f"engine 0: {ops} ops, {singles} of them single context-coded bins, "
+                  f"{result.cycles(0)} cycles of the word-pair schedule")
 
 
 def check(folder):
