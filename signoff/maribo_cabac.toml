@@ -45,13 +45,15 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# Rate on context-heavy content in strict turn. make rate-bench runs this
-# case and the one interleaved by work, which is below 16 and listed pending
+# Rate on context-heavy content in strict turn, and on content that stays
+# above 16 only while every engine pairs bins on its held words. make
+# rate-bench runs these and the case interleaved by work, which is below 16
+# and listed pending
 [[extra_bench]]
 top = "maribo_cabac_rate_tb"
 files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
          "tb/maribo_cabac_rate_tb.sv"]
-plusargs = ["+case=context_heavy"]
+plusargs = ["+case=context_heavy", "+case=held_words"]
 timescale = "1ns/1ps"
 
 # Minimum core reset swept across the end of the BIST, RESULT after the rerun
