@@ -2,14 +2,14 @@
 # Runs the rate bench on each rate case in the simulator and judges its
 # bins a cycle against 16. A case below 16 passes only while signoff/pending
 # lists it under rate_CASE.
-# Usage: tools/rate_bench.sh [CASE]... (default: context_heavy context_mixed)
+# Usage: tools/rate_bench.sh [CASE]... (default: context_heavy context_mixed held_words)
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/rate
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells="$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 pending=${RATE_PENDING:-$root/signoff/pending}
 limit=${RATE_TIMEOUT:-300}
-cases=${*:-context_heavy context_mixed}
+cases=${*:-context_heavy context_mixed held_words}
 mkdir -p "$out"
 
 # A check that can't run fails
