@@ -50,18 +50,19 @@ foreach inst $cells {
   set position [expr {$position + $step}]
 }
 
-# Bumps: one rail's bumps on a square grid, each a pad over the M9 straps
+# Bumps: each a pad over the M9 straps of its net
 set die [$block getDieArea]
 set voltage [dict get $supply typical]
+set sites [bump_sites [microns [$die dx]] [microns [$die dy]]]
 set results {}
 foreach net {VDD VSS} {
-  lassign [dict get $bump_origin $net] x0 y0
   set sources [file join $build_dir 2_4_ir.$net.vsrc]
   set stream [open $sources w]
   set count 0
-  for {set x $x0} {$x < [microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $y0} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
-      puts $stream "$x, $y, $bump_size, [expr {$net eq "VDD" ? $voltage : 0.0}]"
+  foreach site $sites {
+    lassign $site bump_net x y
+    if {$bump_net eq $net} {
+      puts $stream "[expr {[microns [$die xMin]] + $x}], [expr {[microns [$die yMin]] + $y}], $bump_size, [expr {$net eq "VDD" ? $voltage : 0.0}]"
       incr count
     }
   }
@@ -84,7 +85,7 @@ set lines [list \
   "power            [format %.1f [expr {$total * 1e3}]] mW at $power_density W/mm2, supply $voltage V" \
   "macros           [format %.1f [expr {$macro_total * 1e3}]] mW" \
   "logic            [format %.1f [expr {$logic_power * 1e3}]] mW over [llength $cells] cells" \
-  "bumps            $bump_size um pads, $bump_pitch um pitch per rail"]
+  "bumps            $bump_size um pads, $bump_pitch um pitch, checkerboard"]
 set worst 0.0
 foreach {net count drop_mv} $results {
   set percent [expr {100.0 * $drop_mv / ($voltage * 1e3)}]

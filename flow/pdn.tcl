@@ -9,28 +9,33 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Offset of a pair of straps whose power strap should run through a bump
-# column of pitch bump_pitch, counted from the core's edge
+# Offset of the M8 and M9 straps from the core's edge, to the first
+# strap's centre line. The two straps of a pair stand a quarter pitch
+# either side of a bump column (M9) or row (M8), so every pad covers the
+# same straps of its own net whichever net its bump carries.
 set core [$block getCoreArea]
+set die  [$block getDieArea]
+set bump [lindex [bump_sites [microns [$die dx]] [microns [$die dy]]] 0]
 proc strap_offset {layer} {
-  lassign [dict get $::straps $layer] width pitch
-  lassign [dict get $::bump_origin VDD] bump_x bump_y
+  set pitch [lindex [dict get $::straps $layer] 1]
+  lassign $::bump net bump_x bump_y
   if {$layer eq "M9"} {
-    set origin [microns [$::core xMin]]
+    set origin [microns [expr {[$::core xMin] - [$::die xMin]}]]
     set target $bump_x
   } else {
-    set origin [microns [$::core yMin]]
+    set origin [microns [expr {[$::core yMin] - [$::die yMin]}]]
     set target $bump_y
   }
-  set offset [expr {fmod($target - $origin - $width / 2.0, $pitch)}]
+  set offset [expr {fmod($target - $pitch / 4.0 - $origin, $pitch)}]
   return [expr {$offset < 0 ? $offset + $pitch : $offset}]
 }
 
 # Core grid: rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps
-# that carry power alone. The M8 and M9 straps are as wide as M8 allows,
-# and their pitch divides the bump pitch, so that every bump's pad covers
-# two or three straps of its own net. With 1.6 um straps every 10 um the
-# cells along the north and south edges dropped 3.4% (run r04).
+# that carry power alone. The M8 and M9 straps are as wide as the rules
+# allow (2.0 um on both layers), and their pitch divides the bump pitch, so
+# that every bump's pad covers two straps of its own net and part of a
+# third. With 1.6 um straps every 10 um the cells along the north and
+# south edges dropped 3.4% (run r04).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
