@@ -35,7 +35,7 @@ export DESIGN BUILD_DIR REPORT_DIR NUM_CORES RTL_FILES FLOW_SDC ENGINES PLATFORM
 export SYNTH_DIR = $(BUILD_DIR)
 
 KIT_FILES  = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACRO) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
-FLOW_SETUP = flow/setup.tcl flow/config.tcl $(LAYOUT_HOOKS)
+FLOW_SETUP = flow/setup.tcl flow/config.tcl flow/bumps.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan place cts route gds handoff check-floorplan check-route check-handoff clean FORCE
 all: place
@@ -316,7 +316,7 @@ port-clocks: $(BUILD_DIR)/6_final.def
 	timeout 900 env $(OPENROAD) scripts/port_clocks.tcl
 
 # Feed points of the drop analysis, from the bumps over the routed grid
-signoff/power_sources.toml: scripts/power_sources.tcl flow/config.tcl | $(BUILD_DIR)/6_final.def
+signoff/power_sources.toml: scripts/power_sources.tcl flow/config.tcl flow/bumps.tcl | $(BUILD_DIR)/6_final.def
 	timeout 600 env $(OPENROAD) scripts/power_sources.tcl
 
 # The whole sign-off on four cores, since every mode at three corners of

@@ -62,34 +62,21 @@ set straps {
   M9 {2.0   6.25}
 }
 
-# Power grid: M8 and M9 have no resistance in the technology LEF
-set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+# Power grid: M8 and M9 have no resistance in the technology LEF, so they
+# take sign-off's 0.4 ohm a square
+set top_layer_resistance {M8 1.0e-2 M9 1.0e-2}
 
 # Bumps: one array at a 50 um pitch whatever the net, VDD and VSS in a
-# checkerboard with VDD on the south-west bump. The array is centred on the
-# die with as many bumps as fit with their pads inside it.
+# checkerboard
 set bump_pitch   50.0
 set bump_size    16.0
 
-# Bump sites as {net x y}, in um from the die's lower left corner
-proc bump_sites {die_width die_height} {
-  set columns [expr {int(($die_width - $::bump_size) / $::bump_pitch) + 1}]
-  set rows    [expr {int(($die_height - $::bump_size) / $::bump_pitch) + 1}]
-  set first_x [expr {($die_width - ($columns - 1) * $::bump_pitch) / 2.0}]
-  set first_y [expr {($die_height - ($rows - 1) * $::bump_pitch) / 2.0}]
-  set sites {}
-  for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $rows} {incr j} {
-      set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-      lappend sites [list $net [expr {$first_x + $i * $::bump_pitch}] [expr {$first_y + $j * $::bump_pitch}]]
-    }
-  }
-  return $sites
-}
-
-# Drop estimate
-set macro_power  {fakeregfile_64x64 1.2e-3 fakeram_256x64 3.5e-3}
-set power_density 3.5
+# Drop estimate at the workload's power. Sign-off adds the specification's
+# 1.2 mW (3.5 mW for the substream buffer) to each macro's own Liberty
+# power at the workload's activity, 3.8 to 4.3 mW (3.4 mW), so each macro
+# is counted at their sum.
+set workload_power 178.7e-3
+set macro_power    {fakeregfile_64x64 5.2e-3 fakeram_256x64 6.9e-3}
 set drop_limit_pct 2.4
 
 # Placement, and the share of each routing layer's tracks that global

@@ -1,15 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Static drop at the floorplan, before any cell is placed. The logic's
-# power is spread evenly over the rows, at the planned density, and each
-# macro draws its given power. Nothing of this session is saved.
+# share of the workload's power is spread evenly over the rows, and each
+# macro draws what sign-off counts for it. Nothing of this session is saved.
 load_stage 2_3_pdn
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
-# Logic power: the planned density over the core, less the macros
+# Logic power: the workload's power less the macros
 set macro_total 0.0
 set cells {}
 foreach inst [$block getInsts] {
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set total [expr {$power_density * $core_area * 1e-6}]
+set total $workload_power
 set logic_power [expr {$total - $macro_total}]
 
 # Cells stand at even steps along the rows
@@ -50,21 +50,20 @@ foreach inst $cells {
   set position [expr {$position + $step}]
 }
 
-# Bumps: each a pad over the M9 straps of its net
-set die [$block getDieArea]
+# Bumps: each feeds the M9 straps of its net under its pad at the points
+# of sign-off's feed table, each a square as wide as the strap
 set voltage [dict get $supply typical]
-set sites [bump_sites [microns [$die dx]] [microns [$die dy]]]
+set feed_size [lindex [dict get $straps M9] 0]
 set results {}
 foreach net {VDD VSS} {
+  lassign [bump_feed_points $block $net M9] count strap_count bare points
+  if {[llength $bare]} {
+    error "$net bumps with no M9 strap of their own under the pad: $bare"
+  }
   set sources [file join $build_dir 2_4_ir.$net.vsrc]
   set stream [open $sources w]
-  set count 0
-  foreach site $sites {
-    lassign $site bump_net x y
-    if {$bump_net eq $net} {
-      puts $stream "[expr {[microns [$die xMin]] + $x}], [expr {[microns [$die yMin]] + $y}], $bump_size, [expr {$net eq "VDD" ? $voltage : 0.0}]"
-      incr count
-    }
+  foreach point $points {
+    puts $stream "[join $point {, }], $feed_size, [expr {$net eq "VDD" ? $voltage : 0.0}]"
   }
   close $stream
 
@@ -76,21 +75,21 @@ foreach net {VDD VSS} {
   }
   set scale [dict get {V 1.0 mV 1e-3 uV 1e-6} $unit]
   set drop_mv [expr {abs($drop) * $scale * 1e3}]
-  lappend results $net $count $drop_mv
+  lappend results $net $count [llength $points] $drop_mv
 }
 
 set report [open $report_dir/2_4_ir.rpt w]
 set lines [list \
   "core area        [format %.1f $core_area] um2" \
-  "power            [format %.1f [expr {$total * 1e3}]] mW at $power_density W/mm2, supply $voltage V" \
+  "power            [format %.1f [expr {$total * 1e3}]] mW, supply $voltage V" \
   "macros           [format %.1f [expr {$macro_total * 1e3}]] mW" \
   "logic            [format %.1f [expr {$logic_power * 1e3}]] mW over [llength $cells] cells" \
-  "bumps            $bump_size um pads, $bump_pitch um pitch, checkerboard"]
+  "bumps            $bump_size um pads at a $bump_pitch um pitch, checkerboard"]
 set worst 0.0
-foreach {net count drop_mv} $results {
+foreach {net count feeds drop_mv} $results {
   set percent [expr {100.0 * $drop_mv / ($voltage * 1e3)}]
   set worst [expr {max($worst, $percent)}]
-  lappend lines [format "%-16s %d bumps, worst drop %.2f mV, %.2f%% of the supply" $net $count $drop_mv $percent]
+  lappend lines [format "%-16s %d bumps, %d feed points, worst drop %.2f mV, %.2f%% of the supply" $net $count $feeds $drop_mv $percent]
 }
 lappend lines [format "limit            %.2f%% per rail: %s" $drop_limit_pct [expr {$worst <= $drop_limit_pct ? "met" : "missed"}]]
 foreach line $lines {

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
+source $flow_dir/bumps.tcl
 
 set design       $::env(DESIGN)
 set build_dir    $::env(BUILD_DIR)
