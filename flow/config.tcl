@@ -62,6 +62,12 @@ set straps {
   M9 {2.0   6.25}
 }
 
+# Power grid: straps over each macro, offsets from the macro's edge
+set macro_straps {
+  M6 {0.288 2.7   0.5}
+  M7 {0.288 2.7   0.5}
+}
+
 # Power grid: M8 and M9 have no resistance in the technology LEF, so they
 # take sign-off's 0.4 ohm a square
 set top_layer_resistance {M8 1.0e-2 M9 1.0e-2}

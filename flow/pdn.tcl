@@ -60,12 +60,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros: M5 straps across their M4 supply pins, joined to the core's M6
+# Macros: M5 straps across their M4 supply pins, and twice as many M6 and
+# M7 straps as the core has. A macro draws about twenty times the power of
+# the logic on the same area, and under the core's straps it had one or two
+# M7 straps of each net, so the drop gathered at the macros. The M7 straps
+# are half the core's width, so they take the core's share of the tracks,
+# because 0.544 um straps on both layers cost 29 ps of setup after routing.
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram_256x64} \
   -orient {R0 MY} -halo {0 0 0 0} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 0.54 -spacing 0.96
+foreach layer {M6 M7} {
+  lassign [dict get $macro_straps $layer] width pitch offset
+  add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset $offset \
+    -spacing [expr {$pitch / 2.0 - $width}]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
