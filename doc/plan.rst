@@ -604,20 +604,22 @@ at commit 5cb62f4 with six engines (die 37,576 um2), and at commit d3cd555
 after the walker and bypass generator were rewritten so that sign-off's
 RTL reader could take them (die 38,064 um2). It was lifted once more for
 the engine count alone, with the workload's 13.24 bins a cycle on six
-engines as the reason, and the RTL is frozen at commit 5b65d74 with eight
-engines. Apart from the default of ``ENGINES``, that commit adds only a
-bench assertion on the engines' clock gates to the RTL of d3cd555.
+engines as the reason, and the RTL was frozen at commit 5b65d74 with eight
+engines (die 49,400 um2). The freeze was lifted again for four defects found
+after release v2.0 (the substream's last bit, ``STATUS.BUDGET``, the BIST
+result after a core reset and the pairing of context-coded bins), and the
+RTL is frozen at commit e65e6aa.
 
-Its synthesis gives 154,912 cells. With every flop counted at the size of
-its scan twin the cells take 22,054 um2, the taps 246 um2, the 25 macros
+Its synthesis gives 160,455 cells. With every flop counted at the size of
+its scan twin the cells take 22,888 um2, the taps 252 um2, the 25 macros
 6,320 um2 and their halos 1,835 um2, so
 
-``core area = 30,456 um2 / 0.63 = 48,342 um2``, ``width = sqrt(1.5 x 48,342) = 269.3 um``,
-``height = 179.5 um``.
+``core area = 31,296 um2 / 0.63 = 49,676 um2``, ``width = sqrt(1.5 x 49,676) = 273.0 um``,
+``height = 182.0 um``.
 
-The core is snapped to 666 rows of 4,987 sites (269.298 um by 179.820 um),
-and a margin of 1.08 um on each side gives a die of 271.458 um by 181.980 um,
-or 49,400 um2. Sign-off holds the die to that figure as a goal.
+The core is snapped to 676 rows of 5,056 sites (273.024 um by 182.520 um),
+and a margin of 1.08 um on each side gives a die of 275.184 um by
+184.680 um, or 50,821 um2. Sign-off holds the die to that figure as a goal.
 
 Floorplan
 ---------
@@ -713,37 +715,60 @@ Power
 
 The grid has M1 rails, straps on M5 to M7 and wide M8 and M9 straps that
 carry power alone. Macros connect through M5 straps across their M4 supply
-pins. Supply enters from bumps over the block. Each rail's bumps lie on a
-50 um grid of their own, VDD at (25 + 50i, 25 + 50j) um from the die's lower
-left corner and VSS at (50 + 50i, 25 + 50j) um, and each bump feeds the M9
-straps under its 16 um pad.
+pins, and each macro has its own M6 and M7 straps, twice as many as the
+core's. Supply enters from bumps at a 50 um pitch over the block, and each
+bump feeds the M9 straps of its net under its 16 um pad.
+
+The pitch is the distance between neighbouring bumps whatever their net,
+so each rail has half of the array. VDD and VSS alternate in a
+checkerboard. A rail's bumps then form a square lattice turned by 45
+degrees with 70.7 um between neighbours, and away from the edges no point
+is more than 50 um from a bump of either rail. Alternate rows would leave
+100 um between a rail's rows, and with four rows one rail's bumps would
+all lie over the north macros and the other's over the south ones, so
+that the north macros would be 37 to 65 um from the nearest VDD bump.
+
+The array is centred on the die. Six columns and four rows then fit with
+their pads inside the 275.2 um by 184.7 um die, at
+(12.592 + 50i, 17.340 + 50j) um from its lower left corner, VDD where
+i + j is even, so each rail has 12 bumps. The rows at 17 and 167 um lie
+over the macro rows along the south and north edges, so every macro has
+bumps of both rails on its own row. No macro's centre is more than 53 um
+and no point of the die more than 65 um from a bump of each rail. Any other
+alignment fits only 15 to 20 bumps over the die. An array that has VSS on
+the south-west bump instead serves the grid equally well, since the grid
+is symmetric in the two nets.
 
 The static drop must stay within 3% per rail at 1.25 times the sustained
 workload's power. The drop is linear in the current, so that is 2.4% at the
-workload's power, which is the figure that sign-off measures. For the
-analysis each 64x64 macro draws 1.2 mW and the 256x64 macro 3.5 mW. At the 3
-to 4 W/mm2 that a block of this density reaches, straps as wide as ASAP7's
-stock grid read near the limit, so the M8 and M9 straps are sized for
-3.5 W/mm2 and the drop is estimated at the floorplan before placement.
+workload's power, which is the figure that sign-off measures. The
+specification gives each 64x64 macro 1.2 mW and the 256x64 macro 3.5 mW
+for the analysis, and sign-off adds these to each macro's own Liberty
+power at the workload's activity. A 64x64 macro then draws 4.9 to 5.5 mW
+and the substream buffer 6.9 mW, 133 mW of the workload's 178.5 mW. That is
+about twenty times the logic's power on the same area, and the drop
+gathers at the macros.
 
-The M8 and M9 straps are 2.0 um wide, the widest that M8 allows, in pairs
-every 6.25 um. That leaves 1.125 um between a VDD and a VSS strap, above the
-1.0 um that wires of this width need, and each net covers 32% of both
-layers. The pitch divides the bump pitch, so every 16 um pad covers two or
-three straps of its own net. The first layout, with 1.6 um straps every
-10 um, dropped 3.5% on VDD and 3.9% on VSS at the macros in the north-west
-and south-west corners, and its cells along the north and south edges
-dropped 16 to 24 mV, against 3 to 7 mV near the middle bump rows (run r04).
+The M8 and M9 straps are 2.0 um wide, the widest that the rules allow on
+either layer, in pairs every 6.25 um, so each net covers 32% of both
+layers. The two straps of a pair stand a quarter pitch either side of every
+bump column and row, and every pad covers two straps of its own net and
+part of a third, 36 feed points for each rail. The straps of the core are
+0.12 um on M5, 0.288 um on M6 and 0.544 um on M7, in pairs every 5.4 um.
+Under these straps alone an 8.36 um wide macro had one or two M7 straps of
+each net above it, and its current ran along the M6 straps to them. The
+drop was then 2.42% on VDD and 1.99% on VSS (layout of commit f27d167),
+the worst point being engine 7's magnitude macro in the south-east corner,
+51 um from the nearest VDD bump. Each macro therefore has M6 and M7 straps
+of its own, 0.288 um wide in pairs every 2.7 um. That gives four times the
+M6 to M7 crossings over a macro, while M7 keeps the core's share of the
+tracks and M6 takes twice its share. The drop is now 2.05% on VDD at the
+same macro and 1.94% on VSS at engine 3's magnitude macro in the
+north-east corner, at 178.5 mW (layout of commit GRIDCOMMIT). Straps of
+0.544 um on both layers over the macros read 1.91% in the estimate, but
+that layout ended 29 ps short of setup after the ECO, so it was not kept.
 
-At eight engines the workload draws 178.7 mW, and with M7 straps every
-10.8 um the drop read 2.39% on VDD and 2.09% on VSS (run r10). The drop
-gathers at the macros. Their rows read 8 to 17 mV and the logic between
-them 3 to 5 mV, and the worst VDD point is the magnitude macro of engine 7
-in the south-east corner, because the die ends at 271.5 um and the next
-VDD bump column, at 275 um, lies outside it. An 8.36 um wide macro had at
-most one M7 strap of each net above it, so its current ran sideways along
-the M6 straps. The M7 straps now stand every 5.4 um, which gives 2.33% on
-VDD and 1.89% on VSS. That is still above the 2.30% of the six-engine
-block. Wider M5 straps over the macros were tried once, and that layout
-ended 24.6 ps short of setup after the ECO (run r10), so it was not kept,
-and the margin on VDD stays open.
+The drop is estimated at the floorplan (``2_4_ir.rpt``) with the feed
+points and macro power that sign-off uses, and the rest of the workload's
+power spread evenly over the rows. On the release grid and the two grids
+above, the estimate read from 1% below to 12% above sign-off's figure.

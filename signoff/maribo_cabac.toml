@@ -7,11 +7,11 @@ synth = "build/maribo_cabac/1_synth.v"
 def = "build/maribo_cabac/6_final.def"
 gds = "build/maribo_cabac/6_final.gds"
 
-# Die area derived at the RTL freeze of commit bc57c8d, eight engines
+# Die area derived at the RTL freeze of commit e65e6aa, eight engines
 # (plan, Die area at RTL freeze)
 [[goal]]
 figure = "die_area_um2"
-max = 49399.93
+max = 50820.99
 
 # Modes
 [[mode]]
