@@ -316,7 +316,10 @@ Flow control
 
 ``s_axis_tready`` falls only while the engine that the waiting beat names has
 no room in its queue, during a core reset, and from the moment a BIST request
-meets ``BIST_ALLOW`` until the request falls. The block holds up to two
+meets ``BIST_ALLOW`` until the request falls. One exception is a defect of
+the block: when a core reset ends with a BIST request and ``BIST_ALLOW``
+both 1, ``s_axis_tready`` is 1 for one cycle before the input closes again,
+and a beat taken then is lost when the March is granted. The block holds up to two
 waiting beats. While one waits, ``s_axis_tready`` is 1 in every other cycle,
 and beats for engines whose queues have room pass it. A second beat that
 must wait holds ``s_axis_tready`` at 0 until one of the two has entered its
