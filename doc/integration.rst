@@ -36,11 +36,10 @@ Clocks and resets
 edge. The ``clk`` tree carries every core flop and the clock pins of all 25
 macros, and its insertion delay stays within 380 ps at every corner, so the
 neighbours can balance to it. On the eight-engine layout, with the 5% late
-derate, the latest ``clk`` sink sees 324.3 ps at SS, 253.4 ps at TT and
-215.8 ps at FF, with a mean of 307.8 ps at SS. The ``pclk`` tree reaches its
-156 flops at 64 to 69 ps at SS, and the ``tck`` tree its 79 flops at 88 to
-93 ps (``make check-clock`` in the release run r12, layout D of commit
-7d6813f).
+derate, the latest ``clk`` sink sees 324.1 ps at SS, 253.1 ps at TT and
+215.7 ps at FF, with a mean of 303.9 ps at SS. The ``pclk`` tree reaches its
+156 flops at 66 to 73 ps at SS, and the ``tck`` tree its 80 flops at 88 to
+93 ps (``make check-clock`` in run r13 on commit 6302c2a).
 
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
@@ -64,23 +63,24 @@ Power and supply
 ----------------
 
 The block has one supply, on the M9 straps, fed from the chip's bumps at a
-50 um pitch over it: VDD at (25 + 50i, 25 + 50j) um and VSS at
-(50 + 50i, 25 + 50j) um from the die's lower left corner, those inside the
-die. Each bump feeds the straps under a 16 um pad, 20 bumps and 60 points
-for each rail on the eight-engine die (``signoff/power_sources.toml``,
-written from the final DEF).
+50 um pitch over it. VDD and VSS alternate in a checkerboard centred on the
+die: six columns and four rows at (12.592 + 50i, 17.340 + 50j) um from the
+die's lower left corner, VDD where i + j is even, 12 bumps for each rail.
+Each bump feeds the M9 straps of its net under a 16 um pad, 36 points for
+each rail (``signoff/power_sources.toml``, written from the final DEF). The
+chip's bump array must put its bumps of each net on these sites, or the
+drop below no longer holds.
 
-On the workload the block draws 178.7 mW at TT with the activity of the
+On the workload the block draws 179.2 mW at TT with the activity of the
 bench's workload run, each 64x64 macro counted at 1.2 mW and the substream
-buffer at 3.5 mW as the specification states. With ideal bumps the static
-drop is 2.33% on VDD, at engine 7's magnitude macro in the south-east
-corner, and 1.90% on VSS, at engine 4's context bank in the south-west
+buffer at 3.5 mW on top of their Liberty power as the specification states.
+With ideal bumps the static drop is 2.22% on VDD, at engine 7's magnitude
+macro in the south-east corner, and 1.96% on VSS, near the north-east
 corner, against 2.4% at that power (3% at 1.25 times), sign-off's ``ir``
-check in the release run r12 with the committed grid. The east edge has no VDD bump column of its own, since the
-next one, at 275 um, lies outside the die. These
-figures are estimates, because the SRAM views have no power of their own.
-The drop of the chip's grid and bumps comes on top, so the chip must keep
-its own share within what the 3% per rail leaves after the block's.
+check in run r13 on commit 6302c2a. These figures are estimates, because
+the SRAM views have no power of their own. The drop of the chip's grid and
+bumps comes on top, so the chip must keep its own share within what the 3%
+per rail leaves after the block's.
 
 Test controller
 ---------------
@@ -97,7 +97,7 @@ Scan test
 ~~~~~~~~~
 
 The block has 32 scan chains from ``scan_in[N]`` to ``scan_out[N]``,
-stitched by placement, of 745 and 746 flops on the eight-engine layout. ASAP7's
+stitched by placement, of 781 and 782 flops on the layout of run r13. ASAP7's
 scan flop has only an inverting output, so every flop inverts the bit, and
 each chain has a recorded parity from its input to its output. Where a chain
 passes between ``clk`` and ``pclk`` flops, a lockup latch on the launching
@@ -166,14 +166,14 @@ generator              32-bit Galois LFSR, x^32 + x^22 + x^2 + x + 1, shifting
                        toward bit 0, seed ``0x9E3779B9``
 chain inputs           ``scan_in[N]`` takes bit N of the state in each shift
                        cycle, then the state steps once
-load                   twice the longest chain (1,492 shift cycles)
+load                   twice the longest chain (1,564 shift cycles)
 capture                one ``clk`` pulse, then one ``pclk`` pulse
-unload                 the longest chain (746 shift cycles), with the generator
+unload                 the longest chain (782 shift cycles), with the generator
                        running on
 signature register     32-bit, same polynomial, starting at 0; before each
                        unload shift edge it steps once and bit N takes the XOR
                        with ``scan_out[N]``
-signature              ``0xEC7D4BA0`` on layout D (run r12, commit 7d6813f)
+signature              ``0x2DE8AD0A`` on the layout of run r13 (commit 6302c2a)
 =====================  =========================================================
 
 The signature belongs to one netlist. The description written with each
@@ -256,16 +256,14 @@ DEF with ``scripts/pin_order.tcl`` and writes ``maribo_cabac_pin_order.csv``
 in the build folder, one row per signal pin: the edge, the pin's position on
 it counted from 1, the name, direction and layer, and the pin's centre in um.
 West and east count from the south end, north and south from the west end.
-On layout D (the release run r12 on 7d6813f, the same DEF as a97e348) the
-file reads:
-
+On the layout of run r13 (commit 6302c2a) the
 =======  ====  ========================
 edge     pins  centres along the edge
 =======  ====  ========================
-west     287   30.204 to 151.740 um
-north    66    119.676 to 151.836 um
-east     80    60.444 to 68.028 um
-south    91    119.580 to 151.740 um
+west     287   30.204 to 154.428 um
+north    66    119.580 to 155.580 um
+east     80    61.788 to 69.372 um
+south    91    119.580 to 139.932 um
 =======  ====  ========================
 
 The file leaves out the supply pins ``VDD`` and ``VSS``, which the abstract
