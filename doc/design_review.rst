@@ -99,12 +99,16 @@ First review
      - A checkerboard of bumps at 50 um gave 4% to 6% drop at 3 W/mm2
        against 2.4%.
      - medium
-     - Each rail's bumps on a 50 um grid of its own, VSS offset by 25 um, M8
-       and M9 straps sized for 3.5 W/mm2, drop estimated at the floorplan.
-     - IR estimate at the floorplan (``make floorplan``, recorded in
-       ``runs/``); sign-off's drop with the bumps as feed points read 3.5%
-       on VDD and 3.9% on VSS in r03, and 2.08% and 2.31% in r04 after the
-       M8 and M9 straps were widened to 2.0 um every 6.25 um
+     - One bump array at a 50 um pitch, VDD and VSS in a checkerboard
+       centred on the die (6 by 4 bumps, 12 for each rail). M8 and M9
+       straps of 2.0 um every 6.25 um, in pairs either side of each bump
+       column and row, M6 and M7 straps every 2.7 um over each macro, and
+       the drop estimated at the floorplan with sign-off's feed points.
+     - Sign-off's ``power`` and ``ir`` with that array as feed points (36
+       for each rail): 2.22% on VDD and 1.96% on VSS at 179.2 mW (run r13,
+       commit 6302c2a). On the release RTL the grid read 2.05% and 1.94%,
+       against 2.53% and 2.10% with the release grid. The estimate at the
+       floorplan (``make floorplan``) screens each grid change.
    * - DR10
      - The size ceiling of 164,000 cells lets synthesis reach 246,000 before
        the size check fails.
@@ -350,3 +354,59 @@ plan did not state, so their fix is in the plan's text.
        1.5 times the locked ceiling and passes. Each sign-off group's time
        and peak memory were measured at eight engines on this machine.
      - sign-off ``size``; each group's time and memory in run r10
+
+Checks of release v2.0
+----------------------
+
+Release v2.0 was checked against the requirements, the H.266 clauses that
+the interface document names, and the documents. The defects below were
+mended in the RTL, each with a test that failed before the mend. The
+held context words of V4 change the coder and scheduler, and that change
+has had no review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - START and END on one substream gave the bytes FE C0, where
+       EncodeFlush (H.266, clause 9.3.5) ends with the alignment one and
+       zeros, FE 80. Every substream carried one 1 bit too many, and a
+       decoder that checks the stop pattern rejects it.
+     - high
+     - The terminating op shifts nine bits, and the packer's closing one
+       is the flush's last bit. The model appends only zeros, and its
+       decoder checks the stop pattern.
+     - every bench run that compares output words; ``tests/test_model.py``
+       (the old ending is rejected)
+   * - V2
+     - ``STATUS.BUDGET`` stayed 1 after the budget was raised above the
+       count or ``BIN_COUNT`` was cleared, and a write of 1 cleared it.
+     - medium
+     - Each snapshot copies the core's budget flag into ``BUDGET``, and a
+       write to it has no effect.
+     - bench run ``test=budget``; CSR unit bench
+   * - V3
+     - A core reset up to about 50 ns after the March's done left RESULT
+       reading done with pass 0, and the rerun's result was never copied.
+     - medium
+     - The BIST controller holds pass and the fail map from the edge where
+       done rises, and the TAP copies them once for every rise of its
+       synchronized done.
+     - extra bench ``maribo_cabac_bist_reset_tb`` (a minimum core reset
+       swept across the end of the March); BIST unit bench
+   * - V4
+     - Eight identical substreams of typical residual content in strict
+       turn coded 15.54 bins a cycle, since two context-coded bins in
+       different words of one bank took a cycle each.
+     - medium
+     - Each bank's last-used word is held in a register in the coder, and
+       a pair may use two words of one bank when one of them is held.
+       16.36 bins a cycle in strict turn. Eight different substreams sent
+       by least work still code 12.31, which stays open.
+     - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run r13)

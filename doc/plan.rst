@@ -136,7 +136,7 @@ template                    4,333         966        (removed)
 bin list                    1,028         0          (removed)
 scheduler and walker        2,186         414        2,419         248
 bypass generator            1,862         245        2,310         245
-binarizer top               (in bin list)            721           0
+binarizer top               (bin list)               721           0
 coder with its low stage    4,871         555        5,041         555
 packer                      2,855         583        2,693         583
 three SRAM wrappers         1,053         207        1,059         207
@@ -757,14 +757,14 @@ part of a third, 36 feed points for each rail. The straps of the core are
 0.12 um on M5, 0.288 um on M6 and 0.544 um on M7, in pairs every 5.4 um.
 Under these straps alone an 8.36 um wide macro had one or two M7 straps of
 each net above it, and its current ran along the M6 straps to them. The
-drop was then 2.42% on VDD and 1.99% on VSS (layout of commit f27d167),
+drop was then 2.42% on VDD and 1.99% on VSS (release RTL, run r13),
 the worst point being engine 7's magnitude macro in the south-east corner,
 51 um from the nearest VDD bump. Each macro therefore has M6 and M7 straps
 of its own, 0.288 um wide in pairs every 2.7 um. That gives four times the
 M6 to M7 crossings over a macro, while M7 keeps the core's share of the
-tracks and M6 takes twice its share. The drop is now 2.05% on VDD at the
-same macro and 1.94% on VSS at engine 3's magnitude macro in the
-north-east corner, at 178.5 mW (layout of commit GRIDCOMMIT). Straps of
+tracks and M6 takes twice its share. On the release RTL that gave 2.05% on
+VDD at the same macro and 1.94% on VSS at 178.5 mW, and on the current RTL
+2.22% and 1.96% at 179.2 mW (run r13, commit 6302c2a). Straps of
 0.544 um on both layers over the macros read 1.91% in the estimate, but
 that layout ended 29 ps short of setup after the ECO, so it was not kept.
 
