@@ -205,6 +205,17 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 154,887 cells synthesized, 180,484 placed, die 49,400 um2, 63.6%,
        178.7 mW, drop 2.33% (VDD)
+   * - r13 four RTL mends, held context words, 50 um bump array, new grid
+     - 6302c2a
+     - GDS; sign-off function, slack, electrical, power and ir; every
+       project step
+     - +5.9 (sign-off)
+     - 0 (flow)
+     - +11.5 (FF, sign-off)
+     - 119 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 160,455 cells synthesized, 188,211 in the final netlist, die
+       50,821 um2, 63.7%, 179.2 mW, drop 2.22% (VDD)
    * - r12 release run from a clean checkout, ``SIGNOFF PASS``, tagged
        v2.0
      - 7d6813f
@@ -233,9 +244,12 @@ run on the RTL frozen at d3cd555, with every sign-off check passing),
 memory, and the fixes to scan stitching, the SRAM clocks and the grid),
 ``r11_release.rst`` (the eight-engine release run, its sign-off lines, the
 faults failure and its fix), ``r12_release.rst`` (the release run that
-signed off v2.0, its sign-off lines and what it did not run). The picture ``maribo_cabac_place.png`` shows
-the placement density, and ``maribo_cabac_route.png`` the routed layout D;
-r11 and r12 drew the same picture byte for byte.
+signed off v2.0, its sign-off lines and what it did not run),
+``r13_mends_and_bumps.rst`` (the four RTL mends and their tests, the rate
+on context-heavy content, the bump array and grid attempts, and the layout
+of the current RTL). The picture ``maribo_cabac_place.png`` shows the
+placement density, and ``maribo_cabac_route.png`` the routed layout, both
+of run r13.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
@@ -244,5 +258,7 @@ synthesized, die 236.682 um by 158.760 um (37,576 um2). After the rtl check
 of r08 ran out of memory reading it, the walker and bypass generator were
 rewritten and the RTL is frozen at commit d3cd555: 118,821 cells
 synthesized, die 238.140 um by 159.840 um (38,064 um2). With eight engines
-the RTL is frozen at commit bc57c8d: 154,912 cells synthesized, die
-271.458 um by 181.980 um (49,400 um2).
+the RTL was frozen at commit bc57c8d: 154,912 cells synthesized, die
+271.458 um by 181.980 um (49,400 um2). After four mends the RTL is frozen
+at commit e65e6aa: 160,455 cells synthesized, die 275.184 um by 184.680 um
+(50,821 um2).
