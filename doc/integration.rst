@@ -69,11 +69,15 @@ die's lower left corner, VDD where i + j is even, 12 bumps for each rail.
 Each bump feeds the M9 straps of its net under a 16 um pad, 36 points for
 each rail (``signoff/power_sources.toml``, written from the final DEF). The
 chip's bump array must put its bumps of each net on these sites, or the
-drop below no longer holds.
+drop below no longer holds. Moved by more than 2.7 um along the die or
+8 um across it, the array puts only 15 to 20 bumps over the die, and moved
+by a quarter or half pitch the floorplan's estimate reads 2.7% to 3.7%.
 
 On the workload the block draws 179.2 mW at TT with the activity of the
-bench's workload run, each 64x64 macro counted at 1.2 mW and the substream
-buffer at 3.5 mW on top of their Liberty power as the specification states.
+bench's workload run. Sign-off counts each macro at its Liberty power plus
+the specification's 1.2 mW (3.5 mW for the substream buffer), which gives
+4.9 to 5.5 mW for a 64x64 macro, so the macros are charged more than the
+specification's figure alone.
 With ideal bumps the static drop is 2.22% on VDD, at engine 7's magnitude
 macro in the south-east corner, and 1.96% on VSS, near the north-east
 corner, against 2.4% at that power (3% at 1.25 times), sign-off's ``ir``
