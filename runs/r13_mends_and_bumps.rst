@@ -8,8 +8,8 @@ specified bumps. Each defect was mended with a test that failed before the
 mend, the bump array was modelled at the specified pitch and the grid
 strengthened to meet the drop, and the block was laid out again from
 commit 6302c2a (RTL of e65e6aa). The project's scripts and sign-off's
-function, timing, power and drop checks ran on that layout. A whole
-sign-off run was not made.
+function, timing, logic, layout, power, drop and deck checks ran on that
+layout, each group on its own. A whole sign-off run was not made.
 
 Mends and the tests that failed before them
 -------------------------------------------
@@ -169,6 +169,16 @@ Sign-off on the final layout
      g_engine[7].u_engine.u_binarizer.u_magnitude.u_macro (269.914, 15.024)
   ir drop/VSS pass 1.9587 % (at most 2.4), 13.7 mV at clkbuf_macro_9 (263.844, 181.44)
   power total pass 179.2 mW on the run test=workload, mode func, corner TT
+  PASS  size         2 of 2 items passed, 55 s
+  PASS  placement    4 of 4 items passed, 110 s
+  PASS  structure    7 of 7 items passed, 116 s
+  PASS  equiv        6 of 6 items passed, 218 s
+  PASS  grid         7 of 7 items passed, 389 s
+  PASS  crossings    19 of 19 items passed, 542 s
+  PASS  macros       11 of 11 items passed, 564 s
+  PASS  routing      6 of 6 items passed, 1406 s
+  PASS  lvs          7 of 7 items passed, 382 s
+  PASS  drc          3 of 3 items passed, 1834 s
   PASS  electrical   31 of 31 items passed, 4750 s
   PASS  slack        105 of 105 items passed, 4759 s
   figures: period_ns=0.8333 setup_slack_ns=0.005852 hold_slack_ns=0.011532
@@ -187,11 +197,15 @@ A clean clone of 6302c2a, run as CI runs it with an empty home on
 Its early sign-off check on the placed DEF passed the constraint checks
 (``exceptions`` 3 of 3, ``constrained`` 40 of 40, ``sdc`` 49 of 49).
 
+In the run of the logic and layout checks, ``goals`` passed the die area
+(50,821 um2) and stopped with an error on the throughput goal, because that
+run had no bench to measure it. The bench measured 17.61 in the function
+checks.
+
 Not run on this layout: the hand-off views and their check, and in
-sign-off DRC, LVS, routing, grid, gate simulation, size,
-equivalence and the RTL check in sign-off, crossings, structure, clocks,
-the constraint checks on the routed layout, faults and goals. The crossings check passed 19 of
-19 on a placed layout of the BIST result mend, with the new crossing entry.
+sign-off gate simulation, the RTL check, antenna, clocks, the constraint
+checks on the routed layout, faults and record.
+
 On a layout of the release RTL with the new grid, sign-off's ``routing``
 (6 of 6), ``grid`` (7 of 7) and ``drc`` (3 of 3) passed, and ``slack``
 passed 105 of 105 with setup +6.6 ps at SS and hold +10.3 ps at FF.
