@@ -197,6 +197,8 @@ A clean clone of 6302c2a, run as CI runs it with an empty home on
 Its early sign-off check on the placed DEF passed the constraint checks
 (``exceptions`` 3 of 3, ``constrained`` 40 of 40, ``sdc`` 49 of 49).
 
+DRC ran its deck on 107 of the die's 532 windows, and left 187,054
+markers in 16 rules that stock blocks also break, which it does not judge.
 In the run of the logic and layout checks, ``goals`` passed the die area
 (50,821 um2) and stopped with an error on the throughput goal, because that
 run had no bench to measure it. The bench measured 17.61 in the function
