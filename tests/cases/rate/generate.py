@@ -102,6 +102,22 @@ def case_context_heavy():
     return round_robin(streams)
 
 
+# Four more traces of the same content in strict turn, seeds 1 to 4 taken in order. The bins that a
+# beat carries vary with the trace (a group whose coefficients are all zero is one beat for one bin),
+# and the input takes one beat a cycle.
+HEAVY_SEEDS = (1, 2, 3, 4)
+
+
+def case_context_heavy_seed(seed):
+    def build():
+        """One substream of the given seed sent to all eight engines, beat by beat in turn."""
+        rng = random.Random(seed)
+        beats = context_heavy_substream(rng, 0)
+        streams = [[(tdest,) + beat[1:] for beat in beats] for tdest in range(ENGINES)]
+        return round_robin(streams)
+    return build
+
+
 def case_context_mixed():
     """Eight different substreams, the eight of closest work among 40 drawn.
 
@@ -151,6 +167,7 @@ def case_held_words():
 
 CASES = {
     "context_heavy": case_context_heavy,
+    **{f"context_heavy_{seed}": case_context_heavy_seed(seed) for seed in HEAVY_SEEDS},
     "context_mixed": case_context_mixed,
     "held_words": case_held_words,
 }
@@ -186,7 +203,7 @@ def generate(folder, verbose):
             ops, singles = engine_ops(result, 0)
             print(f"{name}: {meta[0]} beats, {meta[1]} words, {meta[2]} bins "
                   f"({meta[3]} context coded), {meta[4]} substreams, {meta[5]} cycles at most")
-            print(f"  {result.bins / groups:.1f} bins a group, "
+            print(f"  {result.bins / groups:.1f} bins a group, {meta[2] / meta[0]:.1f} bins a beat, "
                   f"{100 * result.context_bins / result.bins:.0f}% context coded, "
                   f"work {min(works):.0f} to {max(works):.0f} a substream, "
                   f"schedule {min(result.bins_per_op(t) for t in result.words):.2f} to "
