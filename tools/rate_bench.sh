@@ -2,14 +2,14 @@
 # Runs the rate bench on each rate case in the simulator and judges its
 # bins a cycle against 16. A case below 16 passes only while signoff/pending
 # lists it under rate_CASE.
-# Usage: tools/rate_bench.sh [CASE]... (default: context_heavy context_mixed held_words)
+# Usage: tools/rate_bench.sh [CASE]... (default: every case that tests/cases/rate/generate.py writes)
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/rate
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells="$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 pending=${RATE_PENDING:-$root/signoff/pending}
 limit=${RATE_TIMEOUT:-300}
-cases=${*:-context_heavy context_mixed held_words}
+cases=${*:-$(ls "$root"/tests/cases/rate/*.meta.hex 2>/dev/null | sed 's|.*/||; s|\.meta\.hex$||')}
 mkdir -p "$out"
 
 # A check that can't run fails
@@ -19,6 +19,7 @@ for file in $cells "$root/tb/models/fakeregfile_64x64.v" "$root/tb/models/fakera
             "$root/tb/bench_pkg.sv" "$root/tb/maribo_cabac_rate_tb.sv" "$root/rtl/maribo_cabac.sv"; do
   [ -f "$file" ] || missing="$missing $file"
 done
+[ -n "$cases" ] || missing="$missing the rate cases in tests/cases/rate"
 if [ -n "$missing" ]; then
   echo "missing: $missing"
   echo "RATE FAIL"
