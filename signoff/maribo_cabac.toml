@@ -47,8 +47,7 @@ model = ["tb/models/fakeram_256x64.v"]
 
 # Rate on context-heavy content in strict turn, and on content that stays
 # above 16 only while every engine pairs bins on its held words. make
-# rate-bench runs these and the case interleaved by work, which is below 16
-# and listed pending
+# rate-bench runs every rate case; the four below 16 are listed pending
 [[extra_bench]]
 top = "maribo_cabac_rate_tb"
 files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
