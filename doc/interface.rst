@@ -333,15 +333,21 @@ A quantizer measures the work of a beat as its context-coded bins over 2,
 plus its bypass and terminating bins over 8, plus 1, and the work of a
 substream as the sum over its beats. The block sustains 16 bins a cycle
 while eight substreams of equal work arrive beat by beat in strict turn,
-one substream for each engine. This holds for the bench's workload (levels
-up to 60, 55% of the bins context coded) and for typical residual content
-(levels 1 to 3 whose chance of being nonzero falls with frequency, about
-80% of the bins context coded). For different substreams interleaved by
-work, each beat going to the substream that has been sent the least work so
-far, the rate on typical content is lower, because an engine holds only one
-beat and one group ahead of its walker. The cases in ``tests/cases/rate``
-hold both interleaves of typical content, on which the block codes 16.36
-and 12.31 bins a cycle from 10% to 90% of the bins (run r13).
+one substream for each engine, on the bench's workload (levels up to 60,
+55% of the bins context coded). On typical residual content (levels 1 to 3
+whose chance of being nonzero falls with frequency, about 80% of the bins
+context coded) it holds only for substreams in which few groups carry
+fewer than 16 bins. In strict turn an engine is sent at most one beat in eight cycles,
+and a group of fewer than 16 bins takes fewer than eight cycles, so where
+many groups are that small the engines wait for input. For different
+substreams interleaved by work, each beat going to the substream that has
+been sent the least work so far, the rate is lower still, because a beat
+whose engine queue is full holds the input while the other engines run dry.
+The cases in ``tests/cases/rate`` hold five traces of typical content in
+strict turn, on which the block codes 16.36, 16.63, 13.48, 14.13 and 14.13
+bins a cycle from 10% to 90% of the bins, and one trace interleaved by
+work, on which it codes 12.31 (rate bench at commit 947db95, on the RTL
+of e65e6aa).
 
 ``m_axis_tvalid`` never waits for ``m_axis_tready``, and
 ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tdest`` and ``tuser`` stay unchanged
