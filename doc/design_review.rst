@@ -407,6 +407,8 @@ has had no review of its own.
      - medium
      - Each bank's last-used word is held in a register in the coder, and
        a pair may use two words of one bank when one of them is held.
-       16.36 bins a cycle in strict turn. Eight different substreams sent
-       by least work still code 12.31, which stays open.
+       16.36 bins a cycle in strict turn on that trace. Four more traces
+       of the same content in strict turn code 16.63, 13.48, 14.13 and
+       14.13, and eight different substreams sent by least work 12.31;
+       the four below 16 stay open.
      - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run r13)
