@@ -205,6 +205,18 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 154,887 cells synthesized, 180,484 placed, die 49,400 um2, 63.6%,
        178.7 mW, drop 2.33% (VDD)
+   * - r14 release run from a clean clone, ``SIGNOFF PASS``, not released
+       (four rate cases below 16)
+     - 9e48cde
+     - GDS (r13's DEF rebuilt byte for byte); whole sign-off; every
+       project step
+     - +5.9 (sign-off)
+     - 0 (flow)
+     - +11.5 (FF, sign-off)
+     - 119 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 160,430 cells synthesized (sign-off's count), die 50,821 um2,
+       179.2 mW, drop 2.22% (VDD)
    * - r13 four RTL mends, held context words, 50 um bump array, new grid
      - 6302c2a
      - GDS; sign-off function, slack, electrical, power and ir; every
@@ -247,9 +259,11 @@ faults failure and its fix), ``r12_release.rst`` (the release run that
 signed off v2.0, its sign-off lines and what it did not run),
 ``r13_mends_and_bumps.rst`` (the four RTL mends and their tests, the rate
 on context-heavy content, the bump array and grid attempts, and the layout
-of the current RTL). The picture ``maribo_cabac_place.png`` shows the
+of the current RTL), ``r14_release.rst`` (the whole sign-off of that RTL
+and layout, and the rate on four more traces of typical content with the
+probes of its cause). The picture ``maribo_cabac_place.png`` shows the
 placement density, and ``maribo_cabac_route.png`` the routed layout, both
-of run r13.
+of run r13, whose DEF run r14 rebuilt byte for byte.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
