@@ -411,5 +411,5 @@ has had no review of its own.
        of the same content in strict turn code 16.63, 13.48, 14.13 and
        14.13, and eight different substreams sent by least work 12.31;
        the four below 16 stay open.
-     - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run r13; the four more traces at
-       947db95)
+     - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run
+       r13; the four more traces at 947db95)
