@@ -159,6 +159,11 @@ An earlier estimate, in run r13's record, that a queue model with one or
 two beats an engine reached 15.5 to 16.3 on ``context_mixed``, is not borne
 out by these probes.
 
+A clean clone of bda0b46, which adds the rate cases and the documents to
+the run's commit, passed all 13 steps of ``.ci/run`` with an empty home in
+21 minutes 20 seconds, the rate bench with all seven cases (four below 16
+and listed).
+
 Pending after this run
 ----------------------
 
