@@ -64,6 +64,14 @@ plusargs = ["+first=0 +last=2800 +step=280", "+first=2550 +last=2574", "+first=2
             "+first=2600 +last=2624", "+first=2625 +last=2649"]
 timescale = "1ns/1ps"
 
+# Input kept closed after a minimum core reset while the BIST request is high
+[[extra_bench]]
+top = "maribo_cabac_bist_hold_tb"
+files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
+         "tb/bench_tap_monitor.sv", "tb/maribo_cabac_bist_hold_tb.sv"]
+plusargs = ["+engine=3", "+engine=7"]
+timescale = "1ns/1ps"
+
 # Scan ports exist in the RTL with scan_out tied low; layout swaps in the
 # scan flops and stitches the chains, so function is compared with scan off
 [[inserted]]
