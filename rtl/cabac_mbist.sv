@@ -110,7 +110,11 @@ module cabac_mbist #(
     end
   end
 
-  assign bist_hold   = state[0];
+  // Hold from the cycle in which request and allow meet, one edge before the
+  // state reaches HOLD. The distributor registers its ready from the hold, so
+  // state[0] alone opened the input for one cycle after a core reset that
+  // ended with both high.
+  assign bist_hold   = state[0] | (request & bist_allow);
   assign bist_active = state[1];
   assign bist_en     = state[1];
   assign bist_done   = state[3];
