@@ -413,3 +413,16 @@ has had no review of its own.
        the four below 16 stay open.
      - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run
        r13; the four more traces at 947db95)
+   * - V5
+     - A minimum core reset during the March, or after it with the request
+       still high, opened the input at the fifth ``clk`` edge after
+       ``rst_n`` rose. A ``START`` taken then was open at the rerun's grant
+       and set ``LOST``, and its ``GROUP`` and ``END`` set
+       ``FORMAT_ERROR`` after the request fell, so the substream never came
+       out.
+     - medium
+     - The BIST controller holds the input from the cycle in which its
+       synchronized request and ``BIST_ALLOW`` are both 1, not only from
+       its HOLD state, so the distributor's ready register cannot lag it.
+     - extra bench ``maribo_cabac_bist_hold_tb`` (engines 3 and 7, a reset
+       during and after the March)

@@ -316,10 +316,9 @@ Flow control
 
 ``s_axis_tready`` falls only while the engine that the waiting beat names has
 no room in its queue, during a core reset, and from the moment a BIST request
-meets ``BIST_ALLOW`` until the request falls. One exception is a defect of
-the block: when a core reset ends with a BIST request and ``BIST_ALLOW``
-both 1, ``s_axis_tready`` is 1 for one cycle before the input closes again,
-and a beat taken then is lost when the March is granted. The block holds up to two
+meets ``BIST_ALLOW`` until the request falls. A core reset that ends with
+the request and ``BIST_ALLOW`` both 1 therefore leaves the input closed
+until the request falls. The block holds up to two
 waiting beats. While one waits, ``s_axis_tready`` is 1 in every other cycle,
 and beats for engines whose queues have room pass it. A second beat that
 must wait holds ``s_axis_tready`` at 0 until one of the two has entered its
@@ -804,8 +803,9 @@ The minimum lengths cover the synchronizers (two stages), the two cycles to
 assertion, and the other domain's two-stage view of the reset, which the
 handshakes need to see the reset. During a core reset ``s_axis_tready`` and
 ``m_axis_tvalid`` are 0. The core leaves reset 4 ``clk`` cycles after
-``rst_n`` rises. ``s_axis_tready`` first rises at the fifth rising ``clk``
-edge after ``rst_n`` rises, so the earliest input beat is taken at the sixth.
+``rst_n`` rises. Unless a BIST request holds the input (see Flow control),
+``s_axis_tready`` first rises at the fifth rising ``clk`` edge after
+``rst_n`` rises, so the earliest input beat is taken at the sixth.
 An APB access may start in the first ``pclk`` cycle
 after ``presetn`` has been released inside, 4 ``pclk`` cycles after it rises.
 An access before then waits with ``apb_pready`` low.

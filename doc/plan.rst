@@ -608,7 +608,10 @@ engines as the reason, and the RTL was frozen at commit 5b65d74 with eight
 engines (die 49,400 um2). The freeze was lifted again for four defects found
 after release v2.0 (the substream's last bit, ``STATUS.BUDGET``, the BIST
 result after a core reset and the pairing of context-coded bins), and the
-RTL is frozen at commit e65e6aa.
+RTL was frozen at commit e65e6aa, from which the figures below come. The
+input's hold after a core reset during a BIST (design review V5) was mended
+after that, with a test that failed before the mend, and has not been
+synthesized.
 
 Its synthesis gives 160,455 cells. With every flop counted at the size of
 its scan twin the cells take 22,888 um2, the taps 252 um2, the 25 macros
