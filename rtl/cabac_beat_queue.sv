@@ -1,7 +1,10 @@
-// One-entry beat queue with a registered ready. A group waits here while its
-// neighbour words are read, and the group register behind it holds the next.
+// Beat queue of one engine with a registered ready. The head register holds the
+// group that the neighbour words are read for, and the store behind it holds the
+// beats that arrive while the engine is busy, so that short groups in a row find
+// their next beat already waiting.
 module cabac_beat_queue #(
-  parameter int WIDTH = 281
+  parameter int WIDTH = 281,
+  parameter int DEPTH = 3
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -14,30 +17,66 @@ module cabac_beat_queue #(
   input  logic             pop
 );
 
-  logic             filled;
-  logic             accept;
-  logic             take;
-  logic             filled_next;
-  logic [WIDTH-1:0] entry;
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER = (STORE > 1) ? $clog2(STORE) : 1;
+
+  logic               filled;
+  logic               accept;
+  logic               take;
+  logic               refill;
+  logic               from_store;
+  logic               to_store;
+  logic               filled_next;
+  logic [POINTER:0]   count;
+  logic [POINTER:0]   count_next;
+  logic [POINTER-1:0] read_index;
+  logic [POINTER-1:0] write_index;
+  logic [WIDTH-1:0]   entry;
+  logic [WIDTH-1:0]   store [STORE];
 
   assign accept = push && ready;
   assign take = pop && filled;
-  assign filled_next = accept || (filled && !take);
+  assign refill = !filled || take;
+  assign from_store = refill && count != '0;
+  assign to_store = accept && !(refill && count == '0);
+  assign filled_next = from_store || accept || (filled && !take);
+
+  always_comb begin
+    count_next = count;
+    if (to_store)
+      count_next = count_next + 1'b1;
+    if (from_store)
+      count_next = count_next - 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       filled <= 1'b0;
       ready <= 1'b0;
+      count <= '0;
+      read_index <= '0;
+      write_index <= '0;
     end else begin
       filled <= filled_next;
-      ready <= !filled_next;
+      ready <= ({{POINTER{1'b0}}, filled_next} + count_next) < (POINTER+1)'(DEPTH);
+      count <= count_next;
+      if (from_store)
+        read_index <= (read_index == POINTER'(STORE - 1)) ? '0 : read_index + 1'b1;
+      if (to_store)
+        write_index <= (write_index == POINTER'(STORE - 1)) ? '0 : write_index + 1'b1;
     end
   end
 
-  // the empty entry takes any beat on the bus
+  // A free head takes the oldest stored beat, or else any beat on the bus, and a
+  // free store slot takes any beat on the bus. Only the counts follow push.
   always_ff @(posedge clk) begin
-    if (bus_valid && !filled)
-      entry <= push_data;
+    if (refill)
+      entry <= (count != '0) ? store[read_index] : push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_valid && count != (POINTER+1)'(STORE))
+      store[write_index] <= push_data;
   end
 
   assign head_valid = filled;
