@@ -79,6 +79,7 @@ module cabac_binarizer (
 
   // cycles 2 to 4 and the group register
   logic         front_busy;
+  logic         prepared_valid;
   logic         release_group;
   logic         load;
   logic         load_first;
@@ -124,6 +125,7 @@ module cabac_binarizer (
     .mem_wr_addr   (mem_wr_addr),
     .mem_wr_data   (mem_wr_data),
     .front_busy    (front_busy),
+    .prepared_valid(prepared_valid),
     .load          (load),
     .load_first    (load_first),
     .load_last     (load_last),

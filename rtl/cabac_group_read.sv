@@ -1,10 +1,11 @@
 // Front of the binarizer: neighbour words and the group register.
 // A group stays at the queue head while the right group's column word is read
 // (cycle 2), the below group's row word is read and its own column word written
-// (cycle 3) and its own row word written (cycle 4). It then moves into the group
-// register together with everything that depends only on its own levels, once
-// the register is free. The below word is taken straight from the memory
-// output, which holds until the next read, and the next read waits for the move.
+// (cycle 3) and its own row word written (cycle 4). It then moves into the
+// prepared register together with everything that depends only on its own
+// levels, and from there into the group register once that is free, so the
+// reads of the next group overlap the walk of a short one. The below word is
+// taken straight from the memory output as the group moves on.
 // A group without any coded level after its coded_sub_block_flag takes one read
 // and one write and is ready after cycle 3.
 module cabac_group_read (
@@ -25,6 +26,7 @@ module cabac_group_read (
   output logic [5:0]   mem_wr_addr,
   output logic [63:0]  mem_wr_data,
   output logic         front_busy,
+  output logic         prepared_valid,
   output logic         load,
   output logic         load_first,
   output logic [3:0]   load_last,
@@ -170,14 +172,16 @@ module cabac_group_read (
   assign corner = (!head_first && right_flag) ? mem_rd_data[5:0] : 6'd0;
 
   // The group register is free once the walker issues the last op of the group in
-  // it. A group can move as its row word is written, and a group that codes no
+  // it. A group can move on as its row word is written, and a group that codes no
   // level as its corner is written.
   logic         prepared;
+  logic         p_move;
 
-  assign prepared = (step == READY) || (step == WRITE_ROW) || (step == READ_BELOW && head_skip);
-  assign move = grp_valid && prepared && (!g_valid || release_group);
+  assign prepared = (step == READY) || (step == WRITE_ROW) || (step == READ_BELOW) || head_skip;
+  assign p_move = prepared_valid && (!g_valid || release_group);
+  assign move = grp_valid && prepared && (!prepared_valid || p_move);
   assign grp_ready = move;
-  assign front_busy = grp_valid && (step != READ_RIGHT);
+  assign front_busy = (grp_valid && (step != READ_RIGHT)) || prepared_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,13 +210,17 @@ module cabac_group_read (
   end
 
   // right word and neighbour flags, taken as the right word arrives
+  logic [47:0]  right_now;
+
+  assign right_now = (!head_first && right_flag) ? mem_rd_data[47:0] : 48'd0;
+
   always_ff @(posedge clk) begin
     if (step == READ_BELOW) begin
       right_valid <= !head_first && right_flag;
       below_valid <= !head_first && below_flag && !head_skip;
       corner_valid <= !head_first && corner_flag && !head_skip;
       csbf_near <= right_flag || below_flag;
-      right_word <= (!head_first && right_flag) ? mem_rd_data[47:0] : 48'd0;
+      right_word <= right_now;
     end
   end
 
@@ -257,11 +265,65 @@ module cabac_group_read (
     end
   end
 
+  // A group that moves on as its below word is read leaves its row word to be
+  // written in the next cycle, while the next group reads its right word.
+  logic         row_pending;
+  logic [5:0]   row_pending_addr;
+  logic [47:0]  row_pending_word;
+  logic         early;
+
+  assign early = move && step == READ_BELOW && !head_skip;
+
+  // A group that codes no level moves on as its right word is read, and its
+  // row word, which passes on the right group's corner, follows a cycle later.
+  logic         skip_pending;
+  logic [5:0]   skip_pending_addr;
+  logic         skip_pending_right;
+  logic         skip_early;
+
+  assign skip_early = move && step == READ_RIGHT && head_skip;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      skip_pending <= 1'b0;
+    else
+      skip_pending <= skip_early;
+  end
+
+  always_ff @(posedge clk) begin
+    if (skip_early) begin
+      skip_pending_addr <= {head_gy[1:0], head_gx, 1'b1};
+      skip_pending_right <= right_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      row_pending <= 1'b0;
+    else
+      row_pending <= early;
+  end
+
+  always_ff @(posedge clk) begin
+    if (early) begin
+      row_pending_addr <= {head_gy[1:0], head_gx, 1'b1};
+      row_pending_word <= row_word;
+    end
+  end
+
   always_comb begin
     mem_wr_en = 1'b0;
     mem_wr_addr = {head_gy[1:0], head_gx, 1'b0};
     mem_wr_data = {16'd0, column_word};
-    if (grp_valid && step == READ_BELOW && head_skip) begin
+    if (row_pending) begin
+      mem_wr_en = 1'b1;
+      mem_wr_addr = row_pending_addr;
+      mem_wr_data = {10'd0, right_word[5:0], row_pending_word};
+    end else if (skip_pending) begin
+      mem_wr_en = 1'b1;
+      mem_wr_addr = skip_pending_addr;
+      mem_wr_data = {10'd0, skip_pending_right ? mem_rd_data[5:0] : 6'd0, 48'd0};
+    end else if (grp_valid && step == READ_BELOW && head_skip) begin
       mem_wr_en = 1'b1;
       mem_wr_addr = {head_gy[1:0], head_gx, 1'b1};
       mem_wr_data = {10'd0, corner, 48'd0};
@@ -413,11 +475,75 @@ module cabac_group_read (
     nsign = 5'd16 - count[4][15];
   end
 
+  // prepared register
+  logic         p_first;
+  logic [3:0]   p_last;
+  logic [2:0]   p_gx;
+  logic [2:0]   p_gy;
+  logic [1:0]   p_size;
+  logic         p_chroma;
+  logic         p_skip;
+  logic         p_dc;
+  logic         p_csbf_near;
+  logic [239:0] p_abs;
+  logic [15:0]  p_signs;
+  logic [4:0]   p_nsign;
+  logic [31:0]  p_state;
+  logic [15:0]  p_pass1;
+  logic [47:0]  p_right;
+  logic [53:0]  p_below;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      prepared_valid <= 1'b0;
+    else if (move)
+      prepared_valid <= 1'b1;
+    else if (p_move)
+      prepared_valid <= 1'b0;
+  end
+
+  logic p_clk;
+
+  clock_gate u_prepared_gate (
+    .clk     (clk),
+    .enable  (move),
+    .scan_en (scan_en),
+    .gclk    (p_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p_gx <= head_gx;
+    p_gy <= head_gy;
+    p_size <= grp_info[12:11];
+    p_chroma <= grp_info[13];
+    p_first <= head_first;
+    p_skip <= head_skip;
+    p_dc <= head_dc;
+    p_last <= head_last;
+    p_csbf_near <= (step == READ_BELOW || step == READ_RIGHT) ? (right_flag || below_flag) : csbf_near;
+    p_abs <= scan_abs;
+    p_signs <= signs;
+    p_nsign <= head_skip ? 5'd0 : nsign;
+    p_state <= state;
+    p_pass1 <= pass1;
+    p_right <= (step == READ_BELOW) ? right_now : right_word;
+  end
+
+  // The below word of a group that moved on early arrives a cycle later.
+  logic [53:0]  below_word;
+
+  assign below_word = {corner_valid ? mem_rd_data[53:48] : 6'd0, below_valid ? mem_rd_data[47:0] : 48'd0};
+
+  always_ff @(posedge clk) begin
+    if ((move && !early) || row_pending)
+      p_below <= below_word;
+  end
+
   // group register
   always_ff @(posedge clk) begin
     if (rst) begin
       g_valid <= 1'b0;
-    end else if (move) begin
+    end else if (p_move) begin
       g_valid <= 1'b1;
     end else if (release_group) begin
       g_valid <= 1'b0;
@@ -428,48 +554,49 @@ module cabac_group_read (
 
   clock_gate u_group_gate (
     .clk     (clk),
-    .enable  (move),
+    .enable  (p_move),
     .scan_en (scan_en),
     .gclk    (g_clk)
   );
 
   always_ff @(posedge g_clk) begin
-    g_gx <= head_gx;
-    g_gy <= head_gy;
-    g_size <= grp_info[12:11];
-    g_chroma <= grp_info[13];
-    g_first <= head_first;
-    g_skip <= head_skip;
-    g_dc <= head_dc;
-    g_last <= head_last;
-    g_csbf_near <= (step == READ_BELOW) ? (right_flag || below_flag) : csbf_near;
-    g_abs <= scan_abs;
-    g_signs <= signs;
-    g_nsign <= head_skip ? 5'd0 : nsign;
-    g_state <= state;
-    g_pass1 <= pass1;
-    g_right <= right_word;
-    g_below[47:0] <= below_valid ? mem_rd_data[47:0] : 48'd0;
-    g_below[53:48] <= corner_valid ? mem_rd_data[53:48] : 6'd0;
+    g_gx <= p_gx;
+    g_gy <= p_gy;
+    g_size <= p_size;
+    g_chroma <= p_chroma;
+    g_first <= p_first;
+    g_skip <= p_skip;
+    g_dc <= p_dc;
+    g_last <= p_last;
+    g_csbf_near <= p_csbf_near;
+    g_abs <= p_abs;
+    g_signs <= p_signs;
+    g_nsign <= p_nsign;
+    g_state <= p_state;
+    g_pass1 <= p_pass1;
+    g_right <= p_right;
+    g_below <= row_pending ? below_word : p_below;
   end
 
-  assign load = move;
-  assign load_first = head_first;
-  assign load_last = head_last;
+  assign load = p_move;
+  assign load_first = p_first;
+  assign load_last = p_last;
 
   // alternating tag of the group in the register, for the bypass bit counts
   always_ff @(posedge clk) begin
     if (rst)
       g_tag <= 1'b0;
-    else if (move)
+    else if (p_move)
       g_tag <= !g_tag;
   end
 
   // Every read of a word comes after its write, so no forwarding is needed, and
-  // the below word stays on the memory output until the group moves.
+  // the below word stays on the memory output until the group moves on.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(mem_rd_en && (step == WRITE_ROW || step == READY)));
+      assert (!(row_pending && grp_valid && step != READ_RIGHT));
+      assert (!(skip_pending && (row_pending || (grp_valid && step != READ_RIGHT))));
     end
   end
 

@@ -193,8 +193,9 @@ module cabac_scheduler (
   assign issue = cur_valid && !op_hold;
   assign group_finish = finish;
   assign walking = cur_valid;
-  assign release_group = g_valid && started && gen_finished
-                       && (finish || phase == PHASE_BYPASS || (issue && phase_next == PHASE_BYPASS));
+  assign release_group = (g_valid && started && gen_finished
+                        && (finish || phase == PHASE_BYPASS || (issue && phase_next == PHASE_BYPASS)))
+                       || (walker_start && g_skip);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -584,6 +585,8 @@ module cabac_scheduler (
   logic [2:0]   suffix_length;
   logic [7:0]   csbf_ctx;
   logic         csbf_value;
+  logic         cur_skip;
+  logic [7:0]   skip_ctx;
   logic         csbf_pair;
   logic         has_bypass;
 
@@ -604,8 +607,8 @@ module cabac_scheduler (
   );
 
   assign csbf_ctx = 8'd144 + {5'd0, g_chroma, 2'b00} + {6'd0, g_csbf_near, 1'b0};
-  assign csbf_value = !g_skip;
-  assign csbf_pair = !g_skip && (field_a.set == 2'd1 || held_sig_a || (held_valid0 && held_word0 == csbf_ctx[7:2]));
+  assign csbf_value = !cur_skip;
+  assign csbf_pair = !cur_skip && (field_a.set == 2'd1 || held_sig_a || (held_valid0 && held_word0 == csbf_ctx[7:2]));
   assign has_bypass = (nz != 16'd0);
 
   // header bins, x in bank 0 from word 38 and y in bank 1 from word 42
@@ -719,7 +722,7 @@ module cabac_scheduler (
         end
         PHASE_CSBF: begin
           emit = 1'b1;
-          emit_ctx0 = csbf_ctx;
+          emit_ctx0 = cur_skip ? skip_ctx : csbf_ctx;
           emit_bin0 = csbf_value;
           emit_pair = csbf_pair;
           emit_ctx1 = sig_a;
@@ -815,6 +818,8 @@ module cabac_scheduler (
   always_ff @(posedge clk) begin
     if (walker_start) begin
       cur_tag <= g_tag;
+      cur_skip <= g_skip;
+      skip_ctx <= csbf_ctx;
       position <= 16'd1 << (g_first ? g_last : 4'd15);
       slot <= {1'b0, g_first};
       index_x <= 4'd0;
