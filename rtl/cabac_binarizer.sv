@@ -96,6 +96,8 @@ module cabac_binarizer (
   logic         g_chroma;
   logic         g_first;
   logic         g_skip;
+  logic [2:0]   g_list_count;
+  logic [6:0]   g_list_near;
   logic         g_dc;
   logic [3:0]   g_last;
   logic         g_csbf_near;
@@ -137,6 +139,8 @@ module cabac_binarizer (
     .g_chroma      (g_chroma),
     .g_first       (g_first),
     .g_skip        (g_skip),
+    .g_list_count  (g_list_count),
+    .g_list_near   (g_list_near),
     .g_dc          (g_dc),
     .g_last        (g_last),
     .g_csbf_near   (g_csbf_near),
@@ -198,6 +202,8 @@ module cabac_binarizer (
     .g_chroma         (g_chroma),
     .g_first          (g_first),
     .g_skip           (g_skip),
+    .g_list_count     (g_list_count),
+    .g_list_near      (g_list_near),
     .g_dc             (g_dc),
     .g_last           (g_last),
     .g_csbf_near      (g_csbf_near),

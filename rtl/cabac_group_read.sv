@@ -38,6 +38,8 @@ module cabac_group_read (
   output logic         g_chroma,
   output logic         g_first,
   output logic         g_skip,
+  output logic [2:0]   g_list_count,
+  output logic [6:0]   g_list_near,
   output logic         g_dc,
   output logic [3:0]   g_last,
   output logic         g_csbf_near,
@@ -172,16 +174,48 @@ module cabac_group_read (
   assign corner = (!head_first && right_flag) ? mem_rd_data[5:0] : 6'd0;
 
   // The group register is free once the walker issues the last op of the group in
-  // it. A group can move on as its row word is written, and a group that codes no
-  // level as its corner is written.
+  // it. A group can move on as its below word is read.
   logic         prepared;
   logic         p_move;
 
-  assign prepared = (step == READY) || (step == WRITE_ROW) || (step == READ_BELOW) || head_skip;
+  assign prepared = (step == READY) || (step == WRITE_ROW) || (step == READ_BELOW);
   assign p_move = prepared_valid && (!g_valid || release_group);
-  assign move = grp_valid && prepared && (!prepared_valid || p_move);
-  assign grp_ready = move;
-  assign front_busy = (grp_valid && (step != READ_RIGHT)) || prepared_valid;
+
+  // Groups that code no level. Such a group leaves the head as soon as it is
+  // seen, and only the near flag of its coded_sub_block_flag is kept, in order,
+  // for the next group to carry, so the walker can code two of these flags an
+  // op. The list goes on alone when it is full, or when the head holds no group
+  // or a block's first group, so every flag is coded ahead of what follows it.
+  logic [2:0]   list_count;
+  logic [6:0]   list_near;
+  logic         list_chroma;
+  logic         absorb;
+  logic         flush_list;
+  logic         prepared_free;
+
+  assign prepared_free = !prepared_valid || p_move;
+  assign absorb = grp_valid && head_skip && list_count != 3'd7;
+  assign flush_list = list_count != 3'd0 && prepared_free && (!grp_valid || head_first || (head_skip && list_count == 3'd7));
+  assign move = grp_valid && !head_skip && prepared && prepared_free && !(head_first && list_count != 3'd0);
+  assign grp_ready = move || absorb;
+  assign front_busy = (grp_valid && (step != READ_RIGHT)) || prepared_valid || list_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_count <= 3'd0;
+    end else if (absorb) begin
+      list_count <= list_count + 3'd1;
+    end else if (move || flush_list) begin
+      list_count <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (absorb) begin
+      list_near[list_count] <= right_flag || below_flag;
+      list_chroma <= grp_info[13];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,7 +235,7 @@ module cabac_group_read (
         default: begin
         end
       endcase
-      if (move)
+      if (move || absorb)
         step <= READ_RIGHT;
       // a head that leaves without moving restarts the reads
       if (!grp_valid && step != READ_RIGHT)
@@ -274,14 +308,14 @@ module cabac_group_read (
 
   assign early = move && step == READ_BELOW && !head_skip;
 
-  // A group that codes no level moves on as its right word is read, and its
-  // row word, which passes on the right group's corner, follows a cycle later.
+  // A group that codes no level leaves the head as its right word is read, and
+  // its row word, which passes on the right group's corner, follows a cycle later.
   logic         skip_pending;
   logic [5:0]   skip_pending_addr;
   logic         skip_pending_right;
   logic         skip_early;
 
-  assign skip_early = move && step == READ_RIGHT && head_skip;
+  assign skip_early = absorb && step == READ_RIGHT;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -483,6 +517,8 @@ module cabac_group_read (
   logic [1:0]   p_size;
   logic         p_chroma;
   logic         p_skip;
+  logic [2:0]   p_list_count;
+  logic [6:0]   p_list_near;
   logic         p_dc;
   logic         p_csbf_near;
   logic [239:0] p_abs;
@@ -496,7 +532,7 @@ module cabac_group_read (
   always_ff @(posedge clk) begin
     if (rst)
       prepared_valid <= 1'b0;
-    else if (move)
+    else if (move || flush_list)
       prepared_valid <= 1'b1;
     else if (p_move)
       prepared_valid <= 1'b0;
@@ -506,7 +542,7 @@ module cabac_group_read (
 
   clock_gate u_prepared_gate (
     .clk     (clk),
-    .enable  (move),
+    .enable  (move || flush_list),
     .scan_en (scan_en),
     .gclk    (p_clk)
   );
@@ -515,15 +551,17 @@ module cabac_group_read (
     p_gx <= head_gx;
     p_gy <= head_gy;
     p_size <= grp_info[12:11];
-    p_chroma <= grp_info[13];
-    p_first <= head_first;
-    p_skip <= head_skip;
-    p_dc <= head_dc;
+    p_chroma <= flush_list ? list_chroma : grp_info[13];
+    p_first <= head_first && !flush_list;
+    p_skip <= flush_list;
+    p_list_count <= list_count;
+    p_list_near <= list_near;
+    p_dc <= head_dc && !flush_list;
     p_last <= head_last;
     p_csbf_near <= (step == READ_BELOW || step == READ_RIGHT) ? (right_flag || below_flag) : csbf_near;
     p_abs <= scan_abs;
     p_signs <= signs;
-    p_nsign <= head_skip ? 5'd0 : nsign;
+    p_nsign <= flush_list ? 5'd0 : nsign;
     p_state <= state;
     p_pass1 <= pass1;
     p_right <= (step == READ_BELOW) ? right_now : right_word;
@@ -566,6 +604,8 @@ module cabac_group_read (
     g_chroma <= p_chroma;
     g_first <= p_first;
     g_skip <= p_skip;
+    g_list_count <= p_list_count;
+    g_list_near <= p_list_near;
     g_dc <= p_dc;
     g_last <= p_last;
     g_csbf_near <= p_csbf_near;
@@ -597,6 +637,7 @@ module cabac_group_read (
       assert (!(mem_rd_en && (step == WRITE_ROW || step == READY)));
       assert (!(row_pending && grp_valid && step != READ_RIGHT));
       assert (!(skip_pending && (row_pending || (grp_valid && step != READ_RIGHT))));
+      assert (!(absorb && (move || flush_list)));
     end
   end
 

@@ -23,6 +23,8 @@ module cabac_scheduler (
   input  logic         g_chroma,
   input  logic         g_first,
   input  logic         g_skip,
+  input  logic [2:0]   g_list_count,
+  input  logic [6:0]   g_list_near,
   input  logic         g_dc,
   input  logic [3:0]   g_last,
   input  logic         g_csbf_near,
@@ -62,6 +64,7 @@ module cabac_scheduler (
   localparam logic [2:0] PHASE_CSBF = 3'd3;
   localparam logic [2:0] PHASE_PASS1 = 3'd4;
   localparam logic [2:0] PHASE_BYPASS = 3'd5;
+  localparam logic [2:0] PHASE_LIST = 3'd6;
 
   function automatic logic [7:0] sig_ctx(input logic chroma, input logic [1:0] set, input logic [3:0] offset);
     logic [7:0] base;
@@ -585,8 +588,18 @@ module cabac_scheduler (
   logic [2:0]   suffix_length;
   logic [7:0]   csbf_ctx;
   logic         csbf_value;
-  logic         cur_skip;
-  logic [7:0]   skip_ctx;
+  logic         list_alone;
+  logic [2:0]   list_left;
+  logic [6:0]   list_near;
+  logic         list_chroma;
+  logic [2:0]   group_phase;
+  logic [2:0]   list_left_next;
+  logic [6:0]   list_near_next;
+  logic [7:0]   list_ctx0;
+  logic [7:0]   list_ctx1;
+
+  assign list_ctx0 = 8'd144 + {5'd0, list_chroma, 2'b00} + {6'd0, list_near[0], 1'b0};
+  assign list_ctx1 = 8'd144 + {5'd0, list_chroma, 2'b00} + {6'd0, list_near[1], 1'b0};
   logic         csbf_pair;
   logic         has_bypass;
 
@@ -607,8 +620,8 @@ module cabac_scheduler (
   );
 
   assign csbf_ctx = 8'd144 + {5'd0, g_chroma, 2'b00} + {6'd0, g_csbf_near, 1'b0};
-  assign csbf_value = !cur_skip;
-  assign csbf_pair = !cur_skip && (field_a.set == 2'd1 || held_sig_a || (held_valid0 && held_word0 == csbf_ctx[7:2]));
+  assign csbf_value = !g_skip;
+  assign csbf_pair = !g_skip && (field_a.set == 2'd1 || held_sig_a || (held_valid0 && held_word0 == csbf_ctx[7:2]));
   assign has_bypass = (nz != 16'd0);
 
   // header bins, x in bank 0 from word 38 and y in bank 1 from word 42
@@ -653,6 +666,8 @@ module cabac_scheduler (
     logic       walk_done;
 
     phase_next = phase;
+    list_left_next = list_left;
+    list_near_next = list_near;
     position_next = position;
     slot_next = slot;
     index_x_next = index_x;
@@ -720,9 +735,34 @@ module cabac_scheduler (
           emit_bits = {2'b00, suffix_bits};
           phase_next = PHASE_PASS1;
         end
+        PHASE_LIST: begin
+          emit = 1'b1;
+          emit_ctx0 = list_ctx0;
+          if (list_left != 3'd1) begin
+            emit_pair = 1'b1;
+            emit_ctx1 = list_ctx1;
+            list_left_next = list_left - 3'd2;
+            list_near_next = list_near >> 2;
+          end else begin
+            list_left_next = 3'd0;
+            if (!list_alone && group_phase == PHASE_CSBF) begin
+              emit_pair = 1'b1;
+              emit_ctx1 = csbf_ctx;
+              emit_bin1 = 1'b1;
+            end
+          end
+          if (list_left_next == 3'd0) begin
+            if (list_alone)
+              finish = 1'b1;
+            else if (list_left == 3'd1 && group_phase == PHASE_CSBF)
+              phase_next = PHASE_PASS1;
+            else
+              phase_next = group_phase;
+          end
+        end
         PHASE_CSBF: begin
           emit = 1'b1;
-          emit_ctx0 = cur_skip ? skip_ctx : csbf_ctx;
+          emit_ctx0 = csbf_ctx;
           emit_bin0 = csbf_value;
           emit_pair = csbf_pair;
           emit_ctx1 = sig_a;
@@ -818,19 +858,31 @@ module cabac_scheduler (
   always_ff @(posedge clk) begin
     if (walker_start) begin
       cur_tag <= g_tag;
-      cur_skip <= g_skip;
-      skip_ctx <= csbf_ctx;
+      list_alone <= g_skip;
+      list_left <= g_list_count;
+      list_near <= g_list_near;
+      list_chroma <= g_chroma;
       position <= 16'd1 << (g_first ? g_last : 4'd15);
       slot <= {1'b0, g_first};
       index_x <= 4'd0;
       index_y <= 4'd0;
       if (g_first)
+        group_phase <= PHASE_X;
+      else if (!g_dc)
+        group_phase <= PHASE_CSBF;
+      else
+        group_phase <= PHASE_PASS1;
+      if (g_list_count != 3'd0)
+        phase <= PHASE_LIST;
+      else if (g_first)
         phase <= PHASE_X;
       else if (!g_dc)
         phase <= PHASE_CSBF;
       else
         phase <= PHASE_PASS1;
     end else if (issue) begin
+      list_left <= list_left_next;
+      list_near <= list_near_next;
       phase <= phase_next;
       position <= position_next;
       slot <= slot_next;
