@@ -123,7 +123,21 @@ def case_context_mixed():
 
     Equal work keeps every engine busy to the end, so the rate is not that of a few long substreams.
     """
-    rng = random.Random(43)
+    return mixed_substreams(random.Random(43))
+
+
+# Three more traces of different substreams interleaved by work, seeds 1 to 3 taken in order
+MIXED_SEEDS = (1, 2, 3)
+
+
+def case_context_mixed_seed(seed):
+    def build():
+        """Eight different substreams of the given seed, each beat sent to the one with the least work."""
+        return mixed_substreams(random.Random(seed))
+    return build
+
+
+def mixed_substreams(rng):
     drawn = [context_heavy_substream(rng, 0) for _ in range(40)]
     works = [substream_work(beats) for beats in drawn]
     ranked = sorted(range(len(drawn)), key=lambda i: works[i])
@@ -169,6 +183,7 @@ CASES = {
     "context_heavy": case_context_heavy,
     **{f"context_heavy_{seed}": case_context_heavy_seed(seed) for seed in HEAVY_SEEDS},
     "context_mixed": case_context_mixed,
+    **{f"context_mixed_{seed}": case_context_mixed_seed(seed) for seed in MIXED_SEEDS},
     "held_words": case_held_words,
 }
 
