@@ -45,14 +45,16 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# Rate on context-heavy content in strict turn, and on content that stays
-# above 16 only while every engine pairs bins on its held words. make
-# rate-bench runs every rate case; the four below 16 are listed pending
+# Rate on typical residual content, in strict turn and interleaved by work,
+# and on content that stays above 16 only while every engine pairs bins on
+# its held words. make rate-bench runs every rate case, and the three below
+# 16 are listed pending
 [[extra_bench]]
 top = "maribo_cabac_rate_tb"
 files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
          "tb/maribo_cabac_rate_tb.sv"]
-plusargs = ["+case=context_heavy", "+case=held_words"]
+plusargs = ["+case=context_heavy", "+case=context_heavy_1", "+case=context_mixed", "+case=context_mixed_1",
+            "+case=context_mixed_2", "+case=context_mixed_3", "+case=held_words"]
 timescale = "1ns/1ps"
 
 # Minimum core reset swept across the end of the BIST, RESULT after the rerun
