@@ -318,7 +318,9 @@ Flow control
 no room in its queue, during a core reset, and from the moment a BIST request
 meets ``BIST_ALLOW`` until the request falls. A core reset that ends with
 the request and ``BIST_ALLOW`` both 1 therefore leaves the input closed
-until the request falls. The block holds up to two
+until the request falls. Each engine's queue takes up to three beats, and
+behind it the engine holds one prepared group besides the groups that it
+codes. The block holds up to two
 waiting beats. While one waits, ``s_axis_tready`` is 1 in every other cycle,
 and beats for engines whose queues have room pass it. A second beat that
 must wait holds ``s_axis_tready`` at 0 until one of the two has entered its
@@ -331,22 +333,18 @@ send sparse blocks, sets the pace of the whole stream.
 A quantizer measures the work of a beat as its context-coded bins over 2,
 plus its bypass and terminating bins over 8, plus 1, and the work of a
 substream as the sum over its beats. The block sustains 16 bins a cycle
-while eight substreams of equal work arrive beat by beat in strict turn,
-one substream for each engine, on the bench's workload (levels up to 60,
-55% of the bins context coded). On typical residual content (levels 1 to 3
-whose chance of being nonzero falls with frequency, about 80% of the bins
-context coded) it holds only for substreams in which few groups carry
-fewer than 16 bins. In strict turn an engine is sent at most one beat in eight cycles,
-and a group of fewer than 16 bins takes fewer than eight cycles, so where
-many groups are that small the engines wait for input. For different
-substreams interleaved by work, each beat going to the substream that has
-been sent the least work so far, the rate is lower still, because a beat
-whose engine queue is full holds the input while the other engines run dry.
-The cases in ``tests/cases/rate`` hold five traces of typical content in
-strict turn, on which the block codes 16.36, 16.63, 13.48, 14.13 and 14.13
-bins a cycle from 10% to 90% of the bins, and one trace interleaved by
-work, on which it codes 12.31 (rate bench at commit 947db95, on the RTL
-of e65e6aa).
+when eight substreams, one for each engine, arrive beat by beat in strict
+turn or with each beat going to the substream that has been sent the least
+work so far, and their context-coded bins pair into ops of two, as on the
+bench's workload (levels up to 60, 55% of the bins context coded). On
+typical residual content (levels 1 to 3 whose chance of being nonzero falls
+with frequency, about 80% of the bins context coded) it falls short of 16
+bins a cycle in both interleaves. About one context-coded op in seven on
+that content carries a single bin, mostly where two bins need different
+words of one context bank, so eight engines can reach little more than 16
+even when they never wait. In strict turn an engine is also sent only one
+beat in eight cycles, and a run of small groups leaves it waiting for
+input. This is a defect of the block and is listed as open in the README.
 
 ``m_axis_tvalid`` never waits for ``m_axis_tready``, and
 ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tdest`` and ``tuser`` stay unchanged

@@ -5,26 +5,28 @@ Maribo-CABAC is the residual CABAC encoder of a VVC broadcast encoder chip.
 The chip carries two copies, one for each encoding pipeline. The
 specification asks for eight wavefront substreams at once, each in its own
 engine, 16 bins per core clock cycle at 1.2 GHz, about 82,000 cells and 25
-SRAM macros. The block is built with eight engines and 25 macros and codes
-16.97 bins a cycle on the workload. The engine came out about twice the
-size first planned, so the block is about 155,000 cells synthesized rather
-than 82,000 (see Sizes). What the block does at its ports is
+SRAM macros. The block is built with eight engines and 25 macros. It codes
+18.16 bins a cycle on the bench's workload (bench run ``test=workload`` at
+commit af14e06) but fewer than 16 on most traces of typical residual content
+(Design review, Checks of release v2.0, V4). The engine came out about twice
+the size first planned, so the block is about 155,000 cells synthesized
+rather than 82,000 (see Sizes). What the block does at its ports is
 specified in the interface document. This plan covers how it is built.
 
 Data flow
 ---------
 
 A beat from the quantizer is registered by the distributor and sent to the
-engine that ``s_axis_tdest`` names. Each engine has a one-entry queue. The
-stream stalls only while the named engine's queue is full, so the quantizer
-keeps the stream moving by interleaving substreams group by group. Behind
-its input register the distributor has two skid entries, and each cycle it
-issues the oldest of the three beats whose queue has room, so a beat for an
-idle engine passes one that waits. This absorbs short differences between
-substreams only. A substream with much more work than the others sets the
-pace of the whole stream, and the quantizer keeps the rate by sending each
-substream's beats in proportion to its work. An engine takes no beat from
-its queue while its contexts are initialized or loaded.
+engine that ``s_axis_tdest`` names. Each engine has a queue of three beats.
+The stream stalls only while the named engine's queue is full, so the
+quantizer keeps the stream moving by interleaving substreams group by group.
+Behind its input register the distributor has two skid entries, and each
+cycle it issues the oldest of the three beats whose queue has room, so a
+beat for an idle engine passes one that waits. This absorbs short
+differences between substreams only. A substream with much more work than
+the others sets the pace of the whole stream, and the quantizer keeps the
+rate by sending each substream's beats in proportion to its work. An engine
+takes no beat from its queue while its contexts are initialized or loaded.
 
 An engine turns a coefficient group into bins and codes them. Its words go
 through a small word FIFO to the merger, which stores them in the shared
@@ -46,11 +48,15 @@ Cycles count from the acceptance of a beat on an idle engine.
 cycle  stage               work
 =====  ==================  ==================================================
 1      distributor         input register slice, engine select
-2      queue, read         one-entry beat queue; right group's column word read
-3      read                below group's row word read, own column word written
-4      move                own row word written; the group, its neighbour
-                           words, quantization states, pass-1 flags and signs
-                           move into the group register
+2      queue, read         group at the head of the beat queue; right
+                           group's column word read
+3      read, move          below group's row word read, own column word
+                           written; the group, its right word, quantization
+                           states, pass-1 flags and signs move from the
+                           queue head into the prepared register
+4      load                own row word written from a register; the below
+                           word is taken from the memory output as the group
+                           moves on into the group register
 5      fill                template units fill the contexts of the first two
                            positions; the walker starts the group
 6      walk                two context-coded bins or up to eight bypass bins;
@@ -71,37 +77,66 @@ Binarizer at the coder's rate
 The coder takes at most two context-coded bins or eight bypass bins a cycle,
 so the binarizer only has to find that many. It keeps one group in a group
 register and walks it, instead of working out every position of every group
-in flight. A group stays at the head of the beat queue while its neighbour
-words are read and its own are written (cycles 2 to 4). The right word is
-held in a 48-bit register, because the second read replaces it at the
-memory output, and the below word stays at the output, since no other read
-comes before the group moves. The group then moves into the group register
-and its queue entry is freed. A group that codes no level needs no below
-word and is ready a cycle earlier.
+in flight. A group stays at the head of the beat queue while the right
+group's column word is read (cycle 2) and the below group's row word is read
+and its own column word written (cycle 3). The right word is held in a
+48-bit register, because the second read replaces it at the memory output.
+As the below word is read, the group moves on into a prepared register, and
+the queue refills its head for the next cycle, so a waiting group reads its
+right word in cycle 4. In that cycle the group that moved on writes its row
+word from a register and takes its below word from the memory output, into
+the prepared register, or straight into the group register when it moves on
+at once. The next group's read changes the output only in cycle 5. When the
+prepared register is full and does not empty in cycle 3, the group stays at
+the head, writes its row word itself in cycle 4 and waits. Its below word
+then stays at the memory output, since no other read comes before it moves
+on.
+
+The prepared register lets the next group's reads overlap the walk of a
+short group. A group whose reads are done waits there instead of at the
+queue head, and moves into the group register when the walker frees it.
+
+No read needs a word that still waits to be written. A group writes its
+column word before it moves on, and the next group's first read is a column
+word. A group's below neighbour is the group coded just before it only for
+(0, 0) after (0, 1) and for the group after the bottom-right group of a
+block, and there the row word is written in the cycle of the later group's
+right read at the latest, before its below read.
+
+A group that codes no level (its only bin is ``coded_sub_block_flag`` = 0)
+needs no below word. When the prepared register has room, it moves on as
+its right word is read (cycle 2) and writes its row word a cycle later.
+That word passes on the right group's (0, 0), which it takes from the
+memory output. Otherwise the group writes the word from the head in cycle 3
+and waits there. When the walker starts such a group it keeps the group's
+one context index and frees the group register at once, so the next group
+is in the register a cycle earlier.
 
 The group register holds the magnitudes (15 bits) and signs of the 16
 levels, the right group's column word and the below group's row word, the
 quantization state in front of every position, the pass-1 flag of every
-position, the packed signs and the group's header fields. The states, the
-flags and the packed signs depend only on the group's own levels and on the
-state that the previous group left, so they are computed from the queue head
-as the group moves.
+position, the packed signs and the group's header fields, and the prepared
+register holds the same. The states, the flags and the packed signs depend
+only on the group's own levels and on the state that the previous group
+left, so they are computed from the queue head as the group moves on into
+the prepared register.
 
-Two template units fill in the context fields of the group (significance
-set and offset, and the gt1, par and gt3 index, 11 bits a position) two
+Two template units fill in the context fields of the group (significance set
+and offset, and the gt1, par and gt3 index, 11 bits a position) two
 positions a cycle, from the group's first position down, starting in the
-cycle after the move. Each unit selects the five template neighbours of its
-position from the group register first and then adds their pass-1 values
-once. The walker keeps the scan position ``a`` and the bin slot, and takes
-the fields of ``a`` and ``a - 1`` from that register by a one-hot select. It
-issues the header bins, the last position suffix, the
-``coded_sub_block_flag`` and pass 1 as before, two bins an op wherever the
-pairing rule allows, so its ops are the model's pairing schedule. It starts
-a group a cycle after the move at the earliest and moves at most two
-positions a cycle, so it never overtakes the fill. With the units inside
-the walker's position loop the loop took 1.34 ns at SS in synthesis.
+cycle after the group is loaded into the group register. Each unit selects
+the five template neighbours of its position from the group register first
+and then adds their pass-1 values once. The walker keeps the scan position
+``a`` and the bin slot, and takes the fields of ``a`` and ``a - 1`` from
+that register by a one-hot select. It issues the header bins, the last
+position suffix, the ``coded_sub_block_flag`` and pass 1 as before, two bins
+an op wherever the pairing rule allows, so its ops are the model's pairing
+schedule. It starts a group a cycle after the load at the earliest and moves
+at most two positions a cycle, so it never overtakes the fill. With the
+units inside the walker's position loop the loop took 1.34 ns at SS in
+synthesis.
 
-Bypass bins come from a generator that runs beside the walker from the move
+Bypass bins come from a generator that runs beside the walker from the load
 of the group. It takes one position with a codeword a cycle, from the
 highest down, and skips positions without one. A third template unit adds
 the five neighbours' clipped magnitudes of the selected position for its
@@ -113,12 +148,34 @@ moves in, and its fill and its generator start, while the walker still takes
 the last bypass bins of the group before. Bits are therefore counted for two
 groups, by a tag that alternates.
 
-The beat queue keeps one entry, since the group register behind it already
-holds the next group. An engine therefore holds two groups besides the one
-being walked out, against five or more before. On eight engines the workload
-rate is 16.97 bins a cycle with one entry and 17.22 with two (13.24 and
-13.43 on six), and the second entry with its read select costs about 1,600
-cells an engine.
+The beat queue holds three beats. The head register is the one that the
+neighbour words are read for, and a store of two beats behind it refills the
+head in the cycle after its group moves on. An engine thus holds up to three
+beats in its queue, one prepared group and the group in the group register,
+besides the group whose last bypass bins the walker may still take. In
+strict turn an engine is sent one beat in eight cycles, and a run of groups
+that take fewer than eight cycles each would empty a shorter queue and leave
+the walker waiting for input. The store lets such a run find its beats
+already waiting. Depths from two to sixteen, simulated on the rate cases
+with the front of commit af14e06, gained under 0.1 bins a cycle beyond three
+on the coders' own count, so three was kept. The two stored beats of 281
+bits, the prepared register of 428 bits and the registers of the row word
+written after a move add about 1,050 flops an engine, which no synthesis has
+counted yet.
+
+The queue kept one entry from the front change of run r06 until commit
+6d470c7, since the group register behind it held the next group. On
+eight engines the workload rate was then 16.97 bins a cycle with one entry
+and 17.22 with two (13.24 and 13.43 on six), and the second entry with its
+read select cost about 1,600 cells an engine.
+
+On typical residual content the block still codes fewer than 16 bins a
+cycle on most traces. About one context-coded op in seven carries a single
+bin there, most often because two bins need different words of one bank and
+neither is held, so eight engines would reach only a little above 16 even
+if no walker ever waited. A deeper queue cannot make up for that. The
+figures, and the model's estimates for other pairing rules, are in the
+design review document (Checks of release v2.0, V4).
 
 Size after the change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -239,10 +296,11 @@ Every unit is one SystemVerilog module in ``rtl/``, in a file of its name.
      - queue, control, binarizer, coder and packer of one substream
    * - ``cabac_beat_queue``
      - ENGINES
-     - one-entry beat queue
+     - beat queue of three: the head register and a store of two beats
    * - ``cabac_binarizer``
      - ENGINES
-     - neighbour words, group register, walker and bypass generator (cycles 2 to 6)
+     - neighbour words, prepared and group registers, walker and bypass
+       generator (cycles 2 to 6)
    * - ``cabac_coder``
      - ENGINES
      - context banks, state, range and low stages (cycles 7 to 10)
@@ -304,9 +362,10 @@ signal                 dir  meaning
 ``init_done[e]``       out  one-cycle pulse after the 64th pair
 =====================  ===  =================================================
 
-``queue_ready[e]`` is a registered signal that is 1 when the queue has a free
-entry and no beat for it is on the bus. The distributor sends at most one
-beat a cycle. It serves one initialization at a time, in engine order.
+``queue_ready[e]`` is registered from the fill level that the cycle's push
+and pop leave, so it is 1 when the queue has room for one more beat. The
+distributor sends at most one beat a cycle. It serves one initialization at
+a time, in engine order.
 
 Binarizer to coder (the op, registered at the end of cycle 6):
 
