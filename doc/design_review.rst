@@ -226,7 +226,8 @@ block already had and the plan did not state, so their fix is in the text.
      - Measured: the workload gives 11.43 bins a cycle on five engines
        (11.57 before) and 17.22 on eight (17.47 before). The queue then went
        to one entry for its size, which costs 1.4% on six engines (13.24
-       against 13.43).
+       against 13.43). It went back to three beats with V4's second fix,
+       where the workload gives 18.16 on eight engines (af14e06).
      - bench run ``test=workload`` at five, six and eight engines, run
        record r06
    * - F5
@@ -242,9 +243,13 @@ block already had and the plan did not state, so their fix is in the text.
        read and would be lost while the group waits.
      - low
      - A 48-bit register holds it; the below word stays at the output since
-       no read comes before the group moves. Stated in the plan.
-     - assertion in ``cabac_group_read`` that no read comes between the
-       second read and the move
+       no read comes before the group moves. Stated in the plan. Since V4's
+       second fix a group that moves on as its below word is read takes
+       that word from the output in the next cycle, before the next
+       group's first read returns.
+     - assertions in ``cabac_group_read`` that no read comes between the
+       second read and the move, and that a row word written after its
+       group moved on meets no read but the next group's right read
    * - F7
      - An engine's gated clock would not pass a reset to an idle engine.
      - medium
@@ -361,8 +366,9 @@ Checks of release v2.0
 Release v2.0 was checked against the requirements, the H.266 clauses that
 the interface document names, and the documents. The defects below were
 mended in the RTL, each with a test that failed before the mend. The
-held context words of V4 change the coder and scheduler, and that change
-has had no review of its own.
+held context words of V4 change the coder and scheduler, and its second
+fix changes the engine's queue and the front of the binarizer. Neither
+change has had a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -401,18 +407,39 @@ has had no review of its own.
      - extra bench ``maribo_cabac_bist_reset_tb`` (a minimum core reset
        swept across the end of the March); BIST unit bench
    * - V4
-     - Eight identical substreams of typical residual content in strict
-       turn coded 15.54 bins a cycle, since two context-coded bins in
-       different words of one bank took a cycle each.
-     - medium
-     - Each bank's last-used word is held in a register in the coder, and
-       a pair may use two words of one bank when one of them is held.
-       16.36 bins a cycle in strict turn on that trace. Four more traces
-       of the same content in strict turn code 16.63, 13.48, 14.13 and
-       14.13, and eight different substreams sent by least work 12.31;
-       the four below 16 stay open.
-     - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run
-       r13; the four more traces at 947db95)
+     - Typical residual content (levels 1 to 3, about 80% of the bins
+       context coded) falls short of 16 bins a cycle. Eight identical
+       substreams in strict turn (``context_heavy``) coded 15.54 (run r13),
+       since two context-coded bins in different words of one bank took a
+       cycle each. With that mended, on the RTL of e65e6aa, three of five
+       strict-turn traces coded 13.48 to 14.13 and eight different
+       substreams sent by least work 12.31, since an engine held one beat
+       and one group ahead of its walker and ran dry in a run of small
+       groups (table below).
+     - high
+     - First, each bank's last-used word is held in a register in the
+       coder, and a pair may use two words of one bank when one of them
+       is held (run r13). Then, at af14e06, the engine's queue went to
+       three beats, a prepared group register was placed between the
+       queue head and the group register, a group moves on from the head
+       as its below word is read, and a group that codes no level moves on
+       as its right word is read and frees the group register as its walk
+       starts. Seven of the ten rate cases stay below 16 and open. About
+       one context-coded op in seven still carries one bin, most often two
+       bins in different words of one bank with neither held, so ops carry
+       2.01 to 2.15 bins and eight engines reach at most 16.1 to 17.2
+       without an idle cycle. In strict turn the walker idles in 9 to 12%
+       of the cycles on ``context_heavy_2`` to ``_4`` (about 6% waiting
+       for input), and by work in 4 to 5%, mostly in the cycle between a
+       group's load and its first op (a per-cycle monitor, not in the
+       repository, at af14e06). A model of an ideal engine (the model's
+       ops, no idle cycle between groups, strict turn, one beat a cycle at
+       the input) gives 14.7 on ``context_heavy_4`` with a three-beat queue
+       and 16.2 with 64 beats, so a queue of practical depth cannot close
+       the gap. The model's estimates for other pairing rules are in the
+       second table below.
+     - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run r13
+       for the held words; on commit af14e06 for the second fix)
    * - V5
      - A minimum core reset during the March, or after it with the request
        still high, opened the input at the fifth ``clk`` edge after
@@ -426,3 +453,37 @@ has had no review of its own.
        its HOLD state, so the distributor's ready register cannot lag it.
      - extra bench ``maribo_cabac_bist_hold_tb`` (engines 3 and 7, a reset
        during and after the March)
+
+The rate cases of V4 give these bins a cycle at the input, from 10% to 90%
+of the bins. The ``context_heavy`` traces arrive in strict turn and the
+``context_mixed`` traces by least work. The first column was measured on
+the RTL of e65e6aa (release run r14 at 9e48cde, and ``make rate-bench`` on
+that RTL for the traces added after it), the second with ``make
+rate-bench`` and the bench run ``test=workload`` at af14e06.
+
+======================  ========  ========
+case                    e65e6aa   af14e06
+======================  ========  ========
+workload                17.61     18.16
+``held_words``          17.00     17.00
+``context_heavy``       16.36     17.45
+``context_heavy_1``     16.63     17.12
+``context_heavy_2``     13.48     14.50
+``context_heavy_3``     14.13     14.76
+``context_heavy_4``     14.13     15.29
+``context_mixed``       12.31     15.44
+``context_mixed_1``     12.67     15.67
+``context_mixed_2``     12.51     15.62
+``context_mixed_3``     12.84     15.77
+======================  ========  ========
+
+The model's pairing schedule at af14e06 gives these bins an op for the
+pairing rule of the RTL and for two changes that are not made:
+
+=====================================================  ===================  =================
+pairing                                                ``context_heavy_2``  ``context_mixed``
+=====================================================  ===================  =================
+one held word a bank (the RTL)                         2.05                 2.06
+two held words a bank                                  2.08                 2.09
+no bank conflicts, and pairs across group boundaries   2.17                 2.18
+=====================================================  ===================  =================
