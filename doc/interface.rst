@@ -314,37 +314,38 @@ and sets ``STATUS.DEST_ERROR``.
 Flow control
 ~~~~~~~~~~~~
 
-``s_axis_tready`` falls only while the engine that the waiting beat names has
-no room in its queue, during a core reset, and from the moment a BIST request
-meets ``BIST_ALLOW`` until the request falls. A core reset that ends with
-the request and ``BIST_ALLOW`` both 1 therefore leaves the input closed
+``s_axis_tready`` falls only while the engine that the waiting beat names
+has no room in its queue, during a core reset, and from the moment a BIST
+request meets ``BIST_ALLOW`` until the request falls. A core reset that ends
+with the request and ``BIST_ALLOW`` both 1 therefore leaves the input closed
 until the request falls. Each engine's queue takes up to three beats, and
 behind it the engine holds one prepared group besides the groups that it
-codes. The block holds up to two
-waiting beats. While one waits, ``s_axis_tready`` is 1 in every other cycle,
-and beats for engines whose queues have room pass it. A second beat that
-must wait holds ``s_axis_tready`` at 0 until one of the two has entered its
-queue. One substream can
-therefore stall the stream, and the quantizer keeps the others moving by
-interleaving them group by group. A substream with much more work than the
-others, such as a block of large levels on one substream while the rest
-send sparse blocks, sets the pace of the whole stream.
+codes. A group that codes only ``coded_sub_block_flag`` = 0 leaves the queue
+as soon as it reaches the head, up to seven in a row, so a run of such
+groups does not fill the queue. The block holds up to two waiting beats.
+While one waits, ``s_axis_tready`` is 1 in every other cycle, and beats for
+engines whose queues have room pass it. A second beat that must wait holds
+``s_axis_tready`` at 0 until one of the two has entered its queue. One
+substream can therefore stall the stream, and the quantizer keeps the others
+moving by interleaving them group by group. A substream with much more work
+than the others, such as a block of large levels on one substream while the
+rest send sparse blocks, sets the pace of the whole stream.
 
 A quantizer measures the work of a beat as its context-coded bins over 2,
 plus its bypass and terminating bins over 8, plus 1, and the work of a
-substream as the sum over its beats. The block sustains 16 bins a cycle
-when eight substreams, one for each engine, arrive beat by beat in strict
-turn or with each beat going to the substream that has been sent the least
-work so far, and their context-coded bins pair into ops of two, as on the
-bench's workload (levels up to 60, 55% of the bins context coded). On
-typical residual content (levels 1 to 3 whose chance of being nonzero falls
-with frequency, about 80% of the bins context coded) it falls short of 16
-bins a cycle in both interleaves. About one context-coded op in seven on
-that content carries a single bin, mostly where two bins need different
-words of one context bank, so eight engines can reach little more than 16
-even when they never wait. In strict turn an engine is also sent only one
-beat in eight cycles, and a run of small groups leaves it waiting for
-input. This is a defect of the block and is listed as open in the README.
+substream as the sum over its beats. Eight substreams, one for each engine,
+can arrive beat by beat in strict turn, or by work, with each beat going to
+the substream that has been sent the least work so far. The block sustains
+16 bins a cycle on typical residual content (levels 1 to 3 whose chance of
+being nonzero falls with frequency, about 80% of the bins context coded)
+interleaved by work, and on the bench's workload (levels up to 60, 55% of
+the bins context coded) in either interleave. In strict turn on typical
+residual content it falls short where bursts of groups that code no level
+reach every engine at once. Such a group codes one bin, and an engine is
+sent only one beat in eight cycles, so the engines wait for input. Even an
+engine that never waits codes little more than two bins a cycle on that
+content, so the margin above 16 is small. This is a defect of the block and
+is listed in the README.
 
 ``m_axis_tvalid`` never waits for ``m_axis_tready``, and
 ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tdest`` and ``tuser`` stay unchanged

@@ -7,11 +7,13 @@ specification asks for eight wavefront substreams at once, each in its own
 engine, 16 bins per core clock cycle at 1.2 GHz, about 82,000 cells and 25
 SRAM macros. The block is built with eight engines and 25 macros. It codes
 18.16 bins a cycle on the bench's workload (bench run ``test=workload`` at
-commit af14e06) but fewer than 16 on most traces of typical residual content
-(Design review, Checks of release v2.0, V4). The engine came out about twice
-the size first planned, so the block is about 155,000 cells synthesized
-rather than 82,000 (see Sizes). What the block does at its ports is
-specified in the interface document. This plan covers how it is built.
+commit af14e06). On typical residual content it reaches 16 on the four
+traces interleaved by work and on two of the five in strict turn, but the
+other three strict-turn traces code 14.82 to 15.68 (rate bench at commit
+94cf5a6, Design review, Checks of release v2.0, V4). The engine came out
+about twice the size first planned, so the block is about 155,000 cells
+synthesized rather than 82,000 (see Sizes). What the block does at its ports
+is specified in the interface document. This plan covers how it is built.
 
 Data flow
 ---------
@@ -68,8 +70,13 @@ cycle  stage               work
 =====  ==================  ==================================================
 
 The first bin of a group leaves the coder in cycle 10, two cycles inside the
-limit of 12. The engine codes two context-coded bins or up to eight bypass
-bins a cycle, never both in one cycle.
+limit of 12. A group that codes no level is the exception. Its flag waits
+for the group behind it when that group is already in the queue. Where ``k``
+such groups arrive back to back at an idle engine, followed at once by a
+group with levels of the same block, the first one's bin leaves in cycle
+``10 + k``, so three or more in a row miss the limit (Design review, Checks
+of release v2.0, V6). The engine codes two context-coded bins or up to eight
+bypass bins a cycle, never both in one cycle.
 
 Binarizer at the coder's rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,22 +111,38 @@ block, and there the row word is written in the cycle of the later group's
 right read at the latest, before its below read.
 
 A group that codes no level (its only bin is ``coded_sub_block_flag`` = 0)
-needs no below word. When the prepared register has room, it moves on as
-its right word is read (cycle 2) and writes its row word a cycle later.
-That word passes on the right group's (0, 0), which it takes from the
-memory output. Otherwise the group writes the word from the head in cycle 3
-and waits there. When the walker starts such a group it keeps the group's
-one context index and frees the group register at once, so the next group
-is in the register a cycle earlier.
+needs no below word and never enters the prepared or group register. It
+leaves the queue head as its right word is read (cycle 2) and writes its
+row word a cycle later, from the memory output, since that word passes on
+the right group's (0, 0). Of the group only the near flag that selects its
+context (right or below group coded) is kept, in order, in a list of up to
+seven. On typical residual content about a third of the groups are such,
+and each used to cost a load and an op of one bin.
+
+The list rides with the next group into the prepared and group registers.
+The walker codes the listed flags first, two an op, since both of their
+contexts lie in one word of bank 0 and always pair. An odd last flag is
+paired with the group's own ``coded_sub_block_flag`` (= 1) when the group
+has one, and the group then goes on with pass 1. For example, the flags of
+three empty groups and the ``coded_sub_block_flag`` of the group behind
+them take two ops, where each of the three flags took an op of its own
+before. A list goes on alone, as an entry with no group, when it holds
+seven flags, when the head holds no group (an empty queue, or a ``START``,
+``CONTEXT``, ``SAVE`` or ``END`` beat), or when the head holds a block's
+first group. Every flag is therefore coded ahead of whatever follows it in
+the substream, and the bitstream does not change. The walker codes a list
+that goes alone and finishes, and frees the group register as it starts
+it.
 
 The group register holds the magnitudes (15 bits) and signs of the 16
 levels, the right group's column word and the below group's row word, the
 quantization state in front of every position, the pass-1 flag of every
-position, the packed signs and the group's header fields, and the prepared
-register holds the same. The states, the flags and the packed signs depend
-only on the group's own levels and on the state that the previous group
-left, so they are computed from the queue head as the group moves on into
-the prepared register.
+position, the packed signs, the group's header fields and the list that
+rides with it (up to seven near flags and their count), and the prepared
+register holds the same. The states, the pass-1 flags and the packed signs
+depend only on the group's own levels and on the state that the previous
+group left, so they are computed from the queue head as the group moves on
+into the prepared register.
 
 Two template units fill in the context fields of the group (significance set
 and offset, and the gt1, par and gt3 index, 11 bits a position) two
@@ -131,10 +154,11 @@ and then adds their pass-1 values once. The walker keeps the scan position
 that register by a one-hot select. It issues the header bins, the last
 position suffix, the ``coded_sub_block_flag`` and pass 1 as before, two bins
 an op wherever the pairing rule allows, so its ops are the model's pairing
-schedule. It starts a group a cycle after the load at the earliest and moves
-at most two positions a cycle, so it never overtakes the fill. With the
-units inside the walker's position loop the loop took 1.34 ns at SS in
-synthesis.
+schedule, except that the flags of groups that code no level pair with each
+other and with the next group's own flag. It starts a group a cycle after
+the load at the earliest and moves at most two positions a cycle, so it
+never overtakes the fill. With the units inside the walker's position loop
+the loop took 1.34 ns at SS in synthesis.
 
 Bypass bins come from a generator that runs beside the walker from the load
 of the group. It takes one position with a codeword a cycle, from the
@@ -151,17 +175,20 @@ groups, by a tag that alternates.
 The beat queue holds three beats. The head register is the one that the
 neighbour words are read for, and a store of two beats behind it refills the
 head in the cycle after its group moves on. An engine thus holds up to three
-beats in its queue, one prepared group and the group in the group register,
-besides the group whose last bypass bins the walker may still take. In
-strict turn an engine is sent one beat in eight cycles, and a run of groups
-that take fewer than eight cycles each would empty a shorter queue and leave
-the walker waiting for input. The store lets such a run find its beats
-already waiting. Depths from two to sixteen, simulated on the rate cases
-with the front of commit af14e06, gained under 0.1 bins a cycle beyond three
-on the coders' own count, so three was kept. The two stored beats of 281
-bits, the prepared register of 428 bits and the registers of the row word
-written after a move add about 1,050 flops an engine, which no synthesis has
-counted yet.
+beats in its queue, the flags of up to seven groups that code no level, one
+prepared group and the group in the group register, besides the group whose
+last bypass bins the walker may still take. In strict turn an engine is sent
+one beat in eight cycles, and a run of groups that take fewer than eight
+cycles each would empty a shorter queue and leave the walker waiting for
+input. The store lets such a run find its beats already waiting. Depths from
+two to sixteen, simulated on the rate cases with the front of commit
+af14e06, gained under 0.1 bins a cycle beyond three on the coders' own
+count, so three was kept. With the list of commit 94cf5a6, queues of four
+and six beats gained at most 0.2 on the coders' own count and 0.4 at the
+input in a probe. The two stored beats of 281 bits, the prepared register of
+438 bits, the registers of the row word written after a move and the list
+with its copies in the group register and the walker add about 1,080 flops
+an engine, which no synthesis has counted yet.
 
 The queue kept one entry from the front change of run r06 until commit
 6d470c7, since the group register behind it held the next group. On
@@ -169,13 +196,17 @@ eight engines the workload rate was then 16.97 bins a cycle with one entry
 and 17.22 with two (13.24 and 13.43 on six), and the second entry with its
 read select cost about 1,600 cells an engine.
 
-On typical residual content the block still codes fewer than 16 bins a
-cycle on most traces. About one context-coded op in seven carries a single
-bin there, most often because two bins need different words of one bank and
-neither is held, so eight engines would reach only a little above 16 even
-if no walker ever waited. A deeper queue cannot make up for that. The
-figures, and the model's estimates for other pairing rules, are in the
-design review document (Checks of release v2.0, V4).
+On typical residual content the block reaches 16 bins a cycle when the
+substreams are interleaved by work, but not on three of the five traces in
+strict turn. There each engine is sent one beat in eight cycles, and a
+burst of groups that code no level, one bin a beat, reaches all eight
+engines at once, so the walkers wait for input. The ops on that content
+also carry little more than two bins, most often because two bins need
+different words of one bank and neither is held, so eight engines would
+reach only a little above 16 even if no walker ever waited. A deeper queue
+cannot make up for that. The figures, and the model's estimates for other
+pairing rules, are in the design review document (Checks of release v2.0,
+V4).
 
 Size after the change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -299,8 +330,8 @@ Every unit is one SystemVerilog module in ``rtl/``, in a file of its name.
      - beat queue of three: the head register and a store of two beats
    * - ``cabac_binarizer``
      - ENGINES
-     - neighbour words, prepared and group registers, walker and bypass
-       generator (cycles 2 to 6)
+     - neighbour words, list of empty groups' flags, prepared and group
+       registers, walker and bypass generator (cycles 2 to 6)
    * - ``cabac_coder``
      - ENGINES
      - context banks, state, range and low stages (cycles 7 to 10)
