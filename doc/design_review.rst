@@ -26,7 +26,7 @@ First review
      - ``START`` beat ahead of the first group, table initialization by the
        distributor or a ``CONTEXT`` set from the input, ``SAVE`` sends the
        set on the output stream. The 12-cycle limit holds for groups accepted
-       while the engine is idle.
+       while the engine is idle, apart from the burst of V6.
      - bench run ``test=wavefront`` (case ``wavefront``, four rows, decoded
        by the model's decoder in ``tests/test_model.py``); first-bin
        assertion in ``maribo_cabac``
@@ -364,11 +364,13 @@ Checks of release v2.0
 ----------------------
 
 Release v2.0 was checked against the requirements, the H.266 clauses that
-the interface document names, and the documents. The defects below were
-mended in the RTL, each with a test that failed before the mend. The
-held context words of V4 change the coder and scheduler, and its second
-fix changes the engine's queue and the front of the binarizer. Neither
-change has had a review of its own.
+the interface document names, and the documents. The defects V1 to V5
+were mended in the RTL, V4 only in part, each with a test that failed
+before the mend. V6 was found by reading the RTL of the third fix of V4
+and is open. The held context words of V4 change the coder and
+scheduler, its second fix changes the engine's queue and the front of the
+binarizer, and its third fix changes the front and the walker. None of
+these changes has had a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -416,30 +418,36 @@ change has had a review of its own.
        substreams sent by least work 12.31, since an engine held one beat
        and one group ahead of its walker and ran dry in a run of small
        groups (table below).
-     - high
+     - medium
      - First, each bank's last-used word is held in a register in the
        coder, and a pair may use two words of one bank when one of them
-       is held (run r13). Then, at af14e06, the engine's queue went to
+       is held (run r13). Second, at af14e06, the engine's queue went to
        three beats, a prepared group register was placed between the
-       queue head and the group register, a group moves on from the head
-       as its below word is read, and a group that codes no level moves on
-       as its right word is read and frees the group register as its walk
-       starts. Seven of the ten rate cases stay below 16 and open. About
-       one context-coded op in seven still carries one bin, most often two
-       bins in different words of one bank with neither held, so ops carry
-       2.01 to 2.15 bins and eight engines reach at most 16.1 to 17.2
-       without an idle cycle. In strict turn the walker idles in 9 to 12%
-       of the cycles on ``context_heavy_2`` to ``_4`` (about 6% waiting
-       for input), and by work in 4 to 5%, mostly in the cycle between a
-       group's load and its first op (a per-cycle monitor, not in the
-       repository, at af14e06). A model of an ideal engine (the model's
-       ops, no idle cycle between groups, strict turn, one beat a cycle at
-       the input) gives 14.7 on ``context_heavy_4`` with a three-beat queue
-       and 16.2 with 64 beats, so a queue of practical depth cannot close
-       the gap. The model's estimates for other pairing rules are in the
+       queue head and the group register, and a group moves on from the
+       head as its below word is read. Third, at 94cf5a6, a group that
+       codes no level leaves the head as its right word is read, and only
+       its near flag is kept, in a list of up to seven that rides with the
+       next group. The walker codes the listed flags two an op, and an odd
+       last flag with that group's own ``coded_sub_block_flag``. A list
+       goes on alone when it is full, or when the head holds no group or a
+       block's first group. Seven of the ten rate cases now reach 16 (all
+       four by work, two of five in strict turn, and ``held_words``).
+       ``context_heavy_2`` to ``_4`` stay below it and open. There the
+       walker idles in about 7 to 10% of the cycles, mostly waiting for
+       input, because in strict turn each engine is sent one beat in eight
+       cycles and a burst of groups that code no level, one bin a beat,
+       reaches all eight engines at once.
+       Their ops carry 2.03 to 2.10 bins, so eight engines without an idle
+       cycle would reach at most 16.3 to 16.8. Queues of four and six
+       beats gained at most 0.4 at the input and 0.2 on the coders' own
+       count. By work the walker is busy in 97 to 98% of the cycles and
+       the ops carry 2.07 to 2.09 bins. These counts come from a per-cycle
+       monitor, not in the repository, at 94cf5a6, and from the reference
+       model. The model's estimates for other pairing rules are in the
        second table below.
-     - extra bench ``maribo_cabac_rate_tb``; ``make rate-bench`` (run r13
-       for the held words; on commit af14e06 for the second fix)
+     - extra bench ``maribo_cabac_rate_tb`` with the seven cases at or
+       above 16, and ``make rate-bench`` for all ten, at 94cf5a6 (run r13
+       for the held words)
    * - V5
      - A minimum core reset during the March, or after it with the request
        still high, opened the input at the fifth ``clk`` edge after
@@ -453,37 +461,63 @@ change has had a review of its own.
        its HOLD state, so the distributor's ready register cannot lag it.
      - extra bench ``maribo_cabac_bist_hold_tb`` (engines 3 and 7, a reset
        during and after the March)
+   * - V6
+     - A group that codes only ``coded_sub_block_flag`` = 0 waits in the
+       list of V4's third fix for the group behind it when that group is
+       already in the queue. When three such groups are sent back to back
+       to an idle engine and a group with levels of the same block follows
+       at once, the first one's bin leaves the coder in cycle 13, against
+       the limit of 12. With seven it leaves in cycle 17.
+     - medium
+     - None yet. It was found after the third fix was measured, and a fix
+       (a list that goes on alone once its first flag has waited, for
+       example) must keep the rate cases where they are.
+     - Found by reading the RTL at 94cf5a6 and not yet shown by a run. The
+       first-bin assertion in ``maribo_cabac`` checks the limit in every
+       bench run, and a case with such a burst is still to be written.
 
 The rate cases of V4 give these bins a cycle at the input, from 10% to 90%
 of the bins. The ``context_heavy`` traces arrive in strict turn and the
 ``context_mixed`` traces by least work. The first column was measured on
 the RTL of e65e6aa (release run r14 at 9e48cde, and ``make rate-bench`` on
 that RTL for the traces added after it), the second with ``make
-rate-bench`` and the bench run ``test=workload`` at af14e06.
+rate-bench`` and the bench run ``test=workload`` at af14e06, and the third
+with ``make rate-bench`` at 94cf5a6, for which no workload figure was
+taken.
 
-======================  ========  ========
-case                    e65e6aa   af14e06
-======================  ========  ========
-workload                17.61     18.16
-``held_words``          17.00     17.00
-``context_heavy``       16.36     17.45
-``context_heavy_1``     16.63     17.12
-``context_heavy_2``     13.48     14.50
-``context_heavy_3``     14.13     14.76
-``context_heavy_4``     14.13     15.29
-``context_mixed``       12.31     15.44
-``context_mixed_1``     12.67     15.67
-``context_mixed_2``     12.51     15.62
-``context_mixed_3``     12.84     15.77
-======================  ========  ========
+Because the engine queues let acceptance run a few beats ahead of coding,
+the figure at the input is not the coders' own rate. A probe that counted
+the bins as the coders code them differed from it by up to 0.7 bins a
+cycle on these traces at 94cf5a6 (``context_heavy`` reads 17.72 at the
+input and 17.01 on the coders' count, ``context_mixed`` 16.01 and 16.21).
+The bench does not report the coders' count, and this weakness is not
+mended. The four ``context_mixed`` cases code 16.19 to 16.42 on the
+coders' count, so they stay at or above 16 on it too.
+
+======================  ========  ========  ========
+case                    e65e6aa   af14e06   94cf5a6
+======================  ========  ========  ========
+workload                17.61     18.16     (none)
+``held_words``          17.00     17.00     17.00
+``context_heavy``       16.36     17.45     17.72
+``context_heavy_1``     16.63     17.12     17.26
+``context_heavy_2``     13.48     14.50     14.82
+``context_heavy_3``     14.13     14.76     15.12
+``context_heavy_4``     14.13     15.29     15.68
+``context_mixed``       12.31     15.44     16.01
+``context_mixed_1``     12.67     15.67     16.14
+``context_mixed_2``     12.51     15.62     16.27
+``context_mixed_3``     12.84     15.77     16.36
+======================  ========  ========  ========
 
 The model's pairing schedule at af14e06 gives these bins an op for the
-pairing rule of the RTL and for two changes that are not made:
+pairing rule of the RTL of that commit and for two changes that are not
+made:
 
 =====================================================  ===================  =================
 pairing                                                ``context_heavy_2``  ``context_mixed``
 =====================================================  ===================  =================
-one held word a bank (the RTL)                         2.05                 2.06
+one held word a bank (the RTL of af14e06)              2.05                 2.06
 two held words a bank                                  2.08                 2.09
 no bank conflicts, and pairs across group boundaries   2.17                 2.18
 =====================================================  ===================  =================
