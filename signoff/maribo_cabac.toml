@@ -57,6 +57,15 @@ plusargs = ["+case=context_heavy", "+case=context_heavy_1", "+case=context_mixed
             "+case=context_mixed_2", "+case=context_mixed_3", "+case=held_words"]
 timescale = "1ns/1ps"
 
+# First-bin latency of an idle engine after runs of groups that code no
+# level, checked by the block's own assertion; the rate is not judged
+[[extra_bench]]
+top = "maribo_cabac_rate_tb"
+files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
+         "tb/maribo_cabac_rate_tb.sv"]
+plusargs = ["+cases=tests/cases/latency +case=empty_runs +floor=0"]
+timescale = "1ns/1ps"
+
 # Minimum core reset swept across the end of the BIST, RESULT after the rerun
 [[extra_bench]]
 top = "maribo_cabac_bist_reset_tb"

@@ -249,18 +249,30 @@ module maribo_cabac_rate_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // input driver: tvalid stays high from the first beat to the last, beats change on the falling edge
+  // input driver: tvalid stays high from the first beat to the last, beats change on the falling edge.
+  // A beat with bit 257 set in its case word first waits gap_cycles with tvalid low, so that its
+  // engine is idle when it arrives.
 
   bit drive = 1'b0;
   bit beat_taken = 1'b0;
   int position = 0;
+  int gap_cycles = 200;
+  int gap_left = 0;
+  int gap_done = -1;
 
   always @(negedge clk) begin
     if (beat_taken) begin
       beat_taken = 1'b0;
       position = position + 1;
     end
-    if (drive && position < case_beats) begin
+    if (drive && position < case_beats && case_in[position][257] && gap_done != position) begin
+      gap_left = gap_cycles;
+      gap_done = position;
+    end
+    if (gap_left > 0) begin
+      gap_left = gap_left - 1;
+      s_axis_tvalid = 1'b0;
+    end else if (drive && position < case_beats) begin
       s_axis_tvalid = 1'b1;
       s_axis_tdest = case_in[position][287:284];
       s_axis_tuser = case_in[position][283:260];
@@ -480,6 +492,8 @@ module maribo_cabac_rate_tb;
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases/rate";
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.8333;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 100.0;
+    if (!$value$plusargs("gap_cycles=%d", gap_cycles)) gap_cycles = 200;
+    if (!$value$plusargs("floor=%f", rate_floor)) rate_floor = 16.0;
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
     note($sformatf("case %s, clk %0.4f ns", case_name, clk_period_ns));

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the rate cases in tests/cases/rate from the reference model."""
+"""Writes the rate cases in tests/cases/rate, and the latency case in tests/cases/latency, from the reference model."""
 
 import argparse
 import filecmp
@@ -179,6 +179,51 @@ def case_held_words():
     return round_robin(streams)
 
 
+# Latency: runs of 1 to 9 groups that code no level, each reaching an idle engine after a gap and each
+# followed by a group with levels, in 32x32 luma blocks on engines 0 and 1. The first bin of the run's
+# first group must leave the coder within 12 cycles, which the block's own assertion checks. Bit 257 of
+# a beat's input word asks the rate bench for a gap before it.
+LATENCY_RUNS = tuple(range(1, 10))
+GAP_BIT = 1 << 257
+
+
+def empty_runs_substream(rng, tdest):
+    scan = diagonal_scan(8)
+    coded = [True]
+    for run_length in LATENCY_RUNS:
+        coded += [False] * run_length + [True]
+    coded += [True] * (len(scan) - len(coded))
+    levels = empty_block(32)
+    gaps = []
+    for order, has_levels in enumerate(coded):
+        gx, gy = scan[len(scan) - 1 - order]
+        if not has_levels:
+            if coded[order - 1]:
+                gaps.append(order)
+            continue
+        for x, y in DIAG4:
+            if (x, y) == (3, 3) or rng.random() < 0.3:
+                levels[4 * gy + y][4 * gx + x] = signed(rng, rng.randint(1, 3))
+    beats = [start_beat(tdest, 30, 0, True)] + block_beats(tdest, levels, 0) + [end_beat(tdest)]
+    return beats, [1 + order for order in gaps]
+
+
+def case_empty_runs():
+    """Runs of empty groups on engines 0 and 1 in turn, with a gap before each run."""
+    rng = random.Random(53)
+    beats = []
+    gaps = []
+    for tdest in (0, 1):
+        stream, marks = empty_runs_substream(rng, tdest)
+        gaps += [len(beats) + mark for mark in marks]
+        beats += stream
+    return beats, gaps
+
+
+LATENCY_CASES = {
+    "empty_runs": case_empty_runs,
+}
+
 CASES = {
     "context_heavy": case_context_heavy,
     **{f"context_heavy_{seed}": case_context_heavy_seed(seed) for seed in HEAVY_SEEDS},
@@ -204,13 +249,32 @@ def engine_ops(result, tdest):
     return ops, singles
 
 
+def write_bins(folder, name, beats, result):
+    counts = beat_bins(beats, result)
+    with open(os.path.join(folder, f"{name}.bins.hex"), "w") as out:
+        out.writelines(f"{context:08x}{bypass + terminate:08x}\n" for context, bypass, terminate in counts)
+    return counts
+
+
+def generate_latency(folder):
+    for name, build in LATENCY_CASES.items():
+        beats, gaps = build()
+        result, _ = write_case(folder, name, beats, 0)
+        write_bins(folder, name, beats, result)
+        path = os.path.join(folder, f"{name}.in.hex")
+        with open(path) as source:
+            words = [int(line, 16) for line in source]
+        for index in gaps:
+            words[index] |= GAP_BIT
+        with open(path, "w") as out:
+            out.writelines(f"{word:072x}\n" for word in words)
+
+
 def generate(folder, verbose):
     for name, build in CASES.items():
         beats = build()
         result, meta = write_case(folder, name, beats, 0)
-        counts = beat_bins(beats, result)
-        with open(os.path.join(folder, f"{name}.bins.hex"), "w") as out:
-            out.writelines(f"{context:08x}{bypass + terminate:08x}\n" for context, bypass, terminate in counts)
+        counts = write_bins(folder, name, beats, result)
         if verbose:
             groups = sum(len(s.group_bins) for s in result.substreams)
             work = beat_work(counts)
@@ -227,15 +291,23 @@ def generate(folder, verbose):
                   f"{result.cycles(0)} cycles of the word-pair schedule")
 
 
-def check(folder):
+def compare(scratch, folder):
+    fresh = sorted(f for f in os.listdir(scratch) if f.endswith(".hex"))
+    kept = sorted(f for f in os.listdir(folder) if f.endswith(".hex")) if os.path.isdir(folder) else []
+    problems = [f"missing {f}" for f in fresh if f not in kept]
+    problems += [f"not generated {f}" for f in kept if f not in fresh]
+    problems += [f"differs {f}" for f in fresh if f in kept and
+                 not filecmp.cmp(os.path.join(scratch, f), os.path.join(folder, f), False)]
+    return problems
+
+
+def check(folder, latency_folder):
     with tempfile.TemporaryDirectory() as scratch:
         generate(scratch, False)
-        fresh = sorted(f for f in os.listdir(scratch) if f.endswith(".hex"))
-        kept = sorted(f for f in os.listdir(folder) if f.endswith(".hex"))
-        problems = [f"missing {f}" for f in fresh if f not in kept]
-        problems += [f"not generated {f}" for f in kept if f not in fresh]
-        problems += [f"differs {f}" for f in fresh if f in kept and
-                     not filecmp.cmp(os.path.join(scratch, f), os.path.join(folder, f), False)]
+        problems = compare(scratch, folder)
+    with tempfile.TemporaryDirectory() as scratch:
+        generate_latency(scratch)
+        problems += compare(scratch, latency_folder)
     for problem in problems:
         print(problem)
     return not problems
@@ -246,14 +318,17 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with the kept files")
     parser.add_argument("--out", default=here)
+    parser.add_argument("--latency-out", default=os.path.join(here, "..", "latency"))
     args = parser.parse_args()
     if args.check:
-        if not check(args.out):
+        if not check(args.out, args.latency_out):
             print("FAIL: rate cases differ from the generator")
             return 1
         print("PASS: rate cases match the generator")
         return 0
     generate(args.out, True)
+    os.makedirs(args.latency_out, exist_ok=True)
+    generate_latency(args.latency_out)
     return 0
 
 
