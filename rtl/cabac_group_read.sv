@@ -186,7 +186,12 @@ module cabac_group_read (
   // for the next group to carry, so the walker can code two of these flags an
   // op. The list goes on alone when it is full, or when the head holds no group
   // or a block's first group, so every flag is coded ahead of what follows it.
+  // A list begun while the engine is idle holds three flags at most, which keeps
+  // the first one within the 12-cycle first-bin limit, since each flag in the
+  // list delays it by a cycle. Any other list holds up to seven.
   logic [2:0]   list_count;
+  logic [2:0]   list_limit;
+  logic         list_urgent;
   logic [6:0]   list_near;
   logic         list_chroma;
   logic         absorb;
@@ -194,9 +199,10 @@ module cabac_group_read (
   logic         prepared_free;
 
   assign prepared_free = !prepared_valid || p_move;
-  assign absorb = grp_valid && head_skip && list_count != 3'd7;
-  assign flush_list = list_count != 3'd0 && prepared_free && (!grp_valid || head_first || (head_skip && list_count == 3'd7));
-  assign move = grp_valid && !head_skip && prepared && prepared_free && !(head_first && list_count != 3'd0);
+  assign list_limit = list_urgent ? 3'd3 : 3'd7;
+  assign absorb = grp_valid && head_skip && list_count != list_limit;
+  assign flush_list = list_count != 3'd0 && prepared_free && (!grp_valid || head_first || list_count == list_limit);
+  assign move = grp_valid && !head_skip && prepared && prepared_free && !flush_list;
   assign grp_ready = move || absorb;
   assign front_busy = (grp_valid && (step != READ_RIGHT)) || prepared_valid || list_count != 3'd0;
 
@@ -215,6 +221,8 @@ module cabac_group_read (
       list_near[list_count] <= right_flag || below_flag;
       list_chroma <= grp_info[13];
     end
+    if (absorb && list_count == 3'd0)
+      list_urgent <= !prepared_valid && !g_valid;
   end
 
   always_ff @(posedge clk) begin
