@@ -4,7 +4,7 @@
 // their next beat already waiting.
 module cabac_beat_queue #(
   parameter int WIDTH = 281,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst,
