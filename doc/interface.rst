@@ -318,11 +318,12 @@ Flow control
 has no room in its queue, during a core reset, and from the moment a BIST
 request meets ``BIST_ALLOW`` until the request falls. A core reset that ends
 with the request and ``BIST_ALLOW`` both 1 therefore leaves the input closed
-until the request falls. Each engine's queue takes up to three beats, and
+until the request falls. Each engine's queue takes up to two beats, and
 behind it the engine holds one prepared group besides the groups that it
 codes. A group that codes only ``coded_sub_block_flag`` = 0 leaves the queue
-as soon as it reaches the head, up to seven in a row, so a run of such
-groups does not fill the queue. The block holds up to two waiting beats.
+as soon as it reaches the head, so a run of such groups does not fill the
+queue. Up to three of them leave in a row when the first reaches an idle
+engine, and up to seven otherwise. The block holds up to two waiting beats.
 While one waits, ``s_axis_tready`` is 1 in every other cycle, and beats for
 engines whose queues have room pass it. A second beat that must wait holds
 ``s_axis_tready`` at 0 until one of the two has entered its queue. One

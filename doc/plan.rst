@@ -5,21 +5,22 @@ Maribo-CABAC is the residual CABAC encoder of a VVC broadcast encoder chip.
 The chip carries two copies, one for each encoding pipeline. The
 specification asks for eight wavefront substreams at once, each in its own
 engine, 16 bins per core clock cycle at 1.2 GHz, about 82,000 cells and 25
-SRAM macros. The block is built with eight engines and 25 macros. It codes
-18.16 bins a cycle on the bench's workload (bench run ``test=workload`` at
-commit af14e06). On typical residual content it reaches 16 on the four
-traces interleaved by work and on two of the five in strict turn, but the
-other three strict-turn traces code 14.82 to 15.68 (rate bench at commit
-94cf5a6, Design review, Checks of release v2.0, V4). The engine came out
-about twice the size first planned, so the block is about 155,000 cells
-synthesized rather than 82,000 (see Sizes). What the block does at its ports
-is specified in the interface document. This plan covers how it is built.
+SRAM macros. The block is built with eight engines and 25 macros. It coded
+18.16 bins a cycle on the bench's workload at commit af14e06 (bench run
+``test=workload``). On typical residual content the RTL of commit 2cd73a8
+reaches 16 on the four traces interleaved by work and on two of the five in
+strict turn, but the other three strict-turn traces code 14.65 to 15.37
+(rate bench at commit 2cd73a8, Design review, Checks of release v2.0, V4).
+The engine came out about twice the size first planned, so the block is
+about 155,000 cells synthesized rather than 82,000 (see Sizes). What the
+block does at its ports is specified in the interface document. This plan
+covers how it is built.
 
 Data flow
 ---------
 
 A beat from the quantizer is registered by the distributor and sent to the
-engine that ``s_axis_tdest`` names. Each engine has a queue of three beats.
+engine that ``s_axis_tdest`` names. Each engine has a queue of two beats.
 The stream stalls only while the named engine's queue is full, so the
 quantizer keeps the stream moving by interleaving substreams group by group.
 Behind its input register the distributor has two skid entries, and each
@@ -70,13 +71,12 @@ cycle  stage               work
 =====  ==================  ==================================================
 
 The first bin of a group leaves the coder in cycle 10, two cycles inside the
-limit of 12. A group that codes no level is the exception. Its flag waits
-for the group behind it when that group is already in the queue. Where ``k``
-such groups arrive back to back at an idle engine, followed at once by a
-group with levels of the same block, the first one's bin leaves in cycle
-``10 + k``, so three or more in a row miss the limit (Design review, Checks
-of release v2.0, V6). The engine codes two context-coded bins or up to eight
-bypass bins a cycle, never both in one cycle.
+limit of 12. A group that codes no level only adds its flag to a list that
+waits for the group behind it, and a list begun on an idle engine goes on
+at three flags, so the first bin of a run of such groups also leaves within
+the limit (Design review, Checks of release v2.0, V6). The engine codes two
+context-coded bins or up to eight bypass bins a cycle, never both in one
+cycle.
 
 Binarizer at the coder's rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,24 +115,34 @@ needs no below word and never enters the prepared or group register. It
 leaves the queue head as its right word is read (cycle 2) and writes its
 row word a cycle later, from the memory output, since that word passes on
 the right group's (0, 0). Of the group only the near flag that selects its
-context (right or below group coded) is kept, in order, in a list of up to
-seven. On typical residual content about a third of the groups are such,
-and each used to cost a load and an op of one bin.
+context (right or below group coded) is kept, in order, in a list. The
+list holds up to seven flags, or three when its first flag arrives while
+the prepared and group registers are empty. On typical residual content
+about a third of the groups are such, and each used to cost a load and an
+op of one bin.
 
 The list rides with the next group into the prepared and group registers.
 The walker codes the listed flags first, two an op, since both of their
 contexts lie in one word of bank 0 and always pair. An odd last flag is
 paired with the group's own ``coded_sub_block_flag`` (= 1) when the group
-has one, and the group then goes on with pass 1. For example, the flags of
-three empty groups and the ``coded_sub_block_flag`` of the group behind
-them take two ops, where each of the three flags took an op of its own
-before. A list goes on alone, as an entry with no group, when it holds
-seven flags, when the head holds no group (an empty queue, or a ``START``,
-``CONTEXT``, ``SAVE`` or ``END`` beat), or when the head holds a block's
-first group. Every flag is therefore coded ahead of whatever follows it in
-the substream, and the bitstream does not change. The walker codes a list
-that goes alone and finishes, and frees the group register as it starts
-it.
+has one, and the group then goes on with pass 1. For example, behind a
+busy engine the flags of three empty groups and the
+``coded_sub_block_flag`` of the group behind them take two ops, where each
+of the three flags took an op of its own before. A list goes on alone, as
+an entry with no group, when it is full, when the head holds no group (an
+empty queue, or a ``START``, ``CONTEXT``, ``SAVE`` or ``END`` beat), or
+when the head holds a block's first group. Every flag is therefore coded
+ahead of whatever follows it in the substream, and the bitstream does not
+change. The walker codes a list that goes alone and finishes, and frees the
+group register as it starts it.
+
+The limit of three is for latency. Each flag in a list delays the first
+one by a cycle, so on an idle engine a list of seven that waits for the
+group behind it would put the first bin in cycle 17 instead of 10. With
+three flags the first bin stays within the limit of 12 that applies to a
+group accepted on an idle engine. Behind a busy engine no first-bin limit
+applies, so the list keeps its length of seven there. At commit acf4127 the
+limit moved no rate case by more than 0.01 bins a cycle.
 
 The group register holds the magnitudes (15 bits) and signs of the 16
 levels, the right group's column word and the below group's row word, the
@@ -172,23 +182,33 @@ moves in, and its fill and its generator start, while the walker still takes
 the last bypass bins of the group before. Bits are therefore counted for two
 groups, by a tag that alternates.
 
-The beat queue holds three beats. The head register is the one that the
-neighbour words are read for, and a store of two beats behind it refills the
-head in the cycle after its group moves on. An engine thus holds up to three
+The beat queue holds two beats. The head register is the one that the
+neighbour words are read for, and one stored beat behind it refills the
+head in the cycle after its group moves on. An engine thus holds up to two
 beats in its queue, the flags of up to seven groups that code no level, one
 prepared group and the group in the group register, besides the group whose
 last bypass bins the walker may still take. In strict turn an engine is sent
 one beat in eight cycles, and a run of groups that take fewer than eight
-cycles each would empty a shorter queue and leave the walker waiting for
-input. The store lets such a run find its beats already waiting. Depths from
-two to sixteen, simulated on the rate cases with the front of commit
+cycles each would empty a queue of one and leave the walker waiting for
+input. The stored beat lets such a run find its next beat already waiting.
+
+The queue held three beats from commit af14e06 until commit 2cd73a8. Depths
+from two to sixteen, simulated on the rate cases with the front of commit
 af14e06, gained under 0.1 bins a cycle beyond three on the coders' own
-count, so three was kept. With the list of commit 94cf5a6, queues of four
-and six beats gained at most 0.2 on the coders' own count and 0.4 at the
-input in a probe. The two stored beats of 281 bits, the prepared register of
-438 bits, the registers of the row word written after a move and the list
-with its copies in the group register and the walker add about 1,080 flops
-an engine, which no synthesis has counted yet.
+count, so three was kept then. With the list of commit 94cf5a6, queues of
+four and six beats gained at most 0.2 on the coders' own count and 0.4 at
+the input in a probe. Since the list takes empty groups off the head, the
+third beat no longer pays for itself. On the rate bench the traces
+interleaved by work code 16.07 to 16.38 bins a cycle at the input with two
+beats (commit 2cd73a8) and 16.01 to 16.36 with three (commit acf4127). The
+strict-turn traces lose up to 0.3 (``context_heavy_4`` 15.37 against
+15.68), but they miss 16 either way. The third beat cost about 700 cells an
+engine, and the first layout of the three-beat RTL synthesized to 187,292
+cells and missed setup by 49.7 ps after its ECO, so the queue went back to
+two beats at commit 2cd73a8. The stored beat of 281 bits, the prepared
+register of 438 bits, the registers of the row word written after a move
+and the list with its copies in the group register and the walker add
+about 800 flops an engine, counted from their widths.
 
 The queue kept one entry from the front change of run r06 until commit
 6d470c7, since the group register behind it held the next group. On
@@ -196,9 +216,9 @@ eight engines the workload rate was then 16.97 bins a cycle with one entry
 and 17.22 with two (13.24 and 13.43 on six), and the second entry with its
 read select cost about 1,600 cells an engine.
 
-On typical residual content the block reaches 16 bins a cycle when the
-substreams are interleaved by work, but not on three of the five traces in
-strict turn. There each engine is sent one beat in eight cycles, and a
+On typical residual content the RTL of commit 2cd73a8 reaches 16 bins a
+cycle when the substreams are interleaved by work, but not on three of the
+five traces in strict turn. There each engine is sent one beat in eight cycles, and a
 burst of groups that code no level, one bin a beat, reaches all eight
 engines at once, so the walkers wait for input. The ops on that content
 also carry little more than two bins, most often because two bins need
@@ -327,7 +347,7 @@ Every unit is one SystemVerilog module in ``rtl/``, in a file of its name.
      - queue, control, binarizer, coder and packer of one substream
    * - ``cabac_beat_queue``
      - ENGINES
-     - beat queue of three: the head register and a store of two beats
+     - beat queue of two: the head register and one stored beat
    * - ``cabac_binarizer``
      - ENGINES
      - neighbour words, list of empty groups' flags, prepared and group
