@@ -26,10 +26,11 @@ First review
      - ``START`` beat ahead of the first group, table initialization by the
        distributor or a ``CONTEXT`` set from the input, ``SAVE`` sends the
        set on the output stream. The 12-cycle limit holds for groups accepted
-       while the engine is idle, apart from the burst of V6.
+       while the engine is idle, runs of groups that code no level included
+       since the fix of V6.
      - bench run ``test=wavefront`` (case ``wavefront``, four rows, decoded
        by the model's decoder in ``tests/test_model.py``); first-bin
-       assertion in ``maribo_cabac``
+       assertion in ``maribo_cabac``, also in case ``empty_runs`` (V6)
    * - DR2
      - One transform block was one packet with no destination, so one engine
        stalled the stream. About 3.5 bins a cycle for 16x16 blocks.
@@ -226,8 +227,9 @@ block already had and the plan did not state, so their fix is in the text.
      - Measured: the workload gives 11.43 bins a cycle on five engines
        (11.57 before) and 17.22 on eight (17.47 before). The queue then went
        to one entry for its size, which costs 1.4% on six engines (13.24
-       against 13.43). It went back to three beats with V4's second fix,
-       where the workload gives 18.16 on eight engines (af14e06).
+       against 13.43). It went to three beats with V4's second fix, where
+       the workload gave 18.16 on eight engines (af14e06), and back to two
+       at 2cd73a8 (V4).
      - bench run ``test=workload`` at five, six and eight engines, run
        record r06
    * - F5
@@ -364,13 +366,13 @@ Checks of release v2.0
 ----------------------
 
 Release v2.0 was checked against the requirements, the H.266 clauses that
-the interface document names, and the documents. The defects V1 to V5
+the interface document names, and the documents. The defects V1 to V6
 were mended in the RTL, V4 only in part, each with a test that failed
-before the mend. V6 was found by reading the RTL of the third fix of V4
-and is open. The held context words of V4 change the coder and
-scheduler, its second fix changes the engine's queue and the front of the
-binarizer, and its third fix changes the front and the walker. None of
-these changes has had a review of its own.
+before the mend. V6 was found by reading the RTL of the third fix of V4.
+The held context words of V4 change the coder and scheduler, its second
+fix changes the engine's queue and the front of the binarizer, its third
+fix changes the front and the walker, and the fix of V6 changes the front
+again. None of these changes has had a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -426,27 +428,34 @@ these changes has had a review of its own.
        queue head and the group register, and a group moves on from the
        head as its below word is read. Third, at 94cf5a6, a group that
        codes no level leaves the head as its right word is read, and only
-       its near flag is kept, in a list of up to seven that rides with the
+       its near flag is kept, in a list of up to seven (three when it
+       begins on an idle engine, since the fix of V6) that rides with the
        next group. The walker codes the listed flags two an op, and an odd
        last flag with that group's own ``coded_sub_block_flag``. A list
        goes on alone when it is full, or when the head holds no group or a
-       block's first group. Seven of the ten rate cases now reach 16 (all
-       four by work, two of five in strict turn, and ``held_words``).
+       block's first group. With the list the third beat of the queue no
+       longer paid for itself. It cost about 700 cells an engine, the by-work
+       traces reached 16 without it, and the strict-turn traces gained up to
+       0.3 with it but missed 16 either way. The first layout of the
+       three-beat RTL synthesized to 187,292 cells and missed setup by
+       49.7 ps after its ECO, so the queue went back to two beats at
+       2cd73a8. At 2cd73a8 seven of the ten rate cases reach 16 (all four
+       by work, two of five in strict turn, and ``held_words``).
        ``context_heavy_2`` to ``_4`` stay below it and open. There the
-       walker idles in about 7 to 10% of the cycles, mostly waiting for
-       input, because in strict turn each engine is sent one beat in eight
-       cycles and a burst of groups that code no level, one bin a beat,
-       reaches all eight engines at once.
-       Their ops carry 2.03 to 2.10 bins, so eight engines without an idle
-       cycle would reach at most 16.3 to 16.8. Queues of four and six
-       beats gained at most 0.4 at the input and 0.2 on the coders' own
-       count. By work the walker is busy in 97 to 98% of the cycles and
-       the ops carry 2.07 to 2.09 bins. These counts come from a per-cycle
-       monitor, not in the repository, at 94cf5a6, and from the reference
-       model. The model's estimates for other pairing rules are in the
-       second table below.
+       walker is busy in 89.5 to 92.1% of the cycles and waits for input
+       in 4.6 to 6.0%, because in strict turn each engine is sent one beat
+       in eight cycles and a burst of groups that code no level, one bin a
+       beat, reaches all eight engines at once. Their ops carry 2.03 to
+       2.10 bins, so eight engines without an idle cycle would reach at
+       most 16.2 to 16.8. At 94cf5a6, queues of four and six beats gained
+       at most 0.4 at the input and 0.2 on the coders' own count over
+       three. By work the walker is busy in 96.8 to 98.6% of the cycles
+       and the ops carry 2.07 to 2.09 bins. These counts come from a
+       per-cycle monitor, not in the repository, at 2cd73a8, and from the
+       reference model. The model's estimates for other pairing rules are
+       in the second table below.
      - extra bench ``maribo_cabac_rate_tb`` with the seven cases at or
-       above 16, and ``make rate-bench`` for all ten, at 94cf5a6 (run r13
+       above 16, and ``make rate-bench`` for all ten, at 2cd73a8 (run r13
        for the held words)
    * - V5
      - A minimum core reset during the March, or after it with the request
@@ -462,53 +471,58 @@ these changes has had a review of its own.
      - extra bench ``maribo_cabac_bist_hold_tb`` (engines 3 and 7, a reset
        during and after the March)
    * - V6
-     - A group that codes only ``coded_sub_block_flag`` = 0 waits in the
-       list of V4's third fix for the group behind it when that group is
-       already in the queue. When three such groups are sent back to back
-       to an idle engine and a group with levels of the same block follows
-       at once, the first one's bin leaves the coder in cycle 13, against
-       the limit of 12. With seven it leaves in cycle 17.
+     - A group that codes only ``coded_sub_block_flag`` = 0 waited in the
+       list of V4's third fix for the group behind it when that group was
+       already in the queue. When three such groups were sent back to back
+       to an idle engine and a group with levels of the same block followed
+       at once, the first one's bin left the coder in cycle 13, against the
+       limit of 12. With seven it left in cycle 17.
      - medium
-     - None yet. It was found after the third fix was measured, and a fix
-       (a list that goes on alone once its first flag has waited, for
-       example) must keep the rate cases where they are.
-     - Found by reading the RTL at 94cf5a6 and not yet shown by a run. The
-       first-bin assertion in ``maribo_cabac`` checks the limit in every
-       bench run, and a case with such a burst is still to be written.
+     - At acf4127, a list begun while the prepared and group registers are
+       empty goes on at three flags, or as soon as the head holds no group,
+       so its first bin stays within 12 cycles. A list begun behind a busy
+       engine still holds up to seven, since no first-bin limit applies
+       there. No rate case moved by more than 0.01 bins a cycle.
+     - extra bench ``maribo_cabac_rate_tb``, case ``empty_runs`` (runs of
+       1 to 9 such groups on engines 0 and 1, each reaching an idle engine
+       after a gap of 200 cycles), judged by the first-bin assertion in
+       ``maribo_cabac``. It failed 14 times on 94cf5a6, once for each run of
+       three or more on each engine, and passes at acf4127.
 
 The rate cases of V4 give these bins a cycle at the input, from 10% to 90%
 of the bins. The ``context_heavy`` traces arrive in strict turn and the
 ``context_mixed`` traces by least work. The first column was measured on
 the RTL of e65e6aa (release run r14 at 9e48cde, and ``make rate-bench`` on
 that RTL for the traces added after it), the second with ``make
-rate-bench`` and the bench run ``test=workload`` at af14e06, and the third
-with ``make rate-bench`` at 94cf5a6, for which no workload figure was
-taken.
+rate-bench`` and the bench run ``test=workload`` at af14e06, the third
+with ``make rate-bench`` at 94cf5a6 (three beats and the list), and the
+fourth with ``make rate-bench`` at 2cd73a8 (two beats and the list). No
+workload figure was taken at 94cf5a6 or 2cd73a8.
 
 Because the engine queues let acceptance run a few beats ahead of coding,
 the figure at the input is not the coders' own rate. A probe that counted
-the bins as the coders code them differed from it by up to 0.7 bins a
-cycle on these traces at 94cf5a6 (``context_heavy`` reads 17.72 at the
-input and 17.01 on the coders' count, ``context_mixed`` 16.01 and 16.21).
-The bench does not report the coders' count, and this weakness is not
-mended. The four ``context_mixed`` cases code 16.19 to 16.42 on the
-coders' count, so they stay at or above 16 on it too.
+the bins as the coders code them read ``context_mixed`` at 16.34 against
+16.07 at the input at 2cd73a8, and ``context_heavy_4`` at 14.97 against
+15.37. At 94cf5a6 the two counts differed by up to 0.7 bins a cycle, and
+the four ``context_mixed`` cases coded 16.19 to 16.42 on the coders'
+count. The bench does not report the coders' count, and this weakness is
+not mended.
 
-======================  ========  ========  ========
-case                    e65e6aa   af14e06   94cf5a6
-======================  ========  ========  ========
-workload                17.61     18.16     (none)
-``held_words``          17.00     17.00     17.00
-``context_heavy``       16.36     17.45     17.72
-``context_heavy_1``     16.63     17.12     17.26
-``context_heavy_2``     13.48     14.50     14.82
-``context_heavy_3``     14.13     14.76     15.12
-``context_heavy_4``     14.13     15.29     15.68
-``context_mixed``       12.31     15.44     16.01
-``context_mixed_1``     12.67     15.67     16.14
-``context_mixed_2``     12.51     15.62     16.27
-``context_mixed_3``     12.84     15.77     16.36
-======================  ========  ========  ========
+======================  ========  ========  ========  ========
+case                    e65e6aa   af14e06   94cf5a6   2cd73a8
+======================  ========  ========  ========  ========
+workload                17.61     18.16     (none)    (none)
+``held_words``          17.00     17.00     17.00     17.00
+``context_heavy``       16.36     17.45     17.72     17.41
+``context_heavy_1``     16.63     17.12     17.26     17.18
+``context_heavy_2``     13.48     14.50     14.82     14.65
+``context_heavy_3``     14.13     14.76     15.12     14.97
+``context_heavy_4``     14.13     15.29     15.68     15.37
+``context_mixed``       12.31     15.44     16.01     16.07
+``context_mixed_1``     12.67     15.67     16.14     16.13
+``context_mixed_2``     12.51     15.62     16.27     16.14
+``context_mixed_3``     12.84     15.77     16.36     16.38
+======================  ========  ========  ========  ========
 
 The model's pairing schedule at af14e06 gives these bins an op for the
 pairing rule of the RTL of that commit and for two changes that are not
