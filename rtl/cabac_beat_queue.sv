@@ -1,7 +1,7 @@
 // Beat queue of one engine with a registered ready. The head register holds the
-// group that the neighbour words are read for, and the store behind it holds the
-// beats that arrive while the engine is busy, so that short groups in a row find
-// their next beat already waiting.
+// group that the neighbour words are read for, and the store behind it holds
+// DEPTH - 1 beats that arrive while the engine is busy, so that a short group
+// finds its next beat already waiting.
 module cabac_beat_queue #(
   parameter int WIDTH = 281,
   parameter int DEPTH = 2
