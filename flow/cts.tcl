@@ -118,7 +118,9 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
       set parent [[[$iterm getInst] findITerm A] getNet]
     }
   }
-  if {$parent ne "" && $parent ne "NULL"} {
+  # Never the clock port's own net: a buffer hung there loads the port with
+  # the wire to a distant macro, which slowed the edge of the whole tree
+  if {$parent ne "" && $parent ne "NULL" && [llength [$parent getBTerms]] == 0} {
     set feed $parent
   }
 
