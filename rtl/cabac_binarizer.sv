@@ -106,6 +106,10 @@ module cabac_binarizer (
   logic [4:0]   g_nsign;
   logic [31:0]  g_state;
   logic [15:0]  g_pass1;
+  logic [15:0]  g_nz;
+  logic [47:0]  g_own_value;
+  logic [23:0]  g_right_value;
+  logic [26:0]  g_below_value;
   logic [47:0]  g_right;
   logic [53:0]  g_below;
 
@@ -149,6 +153,10 @@ module cabac_binarizer (
     .g_nsign       (g_nsign),
     .g_state       (g_state),
     .g_pass1       (g_pass1),
+    .g_nz          (g_nz),
+    .g_own_value   (g_own_value),
+    .g_right_value (g_right_value),
+    .g_below_value (g_below_value),
     .g_right       (g_right),
     .g_below       (g_below)
   );
@@ -210,8 +218,10 @@ module cabac_binarizer (
     .g_abs            (g_abs),
     .g_state          (g_state),
     .g_pass1          (g_pass1),
-    .g_right          (g_right),
-    .g_below          (g_below),
+    .g_nz             (g_nz),
+    .g_own_value      (g_own_value),
+    .g_right_value    (g_right_value),
+    .g_below_value    (g_below_value),
     .upstream_busy    (front_busy),
     .release_group    (release_group),
     .gen_finished     (gen_finished),

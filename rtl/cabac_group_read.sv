@@ -48,6 +48,10 @@ module cabac_group_read (
   output logic [4:0]   g_nsign,
   output logic [31:0]  g_state,
   output logic [15:0]  g_pass1,
+  output logic [15:0]  g_nz,
+  output logic [47:0]  g_own_value,
+  output logic [23:0]  g_right_value,
+  output logic [26:0]  g_below_value,
   output logic [47:0]  g_right,
   output logic [53:0]  g_below
 );
@@ -392,19 +396,28 @@ module cabac_group_read (
     end
   end
 
-  // context-coded bins that each pass-1 position would spend
+  // Context-coded bins that each pass-1 position would spend, worked out from
+  // the prepared register as the group moves into the group register, so the
+  // budget below starts from magnitudes and not from the head's levels.
+  logic         p_first;
+  logic [3:0]   p_last;
+  logic         p_dc;
+  logic [239:0] p_abs;
+
   always_comb begin
     logic infer_dc;
-    infer_dc = !head_first && !head_dc && (head_nz[15:1] == 15'd0);
+    infer_dc = !p_first && !p_dc && (p_abs[239:15] == 225'd0);
     for (int n = 0; n < 16; n++) begin
       logic       coded_sig;
       logic       covered;
-      logic [3:0] k;
-      k = scan_raster(n);
-      covered = !head_first || (4'(n) <= head_last);
-      coded_sig = !(head_first && (4'(n) == head_last)) && !(n == 0 && infer_dc);
+      logic       nonzero;
+      logic       above_one;
+      nonzero = (p_abs[15*n +: 15] != 15'd0);
+      above_one = (p_abs[15*n +: 15] > 15'd1);
+      covered = !p_first || (4'(n) <= p_last);
+      coded_sig = !(p_first && (4'(n) == p_last)) && !(n == 0 && infer_dc);
       if (covered)
-        cost[3*n +: 3] = {2'b00, coded_sig} + {2'b00, head_nz[k]} + {head_gt1[k], 1'b0};
+        cost[3*n +: 3] = {2'b00, coded_sig} + {2'b00, nonzero} + {above_one, 1'b0};
       else
         cost[3*n +: 3] = 3'd0;
     end
@@ -518,8 +531,6 @@ module cabac_group_read (
   end
 
   // prepared register
-  logic         p_first;
-  logic [3:0]   p_last;
   logic [2:0]   p_gx;
   logic [2:0]   p_gy;
   logic [1:0]   p_size;
@@ -527,13 +538,10 @@ module cabac_group_read (
   logic         p_skip;
   logic [2:0]   p_list_count;
   logic [6:0]   p_list_near;
-  logic         p_dc;
   logic         p_csbf_near;
-  logic [239:0] p_abs;
   logic [15:0]  p_signs;
   logic [4:0]   p_nsign;
   logic [31:0]  p_state;
-  logic [15:0]  p_pass1;
   logic [47:0]  p_right;
   logic [53:0]  p_below;
 
@@ -571,7 +579,6 @@ module cabac_group_read (
     p_signs <= signs;
     p_nsign <= flush_list ? 5'd0 : nsign;
     p_state <= state;
-    p_pass1 <= pass1;
     p_right <= (step == READ_BELOW) ? right_now : right_word;
   end
 
@@ -583,6 +590,37 @@ module cabac_group_read (
   always_ff @(posedge clk) begin
     if ((move && !early) || row_pending)
       p_below <= below_word;
+  end
+
+  // The walker's template units take the neighbourhood as pass-1 values, so
+  // these are registered with the group rather than worked out on the way to
+  // the context fields.
+  // pass-1 value of a magnitude: itself below 4, else 4 or 5 by parity
+  function automatic logic [2:0] pass1_value(input logic [14:0] a);
+    if (a < 15'd4)
+      return a[2:0];
+    return {2'b10, a[0]};
+  endfunction
+
+  logic [53:0]  below_in;
+  logic [15:0]  nonzero_of_prepared;
+  logic [47:0]  own_value;
+  logic [23:0]  right_value;
+  logic [26:0]  below_value;
+
+  assign below_in = row_pending ? below_word : p_below;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      own_value[3*n +: 3] = pass1_value(p_abs[15*n +: 15]);
+      nonzero_of_prepared[n] = (p_abs[15*n +: 15] != 15'd0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      right_value[3*i +: 3] = pass1_value({9'd0, p_right[6*i +: 6]});
+    end
+    for (int i = 0; i < 9; i++) begin
+      below_value[3*i +: 3] = pass1_value({9'd0, below_in[6*i +: 6]});
+    end
   end
 
   // group register
@@ -621,9 +659,13 @@ module cabac_group_read (
     g_signs <= p_signs;
     g_nsign <= p_nsign;
     g_state <= p_state;
-    g_pass1 <= p_pass1;
+    g_pass1 <= pass1;
+    g_nz <= nonzero_of_prepared;
+    g_own_value <= own_value;
+    g_right_value <= right_value;
+    g_below_value <= below_value;
     g_right <= p_right;
-    g_below <= row_pending ? below_word : p_below;
+    g_below <= below_in;
   end
 
   assign load = p_move;

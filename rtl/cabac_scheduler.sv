@@ -31,8 +31,10 @@ module cabac_scheduler (
   input  logic [239:0] g_abs,
   input  logic [31:0]  g_state,
   input  logic [15:0]  g_pass1,
-  input  logic [47:0]  g_right,
-  input  logic [53:0]  g_below,
+  input  logic [15:0]  g_nz,
+  input  logic [47:0]  g_own_value,
+  input  logic [23:0]  g_right_value,
+  input  logic [26:0]  g_below_value,
   input  logic         upstream_busy,
   output logic         release_group,
   input  logic         gen_finished,
@@ -145,13 +147,6 @@ module cabac_scheduler (
     endcase
   endfunction
 
-  // pass-1 value of a magnitude: itself below 4, else 4 or 5 by parity
-  function automatic logic [2:0] pass1_value(input logic [14:0] a);
-    if (a < 15'd4)
-      return a[2:0];
-    return {2'b10, a[0]};
-  endfunction
-
   // walker state
   logic         cur_valid;
   logic [2:0]   phase;
@@ -216,24 +211,16 @@ module cabac_scheduler (
     end
   end
 
-  // neighbourhood of the group as pass-1 values
+  // neighbourhood of the group as pass-1 values, registered with the group
   logic [47:0]  own_value;
   logic [23:0]  right_value;
   logic [26:0]  below_value;
   logic [15:0]  nz;
 
-  always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      own_value[3*n +: 3] = pass1_value(g_abs[15*n +: 15]);
-      nz[n] = (g_abs[15*n +: 15] != 15'd0);
-    end
-    for (int i = 0; i < 8; i++) begin
-      right_value[3*i +: 3] = pass1_value({9'd0, g_right[6*i +: 6]});
-    end
-    for (int i = 0; i < 9; i++) begin
-      below_value[3*i +: 3] = pass1_value({9'd0, g_below[6*i +: 6]});
-    end
-  end
+  assign own_value = g_own_value;
+  assign right_value = g_right_value;
+  assign below_value = g_below_value;
+  assign nz = g_nz;
 
   // Template unit: the neighbours of one position are selected first and the
   // sums and contexts worked out once, so each unit is one adder tree.
