@@ -7,11 +7,11 @@ synth = "build/maribo_cabac/1_synth.v"
 def = "build/maribo_cabac/6_final.def"
 gds = "build/maribo_cabac/6_final.gds"
 
-# Die area derived at the RTL freeze of commit e65e6aa, eight engines
+# Die area derived at the RTL freeze of commit 73a4ef6, eight engines
 # (plan, Die area at RTL freeze)
 [[goal]]
 figure = "die_area_um2"
-max = 50820.99
+max = 57709.63
 
 # Modes
 [[mode]]
