@@ -36,10 +36,10 @@ Clocks and resets
 edge. The ``clk`` tree carries every core flop and the clock pins of all 25
 macros, and its insertion delay stays within 380 ps at every corner, so the
 neighbours can balance to it. On the eight-engine layout, with the 5% late
-derate, the latest ``clk`` sink sees 324.1 ps at SS, 253.1 ps at TT and
-215.7 ps at FF, with a mean of 303.9 ps at SS. The ``pclk`` tree reaches its
-156 flops at 66 to 73 ps at SS, and the ``tck`` tree its 80 flops at 88 to
-93 ps (``make check-clock`` in run r13 on commit 6302c2a).
+derate, the latest ``clk`` sink sees 333.8 ps at SS, 262.8 ps at TT and
+225.9 ps at FF, with a mean of 316.6 ps at SS. The ``pclk`` tree reaches its
+156 flops at 69 to 74 ps at SS, and the ``tck`` tree its 80 flops at 87 to
+92 ps (``make check-clock`` in run r15 on commit 244520f).
 
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
@@ -64,14 +64,15 @@ Power and supply
 
 The block has one supply, on the M9 straps, fed from the chip's bumps at a
 50 um pitch over it. VDD and VSS alternate in a checkerboard centred on the
-die: six columns and four rows at (12.592 + 50i, 17.340 + 50j) um from the
+die: six columns and four rows at (21.799 + 50i, 23.280 + 50j) um from the
 die's lower left corner, VDD where i + j is even, 12 bumps for each rail.
 Each bump feeds the M9 straps of its net under a 16 um pad, 36 points for
 each rail (``signoff/power_sources.toml``, written from the final DEF). The
 chip's bump array must put its bumps of each net on these sites, or the
-drop below no longer holds. Moved by more than 2.7 um along the die or
-8 um across it, the array puts only 15 to 20 bumps over the die, and moved
-by a quarter or half pitch the floorplan's estimate reads 2.7% to 3.7%.
+drop below no longer holds. Moved by more than 13.8 um along the die or
+15.3 um across it, a column or row of pads leaves the die, and on the
+smaller die of run r13 a move by a quarter or half pitch took the
+floorplan's estimate to 2.7% to 3.7%.
 
 On the workload the block draws 179.2 mW at TT with the activity of the
 bench's workload run. Sign-off counts each macro at its Liberty power plus
@@ -101,7 +102,7 @@ Scan test
 ~~~~~~~~~
 
 The block has 32 scan chains from ``scan_in[N]`` to ``scan_out[N]``,
-stitched by placement, of 781 and 782 flops on the layout of run r13. ASAP7's
+stitched by placement, of 1009 and 1010 flops on the layout of run r15. ASAP7's
 scan flop has only an inverting output, so every flop inverts the bit, and
 each chain has a recorded parity from its input to its output. Where a chain
 passes between ``clk`` and ``pclk`` flops, a lockup latch on the launching
@@ -170,14 +171,14 @@ generator              32-bit Galois LFSR, x^32 + x^22 + x^2 + x + 1, shifting
                        toward bit 0, seed ``0x9E3779B9``
 chain inputs           ``scan_in[N]`` takes bit N of the state in each shift
                        cycle, then the state steps once
-load                   twice the longest chain (1,564 shift cycles)
+load                   twice the longest chain (2,020 shift cycles)
 capture                one ``clk`` pulse, then one ``pclk`` pulse
-unload                 the longest chain (782 shift cycles), with the generator
+unload                 the longest chain (1,010 shift cycles), with the generator
                        running on
 signature register     32-bit, same polynomial, starting at 0; before each
                        unload shift edge it steps once and bit N takes the XOR
                        with ``scan_out[N]``
-signature              ``0x2DE8AD0A`` on the layout of run r13 (commit 6302c2a)
+signature              ``0x02CE1494`` on the layout of run r15 (commit 244520f)
 =====================  =========================================================
 
 The signature belongs to one netlist. The description written with each
@@ -260,14 +261,16 @@ DEF with ``scripts/pin_order.tcl`` and writes ``maribo_cabac_pin_order.csv``
 in the build folder, one row per signal pin: the edge, the pin's position on
 it counted from 1, the name, direction and layer, and the pin's centre in um.
 West and east count from the south end, north and south from the west end.
-On the layout of run r13 (commit 6302c2a) the
+On the layout of run r15 (commit 244520f) the pins of each edge span these
+positions:
+
 =======  ====  ========================
 edge     pins  centres along the edge
 =======  ====  ========================
-west     287   30.204 to 154.428 um
-north    66    119.580 to 155.580 um
-east     80    61.788 to 69.372 um
-south    91    119.580 to 139.932 um
+west     287   30.204 to 166.332 um
+north    66    119.676 to 174.012 um
+east     80    67.644 to 75.228 um
+south    91    119.676 to 174.012 um
 =======  ====  ========================
 
 The file leaves out the supply pins ``VDD`` and ``VSS``, which the abstract

@@ -322,8 +322,8 @@ until the request falls. Each engine's queue takes up to two beats, and
 behind it the engine holds one prepared group besides the groups that it
 codes. A group that codes only ``coded_sub_block_flag`` = 0 leaves the queue
 as soon as it reaches the head, so a run of such groups does not fill the
-queue. Up to three of them leave in a row when the first reaches an idle
-engine, and up to seven otherwise. The block holds up to two waiting beats.
+queue, unless seven such flags (three when the first of them reached an
+idle engine) already wait for the group after them. The block holds up to two waiting beats.
 While one waits, ``s_axis_tready`` is 1 in every other cycle, and beats for
 engines whose queues have room pass it. A second beat that must wait holds
 ``s_axis_tready`` at 0 until one of the two has entered its queue. One
@@ -340,7 +340,7 @@ the substream that has been sent the least work so far. The block sustains
 16 bins a cycle on typical residual content (levels 1 to 3 whose chance of
 being nonzero falls with frequency, about 80% of the bins context coded)
 interleaved by work, and on the bench's workload (levels up to 60, 55% of
-the bins context coded) in either interleave. In strict turn on typical
+the bins context coded) in strict turn. In strict turn on typical
 residual content it falls short where bursts of groups that code no level
 reach every engine at once. Such a group codes one bin, and an engine is
 sent only one beat in eight cycles, so the engines wait for input. Even an

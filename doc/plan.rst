@@ -5,8 +5,8 @@ Maribo-CABAC is the residual CABAC encoder of a VVC broadcast encoder chip.
 The chip carries two copies, one for each encoding pipeline. The
 specification asks for eight wavefront substreams at once, each in its own
 engine, 16 bins per core clock cycle at 1.2 GHz, about 82,000 cells and 25
-SRAM macros. The block is built with eight engines and 25 macros. It coded
-18.16 bins a cycle on the bench's workload at commit af14e06 (bench run
+SRAM macros. The block is built with eight engines and 25 macros. It codes
+18.11 bins a cycle on the bench's workload at commit 73a4ef6 (bench run
 ``test=workload``). On typical residual content the RTL of commit 2cd73a8
 reaches 16 on the four traces interleaved by work and on two of the five in
 strict turn, but the other three strict-turn traces code 14.65 to 15.37
@@ -701,7 +701,9 @@ macros                      25 (24 ``fakeregfile_64x64``, one
 ==========================  ==========================================
 
 The size check of sign-off allows 1.5 times the planned 164,000 cells, so
-the synthesized count stays well inside it. Sign-off at this size takes
+the synthesized count stays well inside it. The engine queue, the prepared
+group register and the flag list of the current RTL (design review V4)
+take it to 186,617 cells (Die area at RTL freeze). Sign-off at this size takes
 longer than at six engines, and each group's time and peak memory are
 measured on the first eight-engine layout (run r10).
 
@@ -718,21 +720,21 @@ engines as the reason, and the RTL was frozen at commit 5b65d74 with eight
 engines (die 49,400 um2). The freeze was lifted again for four defects found
 after release v2.0 (the substream's last bit, ``STATUS.BUDGET``, the BIST
 result after a core reset and the pairing of context-coded bins), and the
-RTL was frozen at commit e65e6aa, from which the figures below come. The
-input's hold after a core reset during a BIST (design review V5) was mended
-after that, with a test that failed before the mend, and has not been
-synthesized.
+RTL was frozen at commit e65e6aa (die 50,821 um2). It was lifted once more
+for the input's hold after a core reset during a BIST (design review V5)
+and for the rate on typical residual content (design review V4), and the
+RTL is frozen at commit 73a4ef6, from which the figures below come.
 
-Its synthesis gives 160,455 cells. With every flop counted at the size of
-its scan twin the cells take 22,888 um2, the taps 252 um2, the 25 macros
+Its synthesis gives 186,617 cells. With every flop counted at the size of
+its scan twin the cells take 27,231 um2, the taps 284 um2, the 25 macros
 6,320 um2 and their halos 1,835 um2, so
 
-``core area = 31,296 um2 / 0.63 = 49,676 um2``, ``width = sqrt(1.5 x 49,676) = 273.0 um``,
-``height = 182.0 um``.
+``core area = 35,671 um2 / 0.63 = 56,620 um2``, ``width = sqrt(1.5 x 56,620) = 291.4 um``,
+``height = 194.3 um``.
 
-The core is snapped to 676 rows of 5,056 sites (273.024 um by 182.520 um),
-and a margin of 1.08 um on each side gives a die of 275.184 um by
-184.680 um, or 50,821 um2. Sign-off holds the die to that figure as a goal.
+The core is snapped to 720 rows of 5,397 sites (291.438 um by 194.400 um),
+and a margin of 1.08 um on each side gives a die of 293.598 um by
+196.560 um, or 57,710 um2. Sign-off holds the die to that figure as a goal.
 
 Floorplan
 ---------
