@@ -475,8 +475,9 @@ again. None of these changes has had a review of its own.
        list of V4's third fix for the group behind it when that group was
        already in the queue. When three such groups were sent back to back
        to an idle engine and a group with levels of the same block followed
-       at once, the first one's bin left the coder in cycle 13, against the
-       limit of 12. With seven it left in cycle 17.
+       at once, the first one's bin left the coder in cycle 13 by the
+       pipeline's count, against the limit of 12, and with seven in cycle
+       17.
      - medium
      - At acf4127, a list begun while the prepared and group registers are
        empty goes on at three flags, or as soon as the head holds no group,

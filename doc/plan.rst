@@ -55,11 +55,12 @@ cycle  stage               work
                            group's column word read
 3      read, move          below group's row word read, own column word
                            written; the group, its right word, quantization
-                           states, pass-1 flags and signs move from the
-                           queue head into the prepared register
+                           states and signs move from the queue head into
+                           the prepared register
 4      load                own row word written from a register; the below
-                           word is taken from the memory output as the group
-                           moves on into the group register
+                           word is taken from the memory output, and the
+                           pass-1 flags and values are worked out, as the
+                           group moves on into the group register
 5      fill                template units fill the contexts of the first two
                            positions; the walker starts the group
 6      walk                two context-coded bins or up to eight bypass bins;
@@ -149,17 +150,20 @@ levels, the right group's column word and the below group's row word, the
 quantization state in front of every position, the pass-1 flag of every
 position, the packed signs, the group's header fields and the list that
 rides with it (up to seven near flags and their count), and the prepared
-register holds the same. The states, the pass-1 flags and the packed signs
-depend only on the group's own levels and on the state that the previous
-group left, so they are computed from the queue head as the group moves on
-into the prepared register.
+register holds the same. The states and the packed signs depend only on the
+group's own levels and on the state that the previous group left, so they
+are computed from the queue head as the group moves on into the prepared
+register. The pass-1 flags, the nonzero flags and the pass-1 values of the
+magnitudes and neighbour words are worked out from the prepared register as
+the group moves into the group register, which keeps the negation of the
+levels and the budget's prefix sums off one path.
 
 Two template units fill in the context fields of the group (significance set
 and offset, and the gt1, par and gt3 index, 11 bits a position) two
 positions a cycle, from the group's first position down, starting in the
 cycle after the group is loaded into the group register. Each unit selects
-the five template neighbours of its position from the group register first
-and then adds their pass-1 values once. The walker keeps the scan position
+the pass-1 values of the five template neighbours of its position from the
+group register first and then adds them once. The walker keeps the scan position
 ``a`` and the bin slot, and takes the fields of ``a`` and ``a - 1`` from
 that register by a one-hot select. It issues the header bins, the last
 position suffix, the ``coded_sub_block_flag`` and pass 1 as before, two bins
@@ -192,33 +196,18 @@ one beat in eight cycles, and a run of groups that take fewer than eight
 cycles each would empty a queue of one and leave the walker waiting for
 input. The stored beat lets such a run find its next beat already waiting.
 
-The queue held three beats from commit af14e06 until commit 2cd73a8. Depths
-from two to sixteen, simulated on the rate cases with the front of commit
-af14e06, gained under 0.1 bins a cycle beyond three on the coders' own
-count, so three was kept then. With the list of commit 94cf5a6, queues of
-four and six beats gained at most 0.2 on the coders' own count and 0.4 at
-the input in a probe. Since the list takes empty groups off the head, the
-third beat no longer pays for itself. On the rate bench the traces
-interleaved by work code 16.07 to 16.38 bins a cycle at the input with two
-beats (commit 2cd73a8) and 16.01 to 16.36 with three (commit acf4127). The
-strict-turn traces lose up to 0.3 (``context_heavy_4`` 15.37 against
-15.68), but they miss 16 either way. The third beat cost about 700 cells an
-engine, and the first layout of the three-beat RTL synthesized to 187,292
-cells and missed setup by 49.7 ps after its ECO, so the queue went back to
-two beats at commit 2cd73a8. The stored beat of 281 bits, the prepared
-register of 438 bits, the registers of the row word written after a move
-and the list with its copies in the group register and the walker add
-about 800 flops an engine, counted from their widths.
+Two beats are enough. Since the list takes empty groups off the head, a
+third beat gained nothing on the traces interleaved by work and at most
+0.3 bins a cycle on the strict-turn ones, which miss 16 either way, for
+about 700 cells an engine (run r15). The stored beat of 281 bits, the
+prepared register of 438 bits, the registers of the row word written after
+a move, the list with its copies in the group register and the walker, and
+the registered pass-1 values add about 900 flops an engine, counted from
+their widths.
 
-The queue kept one entry from the front change of run r06 until commit
-6d470c7, since the group register behind it held the next group. On
-eight engines the workload rate was then 16.97 bins a cycle with one entry
-and 17.22 with two (13.24 and 13.43 on six), and the second entry with its
-read select cost about 1,600 cells an engine.
-
-On typical residual content the RTL of commit 2cd73a8 reaches 16 bins a
-cycle when the substreams are interleaved by work, but not on three of the
-five traces in strict turn. There each engine is sent one beat in eight cycles, and a
+On typical residual content the block reaches 16 bins a cycle when the
+substreams are interleaved by work, but not on three of the five traces in
+strict turn. There each engine is sent one beat in eight cycles, and a
 burst of groups that code no level, one bin a beat, reaches all eight
 engines at once, so the walkers wait for input. The ops on that content
 also carry little more than two bins, most often because two bins need
