@@ -146,7 +146,7 @@ set macro_height [microns [$regfile getHeight]]
 # channels narrow to fit, to the site grid, but never below the minimum.
 # Rows in a channel then come out shorter than min_row_width.
 set row_engines [expr {([llength $engines] + 1) / 2}]
-set fitting_channel [expr {(($core_right - $core_left - $middle_gap) / $row_engines - 3 * $macro_width - 2 * $macro_halo) / 2}]
+set fitting_channel [expr {(($core_right - $core_left - 2 * $engine_edge_inset - $middle_gap) / $row_engines - 3 * $macro_width - 2 * $macro_halo) / 2}]
 set channel [expr {min($pin_channel, floor($fitting_channel / $site_width + 1e-6) * $site_width)}]
 if {$channel < $min_pin_channel} {
   error "a row of $row_engines engines leaves [format %.2f $fitting_channel] um pin channels in a core [format %.1f [expr {$core_right - $core_left}]] um wide, under the $min_pin_channel um minimum"
@@ -204,21 +204,22 @@ proc place_engine {engine x edge} {
 
 # Each row is split in a west and an east group, leaving the middle of the
 # south edge to the registers, the TAP and the BIST with their pins, and the
-# middle of the north edge to the scan pins
+# middle of the north edge to the scan pins. The end engines stand
+# engine_edge_inset in from the core's east and west edges.
 set north [lrange $engines 0 [expr {(([llength $engines] + 1) / 2) - 1}]]
 set south [lrange $engines [llength $north] end]
 foreach {edge group} [list north $north south $south] {
   set west_count [expr {([llength $group] + 1) / 2}]
-  set middle [expr {$core_right - $core_left - [llength $group] * $engine_pitch}]
+  set middle [expr {$core_right - $core_left - 2 * $engine_edge_inset - [llength $group] * $engine_pitch}]
   if {$middle < $middle_gap} {
     error "$edge row of [llength $group] engines needs [format %.1f [expr {[llength $group] * $engine_pitch + $middle_gap}]] um, the core is [format %.1f [expr {$core_right - $core_left}]] um wide"
   }
   set index 0
   foreach engine $group {
     if {$index < $west_count} {
-      set x [expr {$core_left + $index * $engine_pitch}]
+      set x [expr {$core_left + $engine_edge_inset + $index * $engine_pitch}]
     } else {
-      set x [expr {$core_right - ([llength $group] - $index) * $engine_pitch + 2 * $macro_halo}]
+      set x [expr {$core_right - $engine_edge_inset - ([llength $group] - $index) * $engine_pitch + 2 * $macro_halo}]
     }
     place_engine $engine $x $edge
     incr index
