@@ -33,10 +33,9 @@ set tap_distance       25.0
 # Floorplan: the engines at the ends of each row stand this far in from the
 # east and west core edges. Against the edges, their macros sat 16 um
 # outside the outer bump columns and read the block's worst drop (2.49% on
-# VDD at the south-east corner, run r15); 8 um in, the floorplan's estimate
-# falls from 2.44% to 2.04% on VDD and from 2.57% to 2.14% on VSS, and the
-# middle gap of each row keeps 36 um.
-set engine_edge_inset  8.0
+# VDD at the south-east corner, run r15). The inset leaves rows of the
+# minimum length beside the end macros' halos, with two sites to spare.
+set engine_edge_inset  [expr {$min_row_width + $macro_halo + 0.108}]
 
 # Floorplan: pin edges by port prefix
 set pin_edges {
