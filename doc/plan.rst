@@ -746,7 +746,12 @@ M7, and M8 and M9 carry power alone.
           south: apb_*, tap_*, clk, pclk, tck, resets
 
 The eight engines sit in two rows of four. Each engine's three macros stand against
-the north or south core edge, above or below the engine's logic. The macro
+the north or south core edge, above or below the engine's logic. The end
+engines of each row stand 15.2 um in from the east and west core edges,
+which leaves rows of the minimum length beside their halos and brings the
+corner macros closer to the outer columns of bumps. The centred bump array
+stands about 22 um in from those edges, and against the edges the corner
+macros had the block's worst drop (run r15). The macro
 pins all lie on one long side, so the two context banks stand mirrored (MY
 and R0) with their pins facing each other across a channel of at least 6 um,
 where the context store's forwarding and write-back logic sits. The

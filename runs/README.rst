@@ -205,6 +205,29 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 154,887 cells synthesized, 180,484 placed, die 49,400 um2, 63.6%,
        178.7 mW, drop 2.33% (VDD)
+   * - r15 BIST hold, engine front and flag list, new layout with the end
+       engines 15.2 um in
+     - 434d786
+     - GDS; sign-off function, power and ir; every project step of CI
+     - +8.5 (flow)
+     - 0 (flow)
+     - +11.9 (FF, flow)
+     - 78 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 186,617 cells synthesized, 213,656 in the final netlist, die
+       57,710 um2, 63.8%, 185.8 mW, drop 2.01% (VDD)
+   * - r15 layout of the same RTL with the end engines against the edges
+     - 244520f
+     - GDS; sign-off function, power, ir, size, equiv, gatesim, lvs,
+       routing and drc (timing started, not ended); every project step of
+       CI
+     - +7.4 (flow)
+     - 0 (flow)
+     - +11.9 (FF, flow)
+     - 96 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 186,617 cells synthesized, 210,085 in the final netlist, die
+       57,710 um2, 63.3%, 185.68 mW, drop 2.49% (VDD, over 2.4%)
    * - r14 release run from a clean clone, ``SIGNOFF PASS``, not released
        (four rate cases below 16)
      - 9e48cde
@@ -261,9 +284,11 @@ signed off v2.0, its sign-off lines and what it did not run),
 on context-heavy content, the bump array and grid attempts, and the layout
 of the current RTL), ``r14_release.rst`` (the whole sign-off of that RTL
 and layout, and the rate on four more traces of typical content with the
-probes of its cause). The picture ``maribo_cabac_place.png`` shows the
-placement density, and ``maribo_cabac_route.png`` the routed layout, both
-of run r13, whose DEF run r14 rebuilt byte for byte.
+probes of its cause), ``r15_rate_and_bist_hold.rst`` (the input's hold
+during a BIST, three attempts at the rate on typical content, the latency
+case, and the layouts of the new RTL). The picture
+``maribo_cabac_place.png`` shows the placement density, and
+``maribo_cabac_route.png`` the routed layout, both of run r15.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
@@ -273,6 +298,8 @@ of r08 ran out of memory reading it, the walker and bypass generator were
 rewritten and the RTL is frozen at commit d3cd555: 118,821 cells
 synthesized, die 238.140 um by 159.840 um (38,064 um2). With eight engines
 the RTL was frozen at commit bc57c8d: 154,912 cells synthesized, die
-271.458 um by 181.980 um (49,400 um2). After four mends the RTL is frozen
+271.458 um by 181.980 um (49,400 um2). After four mends the RTL was frozen
 at commit e65e6aa: 160,455 cells synthesized, die 275.184 um by 184.680 um
-(50,821 um2).
+(50,821 um2). After the BIST hold and the rate work of run r15 the RTL is
+frozen at commit 73a4ef6: 186,617 cells synthesized, die 293.598 um by
+196.560 um (57,710 um2).
