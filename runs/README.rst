@@ -205,6 +205,17 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 154,887 cells synthesized, 180,484 placed, die 49,400 um2, 63.6%,
        178.7 mW, drop 2.33% (VDD)
+   * - r16 whole sign-off run from a clean clone of 372260d, stopped
+       unfinished (22 checks passed, none failed, audits not ended)
+     - 372260d
+     - GDS (r15's DEF rebuilt byte for byte); sign-off without the
+       constraint audits, routing, faults, goals and record
+     - +14.7 (sign-off)
+     - 0 (flow)
+     - +11.5 (FF, sign-off)
+     - 78 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - die 57,710 um2, drop 2.01% (VDD)
    * - r15 BIST hold, engine front and flag list, new layout with the end
        engines 15.2 um in
      - 434d786
@@ -286,7 +297,9 @@ of the current RTL), ``r14_release.rst`` (the whole sign-off of that RTL
 and layout, and the rate on four more traces of typical content with the
 probes of its cause), ``r15_rate_and_bist_hold.rst`` (the input's hold
 during a BIST, three attempts at the rate on typical content, the latency
-case, and the layouts of the new RTL). The picture
+case, and the layouts of the new RTL), ``r16_signoff_attempt.rst`` (the
+whole sign-off run of that layout, its 22 passed checks and why it was
+stopped unfinished). The picture
 ``maribo_cabac_place.png`` shows the placement density, and
 ``maribo_cabac_route.png`` the routed layout, both of run r15.
 
