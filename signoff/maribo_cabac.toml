@@ -58,12 +58,14 @@ plusargs = ["+case=context_heavy", "+case=context_heavy_1", "+case=context_mixed
 timescale = "1ns/1ps"
 
 # First-bin latency of an idle engine after runs of groups that code no
-# level, checked by the block's own assertion; the rate is not judged
+# level, also when the distributor first serves an older waiting beat,
+# checked by the block's own assertion; the rate is not judged
 [[extra_bench]]
 top = "maribo_cabac_rate_tb"
 files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v", "tb/bench_pkg.sv",
          "tb/maribo_cabac_rate_tb.sv"]
-plusargs = ["+cases=tests/cases/latency +case=empty_runs +floor=0"]
+plusargs = ["+cases=tests/cases/latency +case=empty_runs +floor=0",
+            "+cases=tests/cases/latency +case=delayed_runs +floor=0"]
 timescale = "1ns/1ps"
 
 # Minimum core reset swept across the end of the BIST, RESULT after the rerun

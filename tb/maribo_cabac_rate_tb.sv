@@ -251,7 +251,7 @@ module maribo_cabac_rate_tb;
   //--------------------------------------------------------------------------
   // input driver: tvalid stays high from the first beat to the last, beats change on the falling edge.
   // A beat with bit 257 set in its case word first waits gap_cycles with tvalid low, so that its
-  // engine is idle when it arrives.
+  // engine is idle when it arrives. Bits 259:258 add a short gap of up to three cycles.
 
   bit drive = 1'b0;
   bit beat_taken = 1'b0;
@@ -265,8 +265,8 @@ module maribo_cabac_rate_tb;
       beat_taken = 1'b0;
       position = position + 1;
     end
-    if (drive && position < case_beats && case_in[position][257] && gap_done != position) begin
-      gap_left = gap_cycles;
+    if (drive && position < case_beats && case_in[position][259:257] != 3'd0 && gap_done != position) begin
+      gap_left = (case_in[position][257] ? gap_cycles : 0) + int'(case_in[position][259:258]);
       gap_done = position;
     end
     if (gap_left > 0) begin

@@ -187,6 +187,12 @@ LATENCY_RUNS = tuple(range(1, 10))
 GAP_BIT = 1 << 257
 
 
+def level_group(rng, levels, gx, gy):
+    for x, y in DIAG4:
+        if (x, y) == (3, 3) or rng.random() < 0.3:
+            levels[4 * gy + y][4 * gx + x] = signed(rng, rng.randint(1, 3))
+
+
 def empty_runs_substream(rng, tdest):
     scan = diagonal_scan(8)
     coded = [True]
@@ -201,9 +207,7 @@ def empty_runs_substream(rng, tdest):
             if coded[order - 1]:
                 gaps.append(order)
             continue
-        for x, y in DIAG4:
-            if (x, y) == (3, 3) or rng.random() < 0.3:
-                levels[4 * gy + y][4 * gx + x] = signed(rng, rng.randint(1, 3))
+        level_group(rng, levels, gx, gy)
     beats = [start_beat(tdest, 30, 0, True)] + block_beats(tdest, levels, 0) + [end_beat(tdest)]
     return beats, [1 + order for order in gaps]
 
@@ -217,11 +221,96 @@ def case_empty_runs():
         stream, marks = empty_runs_substream(rng, tdest)
         gaps += [len(beats) + mark for mark in marks]
         beats += stream
-    return beats, gaps
+    return beats, {index: GAP_BIT for index in gaps}
+
+
+# Latency when the distributor first serves an older beat. Each run reaches an idle engine after a
+# long gap, behind a few groups for a second idle engine that arrive back to back and fill its queue, so
+# that the last of them waits in the distributor and leaves in the cycle in which the run's first group
+# would. That group then enters its queue a cycle late. Some runs have beats held back by a short gap
+# (bits 259:258 of the input word, in cycles). Each run is (groups sent ahead for the second engine,
+# the run as 'z' for a group that codes no level and 'L' for one with levels, short gap before each).
+# 'zzzzLL' with three groups ahead puts the groups at edges 0, 2, 3, 4, 5 and 6 from the first.
+DELAYED_RUNS = (
+    (3, "zL", "00"),
+    (3, "zzL", "000"),
+    (3, "zzzL", "0000"),
+    (3, "zzzzLL", "000000"),
+    (3, "zLL", "000"),
+    (3, "zzL", "020"),
+    (3, "zzL", "001"),
+    (3, "zzzL", "0200"),
+    (3, "zzzL", "0011"),
+    (4, "zzL", "000"),
+    (4, "zzzL", "0000"),
+    (5, "zzL", "000"),
+    (5, "zzzzL", "00000"),
+    (0, "zzL", "000"),
+    (0, "zzzL", "0000"),
+    (0, "zzzL", "0100"),
+    (0, "zzL", "002"),
+)
+DELAYED_PAIRS = ((7, 6), (5, 0), (1, 2), (3, 4))
+SHORT_GAP_SHIFT = 258
+
+
+def delayed_runs_pair(rng, run_tdest, ahead_tdest):
+    """Beats of one run engine and the engine whose groups go ahead of each run, with their gap marks."""
+    scan = diagonal_scan(8)
+    coded = [True]
+    for _, shape, _ in DELAYED_RUNS:
+        coded += [kind == "L" for kind in shape]
+    coded += [True] * (len(scan) - len(coded))
+    levels = empty_block(32)
+    for order, has_levels in enumerate(coded):
+        if has_levels:
+            gx, gy = scan[len(scan) - 1 - order]
+            level_group(rng, levels, gx, gy)
+    run_beats = block_beats(run_tdest, levels, 0)
+
+    ahead_groups = sum(ahead for ahead, _, _ in DELAYED_RUNS)
+    ahead_beats = []
+    while len(ahead_beats) < ahead_groups:
+        dense = empty_block(16)
+        for y in range(16):
+            for x in range(16):
+                dense[y][x] = signed(rng, rng.randint(1, 3))
+        ahead_beats += block_beats(ahead_tdest, dense, 0)
+
+    beats = [start_beat(run_tdest, 30, 0, True), start_beat(ahead_tdest, 30, 0, True), run_beats[0]]
+    marks = {}
+    position = 1
+    taken = 0
+    for ahead, shape, gaps in DELAYED_RUNS:
+        marks[len(beats)] = GAP_BIT
+        beats += ahead_beats[taken:taken + ahead]
+        taken += ahead
+        for gap in gaps:
+            if gap != "0":
+                marks[len(beats)] = marks.get(len(beats), 0) | (int(gap) << SHORT_GAP_SHIFT)
+            beats.append(run_beats[position])
+            position += 1
+    marks[len(beats)] = GAP_BIT
+    beats += run_beats[position:] + ahead_beats[taken:]
+    beats += [end_beat(run_tdest), end_beat(ahead_tdest)]
+    return beats, marks
+
+
+def case_delayed_runs():
+    """Runs of empty groups on four engines, each first group delayed a cycle by an older waiting beat."""
+    rng = random.Random(59)
+    beats = []
+    marks = {}
+    for run_tdest, ahead_tdest in DELAYED_PAIRS:
+        stream, stream_marks = delayed_runs_pair(rng, run_tdest, ahead_tdest)
+        marks.update({len(beats) + index: bits for index, bits in stream_marks.items()})
+        beats += stream
+    return beats, marks
 
 
 LATENCY_CASES = {
     "empty_runs": case_empty_runs,
+    "delayed_runs": case_delayed_runs,
 }
 
 CASES = {
@@ -258,14 +347,14 @@ def write_bins(folder, name, beats, result):
 
 def generate_latency(folder):
     for name, build in LATENCY_CASES.items():
-        beats, gaps = build()
+        beats, marks = build()
         result, _ = write_case(folder, name, beats, 0)
         write_bins(folder, name, beats, result)
         path = os.path.join(folder, f"{name}.in.hex")
         with open(path) as source:
             words = [int(line, 16) for line in source]
-        for index in gaps:
-            words[index] |= GAP_BIT
+        for index, bits in marks.items():
+            words[index] |= bits
         with open(path, "w") as out:
             out.writelines(f"{word:072x}\n" for word in words)
 
