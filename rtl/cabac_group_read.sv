@@ -190,23 +190,29 @@ module cabac_group_read (
   // for the next group to carry, so the walker can code two of these flags an
   // op. The list goes on alone when it is full, or when the head holds no group
   // or a block's first group, so every flag is coded ahead of what follows it.
-  // A list begun while the engine is idle holds three flags at most, which keeps
-  // the first one within the 12-cycle first-bin limit, since each flag in the
-  // list delays it by a cycle. Any other list holds up to seven.
+  // A list begun while the engine is idle goes on two cycles after its first
+  // flag at the latest, with the head group if that group can move then and
+  // alone otherwise. Each cycle of waiting delays the first bin by one, and the
+  // first flag may reach the head a cycle late when the distributor serves an
+  // older beat first, so this keeps it within the 12-cycle first-bin limit.
   logic [2:0]   list_count;
-  logic [2:0]   list_limit;
+  logic [1:0]   list_age;
   logic         list_urgent;
+  logic         list_due;
   logic [6:0]   list_near;
   logic         list_chroma;
   logic         absorb;
   logic         flush_list;
   logic         prepared_free;
+  logic         head_moves;
 
   assign prepared_free = !prepared_valid || p_move;
-  assign list_limit = list_urgent ? 3'd3 : 3'd7;
-  assign absorb = grp_valid && head_skip && list_count != list_limit;
-  assign flush_list = list_count != 3'd0 && prepared_free && (!grp_valid || head_first || list_count == list_limit);
-  assign move = grp_valid && !head_skip && prepared && prepared_free && !flush_list;
+  assign list_due = list_urgent && list_count != 3'd0 && list_age == 2'd2;
+  assign head_moves = grp_valid && !head_skip && prepared;
+  assign absorb = grp_valid && head_skip && list_count != 3'd7 && !list_due;
+  assign flush_list = list_count != 3'd0 && prepared_free
+                   && (!grp_valid || head_first || list_count == 3'd7 || (list_due && !head_moves));
+  assign move = head_moves && prepared_free && !flush_list;
   assign grp_ready = move || absorb;
   assign front_busy = (grp_valid && (step != READ_RIGHT)) || prepared_valid || list_count != 3'd0;
 
@@ -225,8 +231,12 @@ module cabac_group_read (
       list_near[list_count] <= right_flag || below_flag;
       list_chroma <= grp_info[13];
     end
-    if (absorb && list_count == 3'd0)
+    if (absorb && list_count == 3'd0) begin
       list_urgent <= !prepared_valid && !g_valid;
+      list_age <= 2'd1;
+    end else if (list_age != 2'd2) begin
+      list_age <= list_age + 2'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
