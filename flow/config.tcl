@@ -16,6 +16,12 @@ set target_utilization 0.63
 set aspect_ratio       1.5
 set core_margin        1.08
 
+# The outline derived at the RTL freeze of 73a4ef6 (plan, Die area at RTL
+# freeze). A mend after it keeps the outline, which chip integration plans
+# around, while synthesis moves the derived one by a few percent.
+set frozen_rows        720
+set frozen_sites       5397
+
 # Floorplan: macros. The halo is the keep-out around each macro, the pin
 # channel the free width in front of a macro's pin edge, and the middle gap
 # the least room between the west and east engines of a row. Rows under

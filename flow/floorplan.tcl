@@ -107,6 +107,13 @@ set core_height [expr {$core_width / $aspect_ratio}]
 # Snap to an even number of rows and to whole sites
 set rows  [expr {2 * int(ceil($core_height / $row_height / 2))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
+
+# A frozen outline stands in for the derived one, which is only reported
+if {[info exists frozen_rows]} {
+  note "derived      $rows rows of $sites sites, frozen at $frozen_rows rows of $frozen_sites sites"
+  set rows  $frozen_rows
+  set sites $frozen_sites
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
