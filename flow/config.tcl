@@ -127,6 +127,12 @@ set hold_margin       10
 # six-engine layout, so the ECO keeps 10 ps.
 set setup_margin      20
 set eco_setup_margin  10
+
+# Useful skew in the ECO: the buffer and the room that a register must keep
+# on its paths out (setup at SS) and in (hold at FF)
+set skew_buffer       BUFx4_ASAP7_75t_SL
+set skew_setup_room   40
+set skew_hold_room    20
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 
 # Fill after routing, in the threshold of each gap's neighbours. Only filler cells, which carry the rails alone:
