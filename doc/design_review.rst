@@ -27,10 +27,11 @@ First review
        distributor or a ``CONTEXT`` set from the input, ``SAVE`` sends the
        set on the output stream. The 12-cycle limit holds for groups accepted
        while the engine is idle, runs of groups that code no level included
-       since the fix of V6.
+       since the fixes of V6 and V7.
      - bench run ``test=wavefront`` (case ``wavefront``, four rows, decoded
        by the model's decoder in ``tests/test_model.py``); first-bin
-       assertion in ``maribo_cabac``, also in case ``empty_runs`` (V6)
+       assertion in ``maribo_cabac``, also in cases ``empty_runs`` (V6) and
+       ``delayed_runs`` (V7)
    * - DR2
      - One transform block was one packet with no destination, so one engine
        stalled the stream. About 3.5 bins a cycle for 16x16 blocks.
@@ -366,13 +367,14 @@ Checks of release v2.0
 ----------------------
 
 Release v2.0 was checked against the requirements, the H.266 clauses that
-the interface document names, and the documents. The defects V1 to V6
+the interface document names, and the documents. The defects V1 to V7
 were mended in the RTL, V4 only in part, each with a test that failed
-before the mend. V6 was found by reading the RTL of the third fix of V4.
-The held context words of V4 change the coder and scheduler, its second
-fix changes the engine's queue and the front of the binarizer, its third
-fix changes the front and the walker, and the fix of V6 changes the front
-again. None of these changes has had a review of its own.
+before the mend. V6 was found by reading the RTL of the third fix of V4,
+and V7 with traffic in which the distributor issues an older waiting beat
+first. The held context words of V4 change the coder and scheduler, its
+second fix changes the engine's queue and the front of the binarizer, its
+third fix changes the front and the walker, and the fixes of V6 and V7
+change the front again. None of these changes has had a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +430,8 @@ again. None of these changes has had a review of its own.
        queue head and the group register, and a group moves on from the
        head as its below word is read. Third, at 94cf5a6, a group that
        codes no level leaves the head as its right word is read, and only
-       its near flag is kept, in a list of up to seven (three when it
-       begins on an idle engine, since the fix of V6) that rides with the
+       its near flag is kept, in a list of up to seven (two cycles at most
+       when it begins on an idle engine, see V6 and V7) that rides with the
        next group. The walker codes the listed flags two an op, and an odd
        last flag with that group's own ``coded_sub_block_flag``. A list
        goes on alone when it is full, or when the head holds no group or a
@@ -479,16 +481,37 @@ again. None of these changes has had a review of its own.
        pipeline's count, against the limit of 12, and with seven in cycle
        17.
      - medium
-     - At acf4127, a list begun while the prepared and group registers are
-       empty goes on at three flags, or as soon as the head holds no group,
-       so its first bin stays within 12 cycles. A list begun behind a busy
-       engine still holds up to seven, since no first-bin limit applies
-       there. No rate case moved by more than 0.01 bins a cycle.
+     - A list begun while the prepared and group registers are empty goes
+       on two cycles after its first flag at the latest, or as soon as the
+       head holds no group, so its first bin stays within 12 cycles (the
+       fix of V7, which replaced a limit of three flags). A list begun
+       behind a busy engine still holds up to seven, since no first-bin
+       limit applies there.
      - extra bench ``maribo_cabac_rate_tb``, case ``empty_runs`` (runs of
        1 to 9 such groups on engines 0 and 1, each reaching an idle engine
        after a gap of 200 cycles), judged by the first-bin assertion in
        ``maribo_cabac``. It failed 14 times on 94cf5a6, once for each run of
-       three or more on each engine, and passes at acf4127.
+       three or more on each engine, and passes from acf4127.
+   * - V7
+     - A group that codes no level, accepted for an idle engine in the
+       cycle in which the distributor issued an older waiting beat for
+       another engine, reached its queue a cycle late. With two more such
+       groups behind it, or one more and then a group with levels, the
+       list of V6's fix went on in cycle 6, and its first flag was coded
+       in cycle 13 against the limit of 12. Such arrivals come from
+       ordinary traffic that interleaves the groups of several substreams.
+     - medium
+     - A list begun while the prepared and group registers are empty goes
+       on two cycles after its first flag at the latest, with the group at
+       the head if that group moves then and alone otherwise. Its first
+       flag reaches the head by cycle 3, since the skid buffer lets at most
+       one older beat go first, so its first bin leaves by cycle 12. Every
+       rate case gave the same figure at 1aa7d4f as at 2cd73a8.
+     - extra bench ``maribo_cabac_rate_tb``, case ``delayed_runs`` (17 runs
+       on each of four engines, 13 of them behind back-to-back groups for
+       a second engine, some with gaps of one or two cycles), judged by the
+       first-bin assertion. It failed 20 times on e1b8273, five runs on
+       each engine, and passes at 1aa7d4f.
 
 The rate cases of V4 give these bins a cycle at the input, from 10% to 90%
 of the bins. The ``context_heavy`` traces arrive in strict turn and the

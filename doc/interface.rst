@@ -322,8 +322,9 @@ until the request falls. Each engine's queue takes up to two beats, and
 behind it the engine holds one prepared group besides the groups that it
 codes. A group that codes only ``coded_sub_block_flag`` = 0 leaves the queue
 as soon as it reaches the head, so a run of such groups does not fill the
-queue, unless seven such flags (three when the first of them reached an
-idle engine) already wait for the group after them. The block holds up to two waiting beats.
+queue. Such a group waits a cycle at the head only when seven such flags
+already wait for the group after them, or when the first of them reached an
+idle engine two cycles before. The block holds up to two waiting beats.
 While one waits, ``s_axis_tready`` is 1 in every other cycle, and beats for
 engines whose queues have room pass it. A second beat that must wait holds
 ``s_axis_tready`` at 0 until one of the two has entered its queue. One

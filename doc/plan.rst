@@ -74,8 +74,10 @@ cycle  stage               work
 The first bin of a group leaves the coder in cycle 10, two cycles inside the
 limit of 12. A group that codes no level only adds its flag to a list that
 waits for the group behind it, and a list begun on an idle engine goes on
-at three flags, so the first bin of a run of such groups also leaves within
-the limit (Design review, Checks of release v2.0, V6). The engine codes two
+two cycles after its first flag at the latest, so the first bin of a run of
+such groups also leaves within the limit, even when the distributor delivers
+the run's first group a cycle late (Design review, Checks of release v2.0,
+V6 and V7). The engine codes two
 context-coded bins or up to eight bypass bins a cycle, never both in one
 cycle.
 
@@ -117,8 +119,9 @@ leaves the queue head as its right word is read (cycle 2) and writes its
 row word a cycle later, from the memory output, since that word passes on
 the right group's (0, 0). Of the group only the near flag that selects its
 context (right or below group coded) is kept, in order, in a list. The
-list holds up to seven flags, or three when its first flag arrives while
-the prepared and group registers are empty. On typical residual content
+list holds up to seven flags. A list whose first flag arrives while the
+prepared and group registers are empty is limited in time instead, as
+described below. On typical residual content
 about a third of the groups are such, and each used to cost a load and an
 op of one bin.
 
@@ -137,13 +140,21 @@ ahead of whatever follows it in the substream, and the bitstream does not
 change. The walker codes a list that goes alone and finishes, and frees the
 group register as it starts it.
 
-The limit of three is for latency. Each flag in a list delays the first
-one by a cycle, so on an idle engine a list of seven that waits for the
-group behind it would put the first bin in cycle 17 instead of 10. With
-three flags the first bin stays within the limit of 12 that applies to a
-group accepted on an idle engine. Behind a busy engine no first-bin limit
-applies, so the list keeps its length of seven there. At commit acf4127 the
-limit moved no rate case by more than 0.01 bins a cycle.
+A list begun on an idle engine is limited for latency. Each cycle that a
+list waits delays its first flag by a cycle. The first flag reaches the
+queue head in cycle 2, or in cycle 3 when the distributor issues an older
+beat for another engine first, and a list that goes on in cycle 5 has its
+first flag coded in cycle 12. Such a list therefore goes on in the second
+cycle after its first flag at the latest, so it holds at most two flags.
+It goes with the group at the head if that group moves in that cycle, and
+alone otherwise. For example, take groups that code no level accepted at
+edges 0 and 2 and a group with levels at edge 3, with the first delivered a
+cycle late. In cycle 5 the list holds two flags while the group with levels
+is still being read, so the list goes on alone and its first flag is coded
+in cycle 12. Waiting for that group would put it in cycle 13. Behind a busy
+engine no first-bin limit applies, so the list keeps its length of seven
+there. At commit 1aa7d4f every rate case gave the same figure as at
+2cd73a8.
 
 The group register holds the magnitudes (15 bits) and signs of the 16
 levels, the right group's column word and the below group's row word, the
@@ -724,6 +735,12 @@ its scan twin the cells take 27,231 um2, the taps 284 um2, the 25 macros
 The core is snapped to 720 rows of 5,397 sites (291.438 um by 194.400 um),
 and a margin of 1.08 um on each side gives a die of 293.598 um by
 196.560 um, or 57,710 um2. Sign-off holds the die to that figure as a goal.
+
+The outline then stays fixed, because chip integration plans around it. The
+mend of the first-bin latency (design review V7) changed the RTL after this
+freeze, and its synthesis gives 179,619 cells, which would derive a core of
+714 rows of 5,341 sites. The floorplan reports that figure and keeps the
+frozen 720 rows of 5,397 sites.
 
 Floorplan
 ---------
