@@ -36,10 +36,10 @@ Clocks and resets
 edge. The ``clk`` tree carries every core flop and the clock pins of all 25
 macros, and its insertion delay stays within 380 ps at every corner, so the
 neighbours can balance to it. On the eight-engine layout, with the 5% late
-derate, the latest ``clk`` sink sees 324.0 ps at SS, 254.8 ps at TT and
-218.8 ps at FF, with a mean of 310.7 ps at SS. The ``pclk`` tree reaches its
-156 flops at 93 to 101 ps at SS, and the ``tck`` tree its 80 flops at 102 to
-109 ps (``make check-clock`` in run r15 on commit 434d786).
+derate, the latest ``clk`` sink sees 340.4 ps at SS, 267.4 ps at TT and
+228.8 ps at FF, with a mean of 324.2 ps at SS. The ``pclk`` tree reaches its
+156 flops at 119 to 128 ps at SS, and the ``tck`` tree its 80 flops at 99 to
+104 ps (``make check-clock`` in run r17 on commit 07e7296).
 
 Each reset may be asserted at any time and alone. The minimum low times are
 in the interface document's "Resets" table. After ``rst_n`` every engine waits
@@ -79,10 +79,10 @@ bench's workload run. Sign-off counts each macro at its Liberty power plus
 the specification's 1.2 mW (3.5 mW for the substream buffer), which gives
 4.9 to 5.4 mW for a 64x64 macro, so the macros are charged more than the
 specification's figure alone.
-With ideal bumps the static drop is 2.01% on VDD, at engine 5's context
-bank 0 on the south edge, and 1.86% on VSS, at engine 7's, against 2.4% at
-that power (3% at 1.25 times), sign-off's ``ir`` check in run r15 on commit
-434d786. These figures are estimates, because
+With ideal bumps the static drop is 1.98% on VDD, at engine 5's context
+bank 0 on the south edge, and 1.87% on VSS, at engine 7's, against 2.4% at
+that power (3% at 1.25 times), sign-off's ``ir`` check in run r17 on commit
+07e7296. These figures are estimates, because
 the SRAM views have no power of their own. The drop of the chip's grid and
 bumps comes on top, so the chip must keep its own share within what the 3%
 per rail leaves after the block's.
@@ -102,7 +102,7 @@ Scan test
 ~~~~~~~~~
 
 The block has 32 scan chains from ``scan_in[N]`` to ``scan_out[N]``,
-stitched by placement, of 1009 and 1010 flops on the layout of run r15. ASAP7's
+stitched by placement, of 1009 and 1010 flops on the layout of run r17. ASAP7's
 scan flop has only an inverting output, so every flop inverts the bit, and
 each chain has a recorded parity from its input to its output. Where a chain
 passes between ``clk`` and ``pclk`` flops, a lockup latch on the launching
@@ -178,7 +178,7 @@ unload                 the longest chain (1,010 shift cycles), with the generato
 signature register     32-bit, same polynomial, starting at 0; before each
                        unload shift edge it steps once and bit N takes the XOR
                        with ``scan_out[N]``
-signature              ``0xFDEFCB71`` on the layout of run r15 (commit 434d786)
+signature              ``0x227F5615`` on the layout of run r17 (commit 07e7296)
 =====================  =========================================================
 
 The signature belongs to one netlist. The description written with each
@@ -261,7 +261,7 @@ DEF with ``scripts/pin_order.tcl`` and writes ``maribo_cabac_pin_order.csv``
 in the build folder, one row per signal pin: the edge, the pin's position on
 it counted from 1, the name, direction and layer, and the pin's centre in um.
 West and east count from the south end, north and south from the west end.
-On the layout of run r15 (commit 434d786) the pins of each edge span these
+On the layout of run r17 (commit 07e7296) the pins of each edge span these
 positions:
 
 =======  ====  ========================
@@ -270,7 +270,7 @@ edge     pins  centres along the edge
 west     287   30.204 to 166.332 um
 north    66    0.732 to 292.860 um
 east     80    67.644 to 75.228 um
-south    91    0.732 to 145.788 um
+south    91    0.732 to 144.924 um
 =======  ====  ========================
 
 The end engines of each row stand 15.2 um in from the east and west

@@ -205,6 +205,28 @@ One row for each run that decided something. Times are at the SS corner
      - 0
      - 154,887 cells synthesized, 180,484 placed, die 49,400 um2, 63.6%,
        178.7 mW, drop 2.33% (VDD)
+   * - r17 first-bin mend (V7), layout on the frozen outline, two partial
+       sign-off runs (all checks but the constraint audits)
+     - 07e7296
+     - GDS; sign-off without ``sdc``, ``exceptions``, ``constrained``,
+       ``clocks`` and ``record``; every project step
+     - +10.0 (sign-off)
+     - 0 (flow)
+     - +11.1 (FF, sign-off)
+     - 143 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 179,619 cells synthesized, 211,996 in the final netlist, die
+       57,710 um2, 63.4%, 185.8 mW, drop 1.98% (VDD)
+   * - r17 same RTL on the outline derived from its synthesis (not kept)
+     - 1aa7d4f, with the ECO of ab525c5
+     - GDS
+     - +4.9 (flow, eight registers skewed; -6.7 before)
+     - 0 (flow)
+     - +12.6 (FF, flow)
+     - not read
+     - 0 (router)
+     - die 56,644 um2, floorplan check failed (66.5% with halos, rows of
+       13.88 um)
    * - r16 whole sign-off run from a clean clone of 372260d, stopped
        unfinished (22 checks passed, none failed, audits not ended)
      - 372260d
@@ -299,9 +321,11 @@ probes of its cause), ``r15_rate_and_bist_hold.rst`` (the input's hold
 during a BIST, three attempts at the rate on typical content, the latency
 case, and the layouts of the new RTL), ``r16_signoff_attempt.rst`` (the
 whole sign-off run of that layout, its 22 passed checks and why it was
-stopped unfinished). The picture
+stopped unfinished), ``r17_first_bin_and_layout.rst`` (the first bin after
+a delayed run of groups with no level, its failing test and mend, the
+layout on the frozen outline and its partial sign-off runs). The picture
 ``maribo_cabac_place.png`` shows the placement density, and
-``maribo_cabac_route.png`` the routed layout, both of run r15.
+``maribo_cabac_route.png`` the routed layout, both of run r17.
 
 RTL freeze: commit 9fcfb36, 116,118 cells synthesized, die 236.736 um by
 158.760 um (37,584 um2). The freeze was lifted for the engine's size and is
@@ -315,4 +339,5 @@ the RTL was frozen at commit bc57c8d: 154,912 cells synthesized, die
 at commit e65e6aa: 160,455 cells synthesized, die 275.184 um by 184.680 um
 (50,821 um2). After the BIST hold and the rate work of run r15 the RTL is
 frozen at commit 73a4ef6: 186,617 cells synthesized, die 293.598 um by
-196.560 um (57,710 um2).
+196.560 um (57,710 um2). The first-bin mend of run r17 changed the RTL at
+1aa7d4f (179,619 cells synthesized) and kept that outline.
